@@ -1,0 +1,579 @@
+Tabla-EQ design plan
+====================
+
+Tabla-EQ is the receive equalizer of one lane of a four-lane short-reach
+optical DSP. The lane arrives from the band-split front end as six CAP bands,
+each as complex baseband at two samples per symbol, one symbol per clock.
+Every band is equalized by its own partition, ``eq_band``, which is hardened
+once and placed six times in a row (``u_band0`` at the west end to
+``u_band5`` at the east end). The top level, ``tabla_eq``, holds the register
+port, the acquisition sequencer, the MSE and lock status of each band, the
+memory BIST controller, the TAP and the spine that carries traffic along the
+strip. The kit is ASAP7 and the core clock is 1.35 GHz (740.7 ps) at SS,
+0.63 V, 100 C. Every band delivers 1.35 GBd, so the lane carries
+6 x 6 x 1.35 = 48.6 Gb/s raw at 64-QAM.
+
+The ports and registers are specified in ``interface.rst``. This document
+covers the function, the number formats, the pipeline budgets, resets and
+modes, the floorplan and the power grid.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+   * - ``clk``
+     - 740.7 ps
+     - every register of both levels except those below
+   * - ``reg_clk``
+     - 4.0 ns, asynchronous to ``clk``
+     - the register port's side of the bridge
+   * - ``tck``
+     - 10 ns, asynchronous to both
+     - the TAP
+
+Setup uncertainty is 22 ps and hold uncertainty 8 ps on every clock in every
+mode, with 5% OCV early and late on cells and nets and 10% on the SRAMs, which
+have only a typical view. Setup is signed at SS and FF and hold at FF and SS,
+with extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Settings
+   * - ``func``
+     - all three clocks at their periods, ``scan_en`` and ``test_mode`` low
+   * - ``shift``
+     - ``clk`` and ``reg_clk`` at 10 ns, ``scan_en`` and ``test_mode`` high
+   * - ``mbist``
+     - ``func`` with the BIST controller driving every SRAM through its collar
+
+Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
+``trst_n``). ``rst_n`` and ``reg_rst_n`` assert asynchronously through the
+first stage of a two-stage reset synchronizer and release through both
+stages. The logic behind them samples the synchronized reset synchronously,
+because no ASAP7 scan flop has an asynchronous reset, so the clock must run
+for at least two cycles while the reset is held. ``trst_n`` resets the TAP
+asynchronously, as IEEE 1149.1 requires, even with ``tck`` stopped.
+
+The synchronized core reset travels east along the spine, one register per
+band, and reaches ``u_bandN`` as its ``rst_n`` N + 1 cycles after the top's
+synchronizer. Inside the partition the reset is synchronous. The top's own
+core logic (sequencer, MSE and lock, BIST controller, the core side of the
+register bridge) is held in reset by a drain counter for 24 cycles after the
+synchronizer releases, so it leaves reset at least 16 cycles after ``u_band5``
+does, and no status that a band sent before the reset can reach it as new.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears every core register of both levels: taps to zero, acquisition
+       idle, lock and loss of input cleared, BIST idle with its fail flags
+       clear, configuration registers to their reset values. A register
+       access that is waiting or in progress is held, not acknowledged, until
+       the core has left reset and drained, and then completes. A BIST
+       request from the TAP that was not served is served after the reset.
+   * - ``reg_rst_n``
+     - Clears the register port's side of the bridge. ``reg_ack`` is low
+       during and after the reset. An access that the core had already
+       taken completes in the core (a write lands), but is not acknowledged.
+       The port accepts a new request only once the core has dropped its
+       side of the handshake.
+   * - ``trst_n``
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected and the BIST
+       request low. BIST itself, once started, runs to its end.
+
+Scan shift and BIST details are under Test below.
+
+The band partition
+------------------
+
+Data flow
+~~~~~~~~~
+
+Samples enter the partition on ``smp_data`` (two complex 8-bit samples) with
+``smp_valid``, and pass through the boundary register to the capture and
+replay unit. That unit either forwards the live samples or replays the stored
+acquisition block. Its output is shifted into the FIR's delay line, whose
+input register is the equalizer input that all latencies below count from.
+The FIR output is rotated by the carrier-phase NCO, sliced, and sent to the
+soft demapper. The error unit forms the adaptation error from the rotated
+output and its decision, rotates it back into the FIR's frame, and broadcasts
+it to every tap's update multiplier.
+
+.. list-table:: Units of ``eq_band``
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - boundary registers
+     - ``eq_band``
+     - every functional input and output is registered
+   * - capture and replay
+     - ``eq_capture``
+     - packs samples into 64-bit words, writes 512 words, replays them
+   * - SRAM wrapper
+     - ``eq_sram``
+     - one ``fakeram_256x64`` with its BIST collar
+   * - FIR
+     - ``eq_fir``
+     - delay line and ``NUM_TAPS`` complex products, carry-save sum
+   * - tap update
+     - ``eq_tap_update``
+     - delayed-LMS update, saturation, starting sets and best snapshot
+   * - error unit
+     - ``eq_error``
+     - slicer, region decision, blind and decision-directed error, step size
+   * - rotator and carrier loop
+     - ``eq_rotator``, ``eq_carrier``
+     - rotation, de-rotation, phase detector, PI filter, NCO, sine table
+   * - soft demapper
+     - ``eq_demap``
+     - quadrant turn and 4-bit max-log LLRs
+   * - band control
+     - ``eq_band_ctrl``
+     - registers, acquisition state, cost, MSE windows, status messages
+
+Number formats
+~~~~~~~~~~~~~~
+
+All values are two's complement integers. Shifts to the right are arithmetic
+and round toward minus infinity unless a rounding constant is added first.
+``sat_n(v)`` clamps ``v`` to the range of an ``n``-bit signed value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Scale
+   * - sample ``x`` (I and Q)
+     - 8
+     - 64-QAM points at 16 x {+-1, +-3, +-5, +-7} for unit channel gain
+   * - tap ``w`` (I and Q)
+     - 16
+     - 4096 is a gain of one
+   * - FIR output ``y``
+     - 10
+     - same as the sample
+   * - rotator coefficient ``(c, s)``
+     - 10
+     - 256 is one, ``c = round(256 cos p)``, ``s = round(256 sin p)``
+   * - rotated output ``z``
+     - 10
+     - 64-QAM decisions at 16 x {+-1, +-3, +-5, +-7}, 16-QAM at 32 x {+-1, +-3}
+   * - error ``e``, de-rotated error ``u``
+     - 12
+     -
+   * - NCO phase ``p``
+     - 16
+     - 65536 is one turn
+
+The FIR
+~~~~~~~
+
+The delay line ``d[0..NUM_TAPS-1]`` holds complex samples, ``d[0]`` the
+newest. On a cycle with a valid symbol, the two samples ``s0`` (the earlier,
+``smp_data[15:0]``) and ``s1`` (the later, ``smp_data[31:16]``) enter:
+``d[0] = s1``, ``d[1] = s0`` and ``d[k] = d[k-2]`` for ``k >= 2``. On a cycle
+without one the delay line holds, and an invalid token travels down the
+pipeline in its place. The taps are therefore T/2-spaced and the output is at
+the symbol rate.
+
+The output formed from the delay line of cycle ``t`` is
+
+``y = sat_10((sum_k w_k(t) * d_k(t) + 2048) >> 12)``
+
+for I and Q separately, where the complex product is
+``(wI xI - wQ xQ) + j (wI xQ + wQ xI)``, and ``w_k(t)`` is the tap register
+in cycle ``t``. The sum is a carry-save tree of all ``4 NUM_TAPS`` partial
+product arrays per rail with one final adder, in three stages.
+
+Rotation and slicing
+~~~~~~~~~~~~~~~~~~~~
+
+The rotator turns ``y`` by minus the NCO phase, with the coefficient
+``(c, s)`` that is in its register in the cycle that the products are formed:
+
+``zI = sat_10((yI c + yQ s + 128) >> 8)`` and
+``zQ = sat_10((yQ c - yI s + 128) >> 8)``.
+
+The slicer decides each rail alone. At 64-QAM the decision is
+``d = clamp(((z >> 5) << 5) + 16, -112, 112)``, and at 16-QAM
+``d = clamp(((z >> 6) << 6) + 32, -96, 96)``.
+
+Error unit
+~~~~~~~~~~
+
+In the slicer stage each rail also forms ``q = z >> 2`` and the region's
+modulus ``r = d >> 2`` (the region decision: the modulus is that of the
+decided level on that rail), then ``g = sat_12(q*q - r*r)``.
+
+- Blind (multi-modulus) error: ``e = sat_12((z * g) >> (SHIFT_BLIND + m))``.
+- Decision-directed error: ``e = sat_12(((z - d) << DD_GAIN) >> (SHIFT_BLIND + m))``.
+
+``m`` is the step index, 0 (largest step) to 3. The decision-directed gain
+``DD_GAIN`` makes the two errors about equal near a decision, since
+``z (q^2 - r^2)`` is about ``d^2 (z - d) / 8`` there and the mean of ``d^2``
+at 64-QAM is 5376.
+
+The step index follows a smoothed error magnitude. For every valid symbol,
+``a = min(|zI - dI| + |zQ - dQ|, 255)`` and
+``h = h + (((a << 4) - h) >> 5)``, with ``h`` 13 bits and set to 4095 at every
+restart. ``m`` is 0 while ``h >= STEP_T0``, 1 while ``h >= STEP_T1``, 2 while
+``h >= STEP_T2`` and 3 below. The test bit ``MODE.step_hold`` holds ``m`` at 0.
+
+The de-rotation uses the same coefficient as the symbol's rotation:
+``uI = sat_12((eI c - eQ s + 128) >> 8)`` and
+``uQ = sat_12((eQ c + eI s + 128) >> 8)``.
+
+Tap update
+~~~~~~~~~~
+
+``u`` is registered once beside every tap (the broadcast stage), then each
+tap forms ``p = u * conj(x)`` from the delay-line sample that it multiplied
+for that symbol: ``pI = uI xI + uQ xQ``, ``pQ = uQ xI - uI xQ``. The
+delay-line vector is carried down the pipeline with its token, so the sample
+is the right one even when symbols are missing. The update is
+
+``w = sat_16(w - ((p + (1 << (SHIFT_UPDATE - 1))) >> SHIFT_UPDATE))``
+
+in one cycle, for a token that is valid and marked for adaptation.
+
+Restart
+~~~~~~~
+
+A restart (at each trial and at the load of the best taps) loads the taps,
+clears the delay line, the NCO phase and the loop integrator, and sets the
+smoother to 4095 (the largest step). The band control starts it only after
+the pipeline has drained, so no token is in flight.
+
+Order of updates
+~~~~~~~~~~~~~~~~
+
+The pipeline is exact to the cycle, and the reference model follows it cycle
+by cycle. A token in the delay-line register in cycle ``t`` multiplies the
+taps of cycle ``t``, which hold every update from tokens of cycle ``t - 14``
+and earlier. Its rotation uses the coefficient of cycle ``t + 3``, which
+holds the phase from tokens of cycle ``t - 9`` and earlier. The step index of
+its error comes from the smoother after every earlier valid token. Tables of
+sine and cosine give ``round(256 cos(2 pi k / 1024))`` and
+``round(256 sin(2 pi k / 1024))`` for ``k`` the top 10 bits of the phase,
+rounded half away from zero.
+
+.. list-table:: Constants (``rtl/eq_pkg.sv``)
+   :header-rows: 1
+
+   * - Name
+     - Value
+   * - ``SHIFT_BLIND``
+     - 9
+   * - ``DD_GAIN``
+     - 9
+   * - ``SHIFT_UPDATE``
+     - 7
+   * - ``STEP_T0``, ``STEP_T1``, ``STEP_T2``
+     - 1536, 768, 384
+   * - ``LOOP_KP``, ``LOOP_KI``
+     - 4, 10
+
+Loop budgets
+~~~~~~~~~~~~
+
+The adaptation loop runs from the FIR's delay-line input register (cycle
+``t``) to the tap register that adds the update formed from it, which holds
+the new value in cycle ``t + 14``. The requirement is at most 15 cycles.
+
+.. list-table:: Adaptation loop
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Register at
+   * - FIR products and carry-save tree, final adder
+     - 3
+     - ``t + 3`` (``y``)
+   * - rotation
+     - 2
+     - ``t + 5`` (``z``)
+   * - slicer, region decision and squares
+     - 1
+     - ``t + 6``
+   * - error product and step shift
+     - 2
+     - ``t + 8`` (``e``)
+   * - de-rotation
+     - 2
+     - ``t + 10`` (``u``)
+   * - broadcast, one register per tap
+     - 1
+     - ``t + 11``
+   * - update product
+     - 2
+     - ``t + 13``
+   * - accumulate with saturation
+     - 1
+     - ``t + 14`` (tap)
+   * - total
+     - 14
+     -
+
+The carrier-phase loop runs from the rotator's coefficient register (cycle
+``c``) around to the same register, nine cycles against the bound of 11.
+
+.. list-table:: Carrier-phase loop
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Register at
+   * - rotation
+     - 2
+     - ``c + 2`` (``z``)
+   * - decision
+     - 1
+     - ``c + 3``
+   * - phase detector ``zQ dI - zI dQ``
+     - 2
+     - ``c + 5``
+   * - loop filter
+     - 1
+     - ``c + 6``
+   * - NCO accumulate
+     - 1
+     - ``c + 7``
+   * - sine and cosine table
+     - 2
+     - ``c + 9``
+
+The loop filter keeps a 20-bit integrator,
+``i = sat_20(i + (pd >> LOOP_KI))``, and sends
+``f = (pd >> LOOP_KP) + i`` to the NCO, which adds it to the 16-bit phase
+modulo one turn. The table turns the top 10 bits of the phase into ``c`` and
+``s`` from a 256-entry quarter-wave table. The phase detector, filter and
+NCO only move on valid tokens.
+
+The two loop latencies are checked by assertions in the RTL, which follow a
+token from the delay-line input register to the tap register and from the
+coefficient register back to itself.
+
+Soft demapper
+~~~~~~~~~~~~~
+
+The demapper takes ``z`` turned by ``MODE.quadrant`` x 90 degrees, outside
+both loops, since both the multi-modulus error and the phase detector are
+blind to a quarter turn and the band can settle on any of four phases.
+Software sets the quadrant from the FEC decoder's frame synchronization. A
+quarter turn maps ``(zI, zQ)`` to ``(-zQ, zI)``. For each rail, with ``v`` the
+turned value, the max-log LLRs are ``L0 = v``, ``L1 = 64 - |v|`` and, at
+64-QAM only, ``L2 = 32 - ||v| - 64|``, each sent as ``sat_4(L >> 3)``. A
+positive LLR favours a zero bit. The bit mapping per rail is Gray:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (x 16)
+     - -7
+     - -5
+     - -3
+     - -1
+     - 1
+     - 3
+     - 5
+     - 7
+   * - bits b0 b1 b2 (64-QAM)
+     - 111
+     - 110
+     - 100
+     - 101
+     - 001
+     - 000
+     - 010
+     - 011
+
+At 16-QAM the levels are 32 x {-3, -1, 1, 3} with bits b0 b1 of 11, 10, 00
+and 01, and the LLR2 fields are zero.
+
+Acquisition
+~~~~~~~~~~~
+
+Acquisition follows the reference method of initial tap setup from several
+starting conditions (Liu et al., "Initial Tap Setup of Constant Modulus
+Algorithm for Polarization De-multiplexing", section III) and its comparison
+of convergence from different starts (Johannisson et al., "Convergence
+Comparison of the CMA and ICA for Blind Polarization Demultiplexing", section
+IV). A band captures 1,024 symbols, replays them once from each of three
+starting tap sets, and keeps the adapted taps of the trial with the lowest
+modulus cost.
+
+1. ``CAPTURE``: the band writes the next 1,024 valid symbols into the SRAMs,
+   two symbols per 64-bit word (the earlier in bits 31:0), even words in
+   SRAM 0 and odd words in SRAM 1, each at address ``word >> 1``. If 4,096
+   cycles pass before the block is complete, the step ends with loss of
+   input.
+2. ``REPLAY`` of set 0, 1 and 2 in turn. A trial first lets the pipeline
+   drain for 16 cycles with no input, so that every update in flight lands
+   before the load. It then loads the starting set into the taps, clears the
+   NCO phase and the loop integrator, restarts the step-size smoother at the
+   largest step, and clears the cost. The block is then replayed at one
+   symbol per cycle ``MODE.passes + 1`` times (1 to 4 passes), with
+   adaptation on. The cost is summed over the last pass only. After 16 more
+   drain cycles the band compares the cost with the best so far (set 0
+   always becomes the best) and keeps a snapshot of the taps and the set
+   number of the best.
+3. ``LOAD_BEST``: after the drain, the snapshot is loaded into the taps, and
+   the loop and smoother restart as for a trial.
+4. ``RESUME``: the live stream returns in blind mode, with adaptation on and
+   the LLRs valid.
+
+Each step sends an acquisition-done message, and the sequencer sends the next
+step when it sees it. One acquisition with one pass per trial takes about
+3 x (1,024 + 32) + 1,024 = 4,200 cycles plus the spine round trips, and with
+four passes about 13,400.
+
+The trial cost uses one fixed modulus per constellation, with no region
+decision, because a trial whose output collapses into the innermost region
+has a small region-based cost. Per valid symbol and rail,
+``k = ((q*q - RF) >> 6)^2`` with ``RF = 592`` at 64-QAM and 525 at 16-QAM
+(16 times the ratio of the fourth to the second moment of the levels, 37 and
+32.8), summed over both rails into a 32-bit saturating accumulator.
+
+Decision-directed mode is switched by the top: on when a band's MSE falls
+below the lock threshold, off when it rises above the unlock threshold.
+
+MSE windows and loss of input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The band sums the error power ``(zI - dI)^2 + (zQ - dQ)^2`` over windows of
+1,024 valid symbols (32-bit saturating), so that missing samples do not lower
+the result, and sends each sum to the top. A window that began before the
+last ``RESUME`` is marked as not live, and the top ignores it for lock. A
+separate counter counts windows of 1,024 cycles. One with fewer than 512
+valid symbols in live mode sends a loss-of-input message, which forces the
+band out of lock and sets its loss-of-input status.
+
+The top level
+-------------
+
+.. list-table:: Units of ``tabla_eq``
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - register port
+     - ``eq_reg_port``
+     - request/acknowledge port in ``reg_clk``, four-phase handshake crossing
+   * - register bridge
+     - ``eq_reg_bridge``
+     - decodes core accesses, top registers, band accesses over the spine
+   * - acquisition sequencer
+     - ``eq_sequencer``
+     - steps each band through capture, three trials, load and resume
+   * - MSE and lock
+     - ``eq_lock``
+     - keeps each band's MSE and lock state, sends decision-directed commands
+   * - memory BIST
+     - ``eq_bist``
+     - March C- on all twelve SRAMs over the spine
+   * - TAP
+     - ``eq_tap``
+     - IEEE 1149.1 controller with IDCODE, BYPASS and a BIST register
+   * - spine stage
+     - ``eq_spine_stage``
+     - one beside each band: eastbound bus, westbound bus with its queue
+   * - reset
+     - ``eq_reset_sync``, ``eq_reset_drain``
+     - synchronizers and the drain counter
+
+The register port reaches the core through a four-phase handshake: a request
+level synchronized into ``clk``, and an acknowledge level synchronized back.
+The address, write data and read data are held stable while they cross. Top
+registers answer in the core. A band register is reached by a request on the
+eastbound spine and answered by a read reply on the westbound spine.
+
+Memory BIST runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0``) on all twelve SRAMs at once. The controller broadcasts
+one operation per cycle east on the spine, with the address and an all-zero
+or all-one data pattern. Each collar compares its SRAM's read data with the
+pattern in the next cycle and sets its sticky fail flag on a mismatch. The
+flags return west on a 12-bit vector. The controller reports done 40 cycles
+after the last operation, which covers the round trip to ``u_band5``
+(6 + 1 + 2 + 1 + 6 registers) with margin, so a fault in the last band's
+SRAM shows before done. Both the TAP and the register port can start it.
+
+Test
+----
+
+Every register is a scan flop, except the reset synchronizers' own stages
+and the TAP's registers, which need an asynchronous reset. Clock gates are
+``eq_clock_gate`` wrappers around the kit's ICG cell, with the test enable
+driven by ``test_mode | scan_en``. ``scan_en`` and ``test_mode`` reach the
+flops through buffer trees from the pins, never through registers. Each band
+has eight chains. At the top, chain i of the eight ``clk`` chains runs
+through chain i of every band from west to east, with a lockup latch in the
+channel at each band boundary, and returns along the channel. Chain 8 holds
+the ``reg_clk`` registers.
+
+Sizing
+------
+
+``NUM_TAPS`` (3 to 7, 5 planned) is set after the first synthesis to bring
+the partition nearest 50,000 cells. The count and the choice are recorded in
+``runs/``.
+
+Floorplan
+---------
+
+The die is a strip of about 6:1. The top's own logic sits at the west end
+beside the west-edge pins (clocks, resets, register port, TAP and scan). The
+six partitions follow in a row, all in R0, 2 um apart. A plain 10 um channel
+runs along the south side of the row from the west block to the east end. It
+carries every east-west net of the top on M4 and M6, with the spine
+registers, lockup latches, repeaters, clock buffers and well taps in its
+rows. ASAP7's M7 is vertical and the partitions own M1 to M6, so nothing of
+the top runs east over a partition. Ten microns give about 360 tracks on M4
+and M6 together, so the spine is one eastbound bus and one westbound bus of
+about 60 bits each.
+
+Inside the partition the data flow runs north to south. The sample pins and
+capture logic sit along the north edge. The two SRAMs are stacked on the
+east edge, flush with the core edges, both with their pins facing west into
+open core. The FIR and tap update form the middle band, taps in a row from
+west to east, with the error unit at the end nearest the rotator. The
+rotator, carrier loop and demapper sit below. The LLR, spine and scan pins
+share the south edge, which faces the channel. The outline is derived from
+the synthesized cell area at 63% utilization and is recorded here at RTL
+freeze.
+
+Power grid and IR drop
+----------------------
+
+Supply enters from bumps on a 50 um pitch over the whole outline, VDD and VSS
+alternating, landing on M9. The top's grid is M9 vertical and M8 horizontal
+straps, with stacked vias down to the partitions' M6 supply pins and to the
+top logic's own M5 and M6 straps. Partitions have M1 and M2 rails with M5
+vertical and M6 horizontal straps, denser over the multiplier band.
+
+The requirement bounds static drop at 3% of 0.7 V per rail at 1.25 times the
+virus power. Drop scales with current, so the bound is 2.4% at the virus
+power itself, which sign-off measures. Drops add across the hierarchy, so we
+give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
+bumps to the partition pins and in its own logic).
+
+Each SRAM counts as 4 mW, the estimate at one access per cycle. Its Liberty
+gives 1.345 pJ on each clock edge, rising and falling, and 0.13 mW of
+leakage, about 3.8 mW at 1.35 GHz with its clock running, so sign-off adds
+only the difference through ``power.macro_mw``. The exact figure is taken from the sign-off power report
+of the partition.
