@@ -1,0 +1,99 @@
+{
+  "top": "tabla_eq",
+  "files": [
+    "rtl/eq_pkg.sv",
+    "rtl/eq_clock_gate.sv",
+    "rtl/eq_sync.sv",
+    "rtl/eq_sine_table.sv",
+    "rtl/eq_fir.sv",
+    "rtl/eq_tap_update.sv",
+    "rtl/eq_error.sv",
+    "rtl/eq_rotator.sv",
+    "rtl/eq_carrier.sv",
+    "rtl/eq_equalizer.sv",
+    "rtl/eq_sram.sv",
+    "rtl/eq_capture.sv",
+    "rtl/eq_demap.sv",
+    "rtl/eq_band_ctrl.sv",
+    "rtl/eq_band.sv",
+    "rtl/eq_reset_sync.sv",
+    "rtl/eq_reset_drain.sv",
+    "rtl/eq_reg_port.sv",
+    "rtl/eq_reg_bridge.sv",
+    "rtl/eq_sequencer.sv",
+    "rtl/eq_lock.sv",
+    "rtl/eq_bist.sv",
+    "rtl/eq_tap.sv",
+    "rtl/eq_spine_stage.sv",
+    "rtl/tabla_eq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.7407,
+      "target_ns": 0.7407
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tabla_eq_tb",
+    "files": [
+      "tb/tabla_eq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/eq_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "eq_band"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/tabla_eq.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

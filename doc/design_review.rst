@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, each
+reviewer working concrete cases through it. A second review of the plan
+followed (rows S1 to S5). Every finding below was fixed in the plan, and the
+last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The spine ran east on M7 over the partitions, but M7 is vertical and
+       the partitions own M1 to M6, so 150 to 300 top nets had about 250 raw
+       tracks and would overflow.
+     - high
+     - A 10 um channel south of the row carries every east-west net of the
+       top on M4 and M6 (about 360 tracks), with a narrow spine.
+     - top global route and congestion map in ``runs/``, floorplan check in CI
+   * - R2
+     - The multi-modulus error in one stage (subtract, 12 x 10 multiply,
+       shift, saturation) needed 700 to 900 ps against about 585 ps.
+     - high
+     - Loop re-budgeted to 14 of 15 cycles with two stages per multiply.
+     - loop latency assertions in the RTL, placed timing at SS
+   * - R3
+     - Registered ``scan_en`` and ``test_mode`` inside the chains would load
+       shifted data, and each band's enable would follow the chain.
+     - high
+     - Clock and scan ports are not registered. ``scan_en`` and
+       ``test_mode`` reach the flops through buffer trees.
+     - scan shift simulation through every chain
+   * - R4
+     - Band 5 leaves reset seven cycles after the top, so a first-cycle
+       acquisition could see a stale done, a read could take an old reply,
+       and BIST done could rise before band 5's flag returned.
+     - high
+     - The top's core logic leaves reset 24 cycles after the synchronizer.
+       Core accesses are held while the core is in reset or draining. BIST
+       done waits for the round trip.
+     - bench runs ``reset_core``, ``reset_reg``, ``reset_tap``, ``bist``
+   * - R5
+     - With only synchronous scan flops the TAP could not reach
+       Test-Logic-Reset with ``tck`` stopped, and a random BIST request could
+       take the SRAMs.
+     - medium
+     - The TAP's state, instruction and request registers reset
+       asynchronously from ``trst_n`` and stay out of the chains.
+     - four-state simulation with ``tck`` stopped, ``reset_tap`` run
+   * - R6
+     - A band without input held up the sequencer, and a window counted in
+       symbols never closed.
+     - medium
+     - Capture gives up after 4,096 cycles. Bands step on their own
+       completion. A 1,024-cycle window with fewer than 512 symbols reports
+       loss of input.
+     - bench run ``noinput``
+   * - R7
+     - An inverted sample word every cycle is a tone that the equalizer fits,
+       after which the arrays stop switching.
+     - medium
+     - Full-scale pseudo-random symbols, inverted on alternate cycles, step
+       held at its largest, replay restarted every 128 cycles.
+     - bench run ``virus`` (toggle rate and error power checks), power ratio
+       in ``runs/``
+   * - R8
+     - Trials shared the step size and updates in flight, so they were not
+       independent.
+     - medium
+     - Each trial drains, then restarts taps, loop and smoother. One to four
+       passes per trial.
+     - bench run ``acq16`` against the model
+   * - R9
+     - A throughput window that included acquisition read about 27 Gb/s.
+     - medium
+     - Only the sustained run prints ``lane_gbps``, over a window that opens
+       once every band is locked.
+     - bench run ``sustained``, goal ``bench_lane_gbps``
+   * - R10
+     - Sending every band's error power each cycle needed about 100 more
+       spine nets.
+     - medium
+     - Each band sends one sum per window on the shared return bus.
+     - MSE checks in the bench
+   * - R11
+     - Two SRAMs side by side with pins west left the east one's pins against
+       the west one's back.
+     - medium
+     - Both SRAMs stacked on the east edge, pins facing west.
+     - floorplan check in CI, partition route
+   * - R12
+     - Rows in the narrow channel got no well taps from the stock step.
+     - medium
+     - Taps placed by script in every channel row.
+     - early sign-off of the top's placed layout in CI
+   * - R13
+     - Adding 4 mW to each SRAM's Liberty power counted it twice.
+     - medium
+     - ``power.macro_mw`` adds only the difference to 4 mW.
+     - partition sign-off power report
+   * - S1
+     - A band turned by 60 degrees settles 90 degrees off, since both the
+       multi-modulus error and the phase detector are blind to a quarter
+       turn, and sends LLRs of the wrong points with good lock status.
+     - high
+     - ``MODE.quadrant`` turns the demapper input by a multiple of 90
+       degrees outside both loops, set by software from FEC
+       synchronization.
+     - bench run ``quadrant`` (all four turns)
+   * - S2
+     - A window sum of band 5 and a read reply of band 1 can need the shared
+       return bus in one cycle, and one would be lost.
+     - high
+     - Each spine stage holds one message of each kind of its own band until
+       a free cycle, and passing traffic goes first.
+     - bench run ``collide``, overwrite assertion in the spine stage
+   * - S3
+     - A trial with every output in the innermost region has a small
+       region-based cost and could beat a converged trial.
+     - high
+     - The trial cost uses one fixed modulus per constellation.
+     - bench run ``acq16`` with a low-gain starting set
+   * - S4
+     - A window during replay can cross the lock threshold, so the band is
+       marked locked and left in blind mode after resume.
+     - medium
+     - Lock is cleared at acquisition start, and only windows that begin
+       after resume count.
+     - bench run ``lockreplay``
+   * - S5
+     - With 600 valid symbols in 1,024 cycles the window sum falls by 40%
+       and the band locks falsely.
+     - medium
+     - Windows count 1,024 valid symbols. A separate cycle window keeps the
+       loss-of-input rule.
+     - bench run ``noinput``

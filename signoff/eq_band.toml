@@ -1,0 +1,35 @@
+include = "signoff/eq_band.limits.toml"
+design = "designs/eq_band.json"
+
+[files]
+synth = "build/eq_band/synth.v"
+def = "build/eq_band/final.def"
+gds = "build/eq_band/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eq_band.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eq_band.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/eq_band.mbist.sdc"]
+
+# our own model writes words as given, and plants a fault on request
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+[power]
+# brings each SRAM from its Liberty's 3.76 mW (1.345 pJ on both clock edges
+# at 1.35 GHz plus 0.13 mW leakage) to the 4 mW estimate
+macro_mw = { fakeram_256x64 = 0.24 }

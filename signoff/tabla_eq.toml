@@ -1,0 +1,44 @@
+include = "signoff/tabla_eq.limits.toml"
+design = "designs/tabla_eq.json"
+
+[files]
+synth = "build/tabla_eq/synth.v"
+def = "build/tabla_eq/final.def"
+gds = "build/tabla_eq/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tabla_eq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tabla_eq.shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tabla_eq.mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "eq_band"
+lef = "build/eq_band/views/eq_band.lef"
+gds = "build/eq_band/final.gds"
+lib = { slow = "build/eq_band/views/eq_band_SS.lib", fast = "build/eq_band/views/eq_band_FF.lib", typical = "build/eq_band/views/eq_band_TT.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added after synthesis"
+
+# register port request and write data, held stable while the request level crosses
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_rst_n", "trst_n"]
+reason = "asynchronous resets from outside pins, released through synchronizers"
+
+[power]
+macro_mw = { fakeram_256x64 = 0.24 }
