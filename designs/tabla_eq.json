@@ -24,6 +24,7 @@
     "rtl/eq_lock.sv",
     "rtl/eq_bist.sv",
     "rtl/eq_tap.sv",
+    "rtl/eq_spine_arbiter.sv",
     "rtl/eq_spine_stage.sv",
     "rtl/tabla_eq.sv"
   ],

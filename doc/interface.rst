@@ -157,9 +157,9 @@ once ``reg_ack`` is low. Every access, top register or band register, is
 acknowledged exactly once. An access to an unmapped address is acknowledged,
 reads zero and writes nothing.
 
-A top register access takes about 12 ``reg_clk`` cycles from ``reg_req`` to
+A top register access takes 7 ``reg_clk`` cycles from ``reg_req`` to
 ``reg_ack``. A band register access adds the spine's round trip, under
-30 core cycles.
+30 core cycles, for 8 to 10 ``reg_clk`` cycles in all.
 
 Register map
 ~~~~~~~~~~~~
@@ -503,7 +503,7 @@ Stage b takes a message addressed to band b off the bus and drives that
 band's ``cfg_`` or ``acq_`` port. BIST fields go to every band.
 
 The westbound bus carries a valid bit, the band, the kind and 32 bits of data
-(37 bits), and a 12-bit BIST fail vector, to which each stage adds its band's
+(39 bits), and a 12-bit BIST fail vector, to which each stage adds its band's
 two flags. Passing traffic goes first. A stage holds one message of each kind
 from its own band and sends the oldest kind first (read reply, step done,
 loss of input, window sum) in a cycle when nothing passes.
@@ -516,7 +516,14 @@ Pipeline latencies
 
    * - Path
      - Cycles of ``clk``
-   * - ``smp_bN_data`` sampled to ``llr_bN_data`` out (live mode)
-     - LLR_LATENCY (set by the RTL, see ``rtl/eq_pkg.sv``)
-   * - ``cfg_`` request sampled to ``sts_`` read reply
-     - READ_LATENCY (set by the RTL)
+   * - ``smp_valid`` at the partition's input pin to ``llr_valid`` at its
+       output pin (live mode)
+     - 11
+   * - ``cfg_valid`` at the partition's input pin to the read reply's
+       ``sts_valid`` at its output pin
+     - 3
+   * - BIST operation at the partition's input pin to ``bist_fail``
+     - 4
+
+The sample and LLR ports of the top connect straight to the partition's pins,
+so the first figure also holds from ``smp_bN_valid`` to ``llr_bN_valid``.

@@ -408,14 +408,17 @@ and 01, and the LLR2 fields are zero.
 Acquisition
 ~~~~~~~~~~~
 
-Acquisition follows the reference method of initial tap setup from several
-starting conditions (Liu et al., "Initial Tap Setup of Constant Modulus
-Algorithm for Polarization De-multiplexing", section III) and its comparison
-of convergence from different starts (Johannisson et al., "Convergence
-Comparison of the CMA and ICA for Blind Polarization Demultiplexing", section
-IV). A band captures 1,024 symbols, replays them once from each of three
-starting tap sets, and keeps the adapted taps of the trial with the lowest
-modulus cost.
+Acquisition follows the reference documents on the choice of initial taps
+(Liu et al., "Initial Tap Setup of Constant Modulus Algorithm for
+Polarization De-multiplexing in Optical Coherent Receivers", section 3) and
+on convergence from independent starting points (Johannisson et al.,
+"Convergence Comparison of the CMA and ICA for Blind Polarization
+Demultiplexing", section VIII). A band captures 1,024 symbols, replays them
+once or more from each of three starting tap sets, and keeps the adapted taps
+of the trial with the lowest modulus cost. The step size that falls with the
+smoothed error follows Di et al., "Adaptive Step-Size Constant-Modulus
+Algorithm for High-Speed Optical Coherent Communication System", section
+2.2, in a form of four fixed steps that suits the hardware.
 
 1. ``CAPTURE``: the band writes the next 1,024 valid symbols into the SRAMs,
    two symbols per 64-bit word (the earlier in bits 31:0), even words in
@@ -436,6 +439,13 @@ modulus cost.
    the loop and smoother restart as for a trial.
 4. ``RESUME``: the live stream returns in blind mode, with adaptation on and
    the LLRs valid.
+
+Tokens reach the equalizer only from the replay and, after ``RESUME``, from
+the live input, and every such token adapts. Before the first acquisition,
+during capture, drains and the gap before ``RESUME`` the equalizer gets no
+input and its LLRs are not valid. Every accepted step command clears the live
+and decision-directed flags, and ``RESUME`` sets live again, so a band always
+resumes in blind mode.
 
 Each step sends an acquisition-done message, and the sequencer sends the next
 step when it sees it. One acquisition with one pass per trial takes about
