@@ -234,6 +234,11 @@ The step index follows a smoothed error magnitude. For every valid symbol,
 restart. ``m`` is 0 while ``h >= STEP_T0``, 1 while ``h >= STEP_T1``, 2 while
 ``h >= STEP_T2`` and 3 below. The test bit ``MODE.step_hold`` holds ``m`` at 0.
 
+The error power ``(zI - dI)^2 + (zQ - dQ)^2`` and the trial cost term of a
+token are formed in the two cycles after the slicer, beside the error
+product, and reach the band control at ``t + 8``. They feed neither loop, and
+two squares and a sum do not fit in the slicer's cycle.
+
 The de-rotation uses the same coefficient as the symbol's rotation:
 ``uI = sat_12((eI c - eQ s + 128) >> 8)`` and
 ``uQ = sat_12((eQ c + eI s + 128) >> 8)``.
@@ -258,6 +263,14 @@ A restart (at each trial and at the load of the best taps) loads the taps,
 clears the delay line, the NCO phase and the loop integrator, and sets the
 smoother to 4095 (the largest step). The band control starts it only after
 the pipeline has drained, so no token is in flight.
+
+A restart in the same cycle as a token clears the delay line before the
+token shifts in, and wins over any tap, smoother or loop update landing in
+that cycle. After ``rst_n`` the taps are zero, the coefficient is (256, 0),
+the phase and integrator are zero and the smoother is at 4095. In the carrier
+loop the phase detector holds on an invalid token, the filter moves only for
+a valid token in the detector register, and the NCO adds only for a valid
+token in the filter register. Only the low 16 bits of ``f`` reach the phase.
 
 Order of updates
 ~~~~~~~~~~~~~~~~

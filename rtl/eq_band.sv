@@ -81,7 +81,8 @@ module eq_band import eq_pkg::*; #(
   logic [NUM_TAPS*32-1:0] load_taps;
   logic [NUM_TAPS*32-1:0] taps;
   logic        eq_out_valid;
-  logic        eq_out_cost;
+  logic        eq_stat_valid;
+  logic        eq_stat_cost;
   logic signed [9:0] eq_out_z_i;
   logic signed [9:0] eq_out_z_q;
   logic [19:0] eq_out_error_power;
@@ -192,9 +193,10 @@ module eq_band import eq_pkg::*; #(
     .load_taps       (load_taps),
     .taps            (taps),
     .out_valid       (eq_out_valid),
-    .out_cost        (eq_out_cost),
     .out_z_i         (eq_out_z_i),
     .out_z_q         (eq_out_z_q),
+    .stat_valid      (eq_stat_valid),
+    .stat_cost       (eq_stat_cost),
     .out_error_power (eq_out_error_power),
     .out_cost_term   (eq_out_cost_term)
   );
@@ -238,8 +240,8 @@ module eq_band import eq_pkg::*; #(
     .dd_mode        (dd_mode),
     .step_hold      (step_hold),
     .quadrant       (quadrant),
-    .eq_valid       (eq_out_valid),
-    .eq_cost        (eq_out_cost),
+    .eq_valid       (eq_stat_valid),
+    .eq_cost        (eq_stat_cost),
     .eq_error_power (eq_out_error_power),
     .eq_cost_term   (eq_out_cost_term),
     .msg_valid      (msg_valid),
