@@ -63,7 +63,9 @@ asynchronously, as IEEE 1149.1 requires, even with ``tck`` stopped.
 
 The synchronized core reset travels east along the spine, one register per
 band, and reaches ``u_bandN`` as its ``rst_n`` N + 1 cycles after the top's
-synchronizer. Inside the partition the reset is synchronous. The top's own
+synchronizer. The partition registers it once more at its boundary, because
+it fans out to every flop inside, so band N leaves reset N + 2 cycles after
+the synchronizer. Inside the partition the reset is synchronous. The top's own
 core logic (sequencer, MSE and lock, BIST controller, the core side of the
 register bridge) is held in reset by a drain counter for 24 cycles after the
 synchronizer releases, so it leaves reset at least 16 cycles after ``u_band5``

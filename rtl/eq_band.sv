@@ -95,11 +95,19 @@ module eq_band import eq_pkg::*; #(
   logic [31:0] msg_data;
 
   assign test_enable = test_mode | scan_en;
+
+  // The reset pin comes from a spine register in the channel and fans out to
+  // every flop here, so we register it once at the boundary like the others.
+  logic band_rst_n;
+
+  always_ff @(posedge clk) begin
+    band_rst_n <= rst_n;
+  end
   assign scan_out = '0;
 
   // input boundary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!band_rst_n) begin
       smp_data_q <= '0;
       smp_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
@@ -134,7 +142,7 @@ module eq_band import eq_pkg::*; #(
 
   eq_capture u_capture (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (band_rst_n),
     .smp_valid      (smp_valid_q),
     .smp_data       (smp_data_q),
     .live           (live),
@@ -159,7 +167,7 @@ module eq_band import eq_pkg::*; #(
   for (genvar m = 0; m < 2; m++) begin : g_sram
     eq_sram u_sram (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (band_rst_n),
       .test_enable  (test_enable),
       .access       (ram_access[m]),
       .write        (ram_write),
@@ -180,7 +188,7 @@ module eq_band import eq_pkg::*; #(
     .NUM_TAPS (NUM_TAPS)
   ) u_equalizer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (band_rst_n),
     .test_enable     (test_enable),
     .in_valid        (eq_in_valid),
     .in_samples      (eq_in_samples),
@@ -203,7 +211,7 @@ module eq_band import eq_pkg::*; #(
 
   eq_demap u_demap (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (band_rst_n),
     .qam16     (qam16),
     .quadrant  (quadrant),
     .in_valid  (eq_out_valid & live),
@@ -217,7 +225,7 @@ module eq_band import eq_pkg::*; #(
     .NUM_TAPS (NUM_TAPS)
   ) u_ctrl (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (band_rst_n),
     .test_enable    (test_enable),
     .cfg_valid      (cfg_valid_q),
     .cfg_we         (cfg_we_q),
@@ -251,7 +259,7 @@ module eq_band import eq_pkg::*; #(
 
   // output boundary
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!band_rst_n) begin
       llr_valid <= 1'b0;
       llr_data <= '0;
       sts_valid <= 1'b0;
@@ -271,11 +279,11 @@ module eq_band import eq_pkg::*; #(
   // An update lands on the taps 14 cycles after its token enters the delay
   // line, so a restart needs that many quiet cycles before it. The look-back
   // is longer than the simulator likes, but it runs only in assertions.
-  assert property (@(posedge clk) disable iff (!rst_n) !(restart && eq_in_valid));
+  assert property (@(posedge clk) disable iff (!band_rst_n) !(restart && eq_in_valid));
 
   /* verilator lint_off TICKCOUNT */
   for (genvar d = 1; d < 15; d++) begin : g_drained
-    assert property (@(posedge clk) disable iff (!rst_n) !(restart && $past(eq_in_valid, d)));
+    assert property (@(posedge clk) disable iff (!band_rst_n) !(restart && $past(eq_in_valid, d)));
   end
   /* verilator lint_on TICKCOUNT */
 

@@ -1,7 +1,7 @@
 package eq_pkg;
 
   // band sizing
-  localparam int NUM_TAPS_DEFAULT = 5;
+  localparam int NUM_TAPS_DEFAULT = 7;
 
   // number formats
   localparam int SAMPLE_W = 8;

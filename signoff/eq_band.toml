@@ -18,6 +18,38 @@ sdc = ["constraints/eq_band.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/eq_band.mbist.sdc"]
 
+# The partition's port budgets are its own. Sample and LLR pins abut the
+# top's ports and take the top's budgets; every other functional pin faces a
+# spine register in the channel and gets half a period each way.
+[[timing.port]]
+name = ["smp_*"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["llr_*"]
+output_ns = [0.0, 0.330]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "acq_*", "bist_en", "bist_valid", "bist_we", "bist_data", "bist_addr", "bist_clear", "scan_in"]
+input_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["sts_*", "bist_fail", "scan_out"]
+output_ns = [0.0, 0.370]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
 # our own model writes words as given, and plants a fault on request
 [[macro]]
 name = "fakeram_256x64"
