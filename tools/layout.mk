@@ -1,0 +1,101 @@
+# Layout through placement: floorplan-<level>, place-<level>, early-<level>
+
+LAYOUT_THREADS ?= 8
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PICTURE_WIDTH ?= 1600
+
+layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+layout_lefs_eq_band = $(layout_lefs) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+layout_lefs_tabla_eq = $(layout_lefs) build/eq_band/views/eq_band.lef
+layout_views = build/eq_band/views/eq_band.lef $(foreach corner,SS FF TT,build/eq_band/views/eq_band_$(corner).lib)
+
+layout_common = flow/read_design.tcl flow/settings_common.tcl
+layout_sdc = constraints/$(1).func.sdc constraints/$(1).common.sdc
+
+# One laypnr run of a stage script, 8 threads at most, log beside its output.
+layout_run = LEVEL=$(1) THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NETLIST=build/$(1)/synth.v SDC=constraints/$(1).func.sdc \
+  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit $(2) > build/$(1)/$(3).log 2>&1 \
+  || { tail -n 30 build/$(1)/$(3).log; exit 1; }
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on new content, not on a new date.
+define layout_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out layout-force,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+layout-force:
+
+.PRECIOUS: build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp build/%/abstract.stamp \
+  build/%/floorplan.def build/%/pdn.def build/%/placed.def
+
+# floorplan, pins, taps and scan flops
+build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tcl \
+    flow/taps.tcl flow/scan_cells.tcl flow/scan_swap.tcl $(layout_common) \
+    build/%/synth.v constraints/%.func.sdc constraints/%.common.sdc layout-force
+	$(layout_stamp)
+
+build/tabla_eq/floorplan.stamp: $(layout_views)
+
+build/%/floorplan.def: build/%/floorplan.stamp
+	$(call layout_run,$*,flow/floorplan_$*.tcl,floorplan)
+
+# power grid
+build/%/pdn.stamp: flow/pdn_%.tcl flow/settings_%.tcl $(layout_common) build/%/floorplan.def layout-force
+	$(layout_stamp)
+
+build/%/pdn.def: build/%/pdn.stamp
+	$(call layout_run,$*,flow/pdn_$*.tcl,pdn)
+
+# global placement, repair, detailed placement and placed timing
+build/%/place.stamp: flow/place.tcl flow/report_timing.tcl flow/settings_%.tcl $(layout_common) \
+    build/%/pdn.def layout-force
+	$(layout_stamp)
+
+build/%/placed.def: build/%/place.stamp
+	$(call layout_run,$*,flow/place.tcl,place)
+
+# partition views for the top, one corner a session
+build/eq_band/abstract.stamp: flow/abstract.tcl $(layout_common) build/eq_band/placed.def layout-force
+	$(layout_stamp)
+
+$(layout_views) &: build/eq_band/abstract.stamp
+	mkdir -p build/eq_band/views
+	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout_run,eq_band,flow/abstract.tcl,abstract_$(corner)) &&) true
+
+views-eq_band: $(layout_views)
+
+# checks and picture of a placed level
+build/%/vt_mix.rpt: build/%/placed.def scripts/vt_mix.tcl
+	CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/vt_mix.tcl > build/$*/vt_mix.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+build/%/check_floorplan.rpt: build/%/placed.def scripts/check_floorplan.tcl flow/settings_%.tcl \
+    signoff/%.limits.toml
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+build/%/placed.png: build/%/placed.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(layout_lefs_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_splash -threads 1 -exit scripts/picture.tcl \
+	  > build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
+
+.PHONY: views-eq_band floorplan-eq_band floorplan-tabla_eq place-eq_band place-tabla_eq early-eq_band early-tabla_eq
+
+floorplan-eq_band floorplan-tabla_eq: floorplan-%: build/%/pdn.def
+	@echo "$*: build/$*/floorplan.def build/$*/pdn.def"
+
+place-eq_band place-tabla_eq: place-%: build/%/placed.def build/%/vt_mix.rpt build/%/check_floorplan.rpt build/%/placed.png
+	@cat build/$*/placed_timing.rpt build/$*/vt_mix.rpt build/$*/check_floorplan.rpt
+
+early-eq_band early-tabla_eq: early-%: build/%/placed.def signoff/%.toml
+	signoff run signoff/$*.toml --early build/$*/placed.def
