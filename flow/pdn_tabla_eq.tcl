@@ -1,0 +1,79 @@
+set stage_input build/$::env(LEVEL)/floorplan.odb
+source flow/read_design.tcl
+
+# supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# partition supply pins
+proc pin_centers {master net} {
+  set centers {}
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend centers [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer $centers]
+}
+set partition [[ord::get_db] findMaster $partition_master]
+set power_centers [pin_centers $partition VDD]
+set ground_centers [pin_centers $partition VSS]
+set partition_y [lindex [[$block findInst [lindex [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq $partition_master ? [$inst getName] : [continue]}
+}]] 0]] getLocation] 1]
+set core_bottom [[$block getCoreArea] yMin]
+
+# The M8 straps lie right over the partitions' lowest regular VDD pin and the
+# VSS pin of the next pair, every 10.8 um. Both run the same way as the M6
+# pins, so the stacked vias land along their whole length.
+set m8_width 1.6
+set power_center [expr {$partition_y + [lindex $power_centers 0] - $core_bottom}]
+set pair_step [expr {int(round($strap_pitch_m6 * $micron))}]
+set ground_center [expr {$power_center + $pair_step - int(round(0.384 * $micron))}]
+if {[lsearch -exact $ground_centers [expr {$ground_center - $partition_y + $core_bottom}]] < 0} {
+  error "no partition VSS pin under the planned M8 strap"
+}
+set m8_pitch [expr {int(round($strap_pitch_m8 * $micron))}]
+set m8_offset [expr {($power_center % $m8_pitch) / double($micron)}]
+set m8_spacing [expr {($ground_center - $power_center) / double($micron) - $m8_width}]
+
+# The top's own M6 straps follow the partitions' regular ones, VSS first.
+# Offsets place a strap's centre line.
+set m6_offset [expr {(($power_center - int(round(0.384 * $micron))) % $pair_step) / double($micron)}]
+
+# top logic rails and straps
+define_pdn_grid -name core -voltage_domains Core -pins $pdn_top_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset $m6_offset \
+  -starts_with GROUND
+
+# M8 and M9 over the whole strip
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch_m8 \
+  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch $strap_pitch_m9 -offset 1.0
+
+# Above M6 the kit's spacing rules want vias farther apart than pdngen's
+# default arrays place them.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_master \
+  -halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
+add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/pdn.odb
+write_def $build/pdn.def

@@ -1,0 +1,290 @@
+set level $::env(LEVEL)
+source flow/settings_$level.tcl
+foreach lef [split $::env(CHECK_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set failures 0
+set report [open $::env(CHECK_REPORT) w]
+
+proc check {name ok detail} {
+  puts $::report [format "%-4s %-28s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+proc um {value} {
+  return [expr {$value / double($::micron)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+set taps {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } elseif {$type eq "CORE_WELLTAP"} {
+    lappend taps $inst
+  } else {
+    lappend cells $inst
+  }
+}
+set by_name [dict create]
+foreach macro $macros {
+  dict set by_name [$macro getName] $macro
+}
+set macros [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+
+# utilization
+set cell_area 0.0
+foreach inst [concat $cells $taps] {
+  set box [$inst getBBox]
+  set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {$level eq "eq_band"} {
+  check utilization [expr {$utilization >= 0.60 && $utilization <= 0.75}] \
+    [format "%.1f%% (cells, taps and SRAMs over the core; 63%% at the floorplan, 75%% at most placed)" [expr {100 * $utilization}]]
+} else {
+  check utilization [expr {$utilization <= 0.95}] [format "%.1f%% with the partitions" [expr {100 * $utilization}]]
+}
+
+# keep-outs around macros
+set crowded 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set left [expr {[$box xMin] - int($row_halo_x * $micron)}]
+  set right [expr {[$box xMax] + int($row_halo_x * $micron)}]
+  set bottom [expr {[$box yMin] - int($row_halo_y * $micron)}]
+  set top [expr {[$box yMax] + int($row_halo_y * $micron)}]
+  foreach inst $cells {
+    set cell [$inst getBBox]
+    if {[$cell xMax] > $left && [$cell xMin] < $right && [$cell yMax] > $bottom && [$cell yMin] < $top} {
+      incr crowded
+    }
+  }
+}
+check keep-outs [expr {$crowded == 0}] "$crowded cells inside a macro's halo ($row_halo_x x $row_halo_y um)"
+
+# pin sides by prefix
+proc pin_side {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  return inside
+}
+proc pin_x {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set side [pin_side $bterm]
+  set want ""
+  set span {}
+  if {$level eq "eq_band"} {
+    foreach pattern $pins_north {
+      if {[string match $pattern $name]} { set want north }
+    }
+    foreach pattern $pins_south {
+      if {[string match $pattern $name]} { set want south }
+    }
+  } else {
+    foreach pattern $pins_west {
+      if {[string match $pattern $name]} { set want west }
+    }
+    if {[regexp {^(smp|llr)_b([0-9])_} $name -> kind band]} {
+      set want [expr {$kind eq "smp" ? "north" : "south"}]
+      set partition [[$block findInst u_band$band] getBBox]
+      set span [list [$partition xMin] [$partition xMax]]
+    }
+  }
+  if {$side ne $want || ($span ne {} && ([pin_x $bterm] < [lindex $span 0] || [pin_x $bterm] > [lindex $span 1]))} {
+    lappend misplaced "$name ($side, want [expr {$want eq {} ? {none} : $want}])"
+  }
+}
+check "pin sides" [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# macro orientation and position
+if {$level eq "eq_band"} {
+  set sram_ok [expr {[llength $macros] == 2}]
+  set detail "[llength $macros] SRAMs"
+  set tolerance [expr {int(0.05 * $micron)}]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set west_pins 1
+    foreach mterm [[$macro getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        foreach mpin [$mterm getMPins] {
+          foreach shape [$mpin getGeometry] {
+            if {[$shape xMin] != 0} { set west_pins 0 }
+          }
+        }
+      }
+    }
+    set flush_east [expr {abs([$box xMax] - [$core xMax]) <= $tolerance}]
+    set flush_edge [expr {abs([$box yMax] - [$core yMax]) <= $tolerance || abs([$box yMin] - [$core yMin]) <= $tolerance}]
+    set facing [expr {[$macro getOrient] eq "R0" && $west_pins}]
+    if {!($flush_east && $flush_edge && $facing)} {
+      set sram_ok 0
+    }
+    append detail ", [$macro getName] [$macro getOrient] at ([format %.3f [um [$box xMin]]] [format %.3f [um [$box yMin]]])"
+  }
+  set first [[lindex $macros 0] getBBox]
+  set second [[lindex $macros 1] getBBox]
+  if {[$first xMin] != [$second xMin]} {
+    set sram_ok 0
+  }
+  check "SRAMs stacked, east edge" $sram_ok "$detail; pins face west, flush with the core"
+} else {
+  set row_ok 1
+  set detail ""
+  set previous ""
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$macro getOrient] ne "R0"} { set row_ok 0 }
+    if {$previous ne ""} {
+      set gap [um [expr {[$box xMin] - [$previous xMax]}]]
+      if {abs($gap - $partition_gap) > 0.01 || [$box yMin] != [$previous yMin]} { set row_ok 0 }
+      append detail [format " %.3f" $gap]
+    }
+    set previous $box
+  }
+  check "partition row" $row_ok "[llength $macros] copies in R0, gaps$detail um"
+  set west [um [[[lindex $macros 0] getBBox] xMin]]
+  check "west block" [expr {$west >= 45.0 && $west <= 50.0}] [format "%.3f um" $west]
+  set channel [um [expr {[[[lindex $macros 0] getBBox] yMin] - [$die yMin]}]]
+  set tracks [expr {int($channel / 0.048) + int($channel / 0.064)}]
+  check "channel width" [expr {$channel >= 10.0 && $tracks >= 360}] [format "%.3f um, %d tracks on M4 and M6" $channel $tracks]
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  check "strip" [expr {$ratio >= 5.5 && $ratio <= 6.5}] [format "%.2f : 1" $ratio]
+}
+
+# routing layers
+set limits [read [open signoff/$level.limits.toml]]
+regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer
+regexp {top_supply_layer\s*=\s*"(M[0-9])"} $limits -> top_supply_layer
+set signal_top [lindex [split $signal_layers -] 1]
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $top_supply_layer : $top_layer}]
+      if {[string range $layer 1 end] > [string range $limit 1 end]} {
+        lappend high_pins "[$bterm getName] $layer"
+      }
+    }
+  }
+}
+set high_supply 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { continue }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [string match M* [$layer getName]] && [string range [$layer getName] 1 end] > [string range $top_supply_layer 1 end]} {
+        incr high_supply
+      }
+    }
+  }
+}
+check "routing layers" [expr {$signal_top eq $top_layer && [llength $high_pins] == 0 && $high_supply == 0}] \
+  "signal $signal_layers against $top_layer, supply to $top_supply_layer, [llength [lsort -unique $high_pins]] pins and $high_supply supply shapes above"
+
+# taps
+set taps_by_row [dict create]
+foreach tap $taps {
+  set box [$tap getBBox]
+  dict lappend taps_by_row [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set far 0
+set reach [expr {$tap_reach * $micron}]
+foreach inst $cells {
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest 1e12
+  if {[dict exists $taps_by_row [$box yMin]]} {
+    foreach x [dict get $taps_by_row [$box yMin]] {
+      set nearest [expr {min($nearest, abs($x - $center))}]
+    }
+  }
+  if {$nearest > $reach} {
+    incr far
+  }
+}
+check "tap distance" [expr {$far == 0}] "$far cells farther than $tap_reach um from a tap in their row"
+
+# scan
+set plain {}
+set scan_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  } elseif {[regexp {^DFF[HL]Q} $master]} {
+    set kept 0
+    foreach pattern $scan_exclude {
+      if {[string match $pattern [$inst getName]]} { set kept 1 }
+    }
+    if {!$kept} { lappend plain [$inst getName] }
+  }
+}
+check "scan flops" [expr {[llength $plain] == 0 && $scan_flops > 0}] \
+  "$scan_flops scan flops, [llength $plain] plain flops outside the kept list [lrange $plain 0 2]"
+
+# Walk from the scan enable pin through buffers and inverters only; every
+# scan flop's SE must be reached so, never through a register.
+set reached 0
+set frontier [list [[$block findBTerm $scan_enable_port] getNet]]
+set buffers 0
+set direct [llength [[lindex $frontier 0] getITerms]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+check "scan enable tree" [expr {$reached == $scan_flops && $buffers > 0 && $direct <= 32}] \
+  "$reached of $scan_flops SE pins through $buffers buffers, $direct loads on the pin net"
+
+close $report
+puts [read [open $::env(CHECK_REPORT)]]
+if {$failures > 0} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}

@@ -1,0 +1,4 @@
+`verilator_config
+lint_off -rule DECLFILENAME -file "*asap7_icg.v"
+lint_off -rule LATCH -file "*asap7_icg.v"
+lint_off -rule UNUSEDPARAM -file "*eq_pkg.sv"
