@@ -35,11 +35,11 @@ synth_control_rule_tabla_eq = off
 
 synth-force:
 
-.PHONY: synth-force $(addprefix synth-,$(synth_levels)) $(addprefix eqcheck-,$(synth_levels))
+.PHONY: synth-force $(addprefix synth-,$(synth_levels)) $(addprefix equiv-,$(synth_levels))
 .PRECIOUS: build/%/synth.v build/%/syn/inputs.stamp build/%/syn/eqcheck.yaml
 
 $(addprefix synth-,$(synth_levels)): synth-%: build/%/synth.v
-$(addprefix eqcheck-,$(synth_levels)): eqcheck-%: build/%/syn/eqcheck.pass
+$(addprefix equiv-,$(synth_levels)): equiv-%: build/%/syn/eqcheck.pass
 
 # The stamp holds a hash of everything that synthesis reads, and is
 # rewritten only when that changes, so a new date alone reruns nothing.
