@@ -12,7 +12,7 @@ include tools/layout.mk
 help:
 	@echo "make ci         landing checks (README)"
 	@echo "make lint       RTL lint"
-	@echo "make synth-LEVEL, place-LEVEL, early-LEVEL, eqcheck-LEVEL"
+	@echo "make synth-LEVEL, place-LEVEL, early-LEVEL, equiv-LEVEL"
 
 # RTL lint, with waivers only for the simulation model of the ICG cell and the
 # package constants that one level does not use
