@@ -240,7 +240,8 @@ band 0 up, each after the previous one has finished.
      - ``MODE``
      - RW
      - 0
-     - [0] 16-QAM, [2:1] passes per trial minus one, [3] step hold, [5:4] quadrant
+     - [0] 16-QAM, [2:1] passes per trial minus one, [3] step hold, [5:4]
+       quadrant, [6] short trials (test)
    * - 0x01
      - ``STATUS``
      - RO
@@ -276,6 +277,12 @@ band 0 up, each after the previous one has finished.
      - RO
      - 0
      - live tap k: [15:0] I, [31:16] Q
+
+``MODE.step_hold`` and ``MODE.short_trials`` are test bits for the power
+virus. With short trials set, a trial pauses its replay after every 128
+symbols, waits 20 cycles for the pipeline to drain, and restarts from its
+starting set (taps, loop and smoother), so the adaptation never settles. The
+costs of such trials mean nothing.
 
 Taps k at or above ``NUM_TAPS`` read zero and ignore writes. The starting sets
 reset to a single tap of gain one (4096) at the centre position

@@ -373,8 +373,8 @@ The carrier-phase loop runs from the rotator's coefficient register (cycle
      - ``c + 9``
 
 The loop filter keeps a 20-bit integrator,
-``i = sat_20(i + (pd >> LOOP_KI))``, and sends
-``f = (pd >> LOOP_KP) + i`` to the NCO, which adds it to the 16-bit phase
+``i = sat_20(i + ((pd + 2^(LOOP_KI - 1)) >> LOOP_KI))``, and sends
+``f = (pd >> LOOP_KP) + i``, with the new ``i``, to the NCO, which adds it to the 16-bit phase
 modulo one turn. The table turns the top 10 bits of the phase into ``c`` and
 ``s`` from a 256-entry quarter-wave table. The phase detector, filter and
 NCO only move on valid tokens.
@@ -484,8 +484,9 @@ The band sums the error power ``(zI - dI)^2 + (zQ - dQ)^2`` over windows of
 1,024 valid symbols (32-bit saturating), so that missing samples do not lower
 the result, and sends each sum to the top. A window that began before the
 last ``RESUME`` is marked as not live, and the top ignores it for lock. A
-separate counter counts windows of 1,024 cycles. One with fewer than 512
-valid symbols in live mode sends a loss-of-input message, which forces the
+separate counter counts windows of 1,024 cycles from ``RESUME`` on, so a
+window never spans acquisition. One with fewer than 512 valid symbols sends
+a loss-of-input message, which forces the
 band out of lock and sets its loss-of-input status.
 
 The top level
@@ -596,6 +597,23 @@ virus power. Drop scales with current, so the bound is 2.4% at the virus
 power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
+
+Two bench runs give the activity for power. The sustained run carries
+64-QAM traffic on all six bands once they are locked, and its window is the
+one over which it measures ``lane_gbps``. The virus keeps every band adapting
+at once on maximum-toggle samples: full-scale pseudo-random symbols with the
+whole sample word inverted on alternate cycles, the step held at its largest
+(``MODE.step_hold``) and a trial restarted every 128 symbols
+(``MODE.short_trials``), with four passes per trial so that replay runs for
+most of the run. An inverted word on every cycle alone would be a tone that
+the equalizer fits within a few hundred symbols, after which the error and
+update arrays stop switching. The bench checks that at least 75% of the
+sample bits toggle each cycle and that the error power stays at its
+acquisition level. Each run prints the window that power is taken over
+(``FIGURE power_from_ns`` and ``power_to_ns``). The virus's switching power
+must be at least 1.3 times the sustained run's. At the top, each partition
+counts with its own run's power, so the ratio is six times the partition's
+figure plus the top's own, for each workload.
 
 Each SRAM counts as 4 mW, the estimate at one access per cycle. Its Liberty
 gives 1.345 pJ on each clock edge, rising and falling, and 0.13 mW of

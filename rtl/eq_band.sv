@@ -61,6 +61,8 @@ module eq_band import eq_pkg::*; #(
   logic        capture_done;
   logic        capture_loss;
   logic        replay_done;
+  logic        replay_restart;
+  logic        short_trials;
 
   logic [1:0]  ram_access;
   logic        ram_write;
@@ -149,9 +151,11 @@ module eq_band import eq_pkg::*; #(
     .capture_start  (capture_start),
     .replay_start   (replay_start),
     .replay_passes  (replay_passes),
+    .short_trials   (short_trials),
     .capture_done   (capture_done),
     .capture_loss   (capture_loss),
     .replay_done    (replay_done),
+    .replay_restart (replay_restart),
     .ram_access     (ram_access),
     .ram_write      (ram_write),
     .ram_addr       (ram_addr),
@@ -237,6 +241,8 @@ module eq_band import eq_pkg::*; #(
     .capture_start  (capture_start),
     .replay_start   (replay_start),
     .replay_passes  (replay_passes),
+    .replay_restart (replay_restart),
+    .short_trials   (short_trials),
     .live           (live),
     .capture_done   (capture_done),
     .capture_loss   (capture_loss),
@@ -279,11 +285,11 @@ module eq_band import eq_pkg::*; #(
   // An update lands on the taps 14 cycles after its token enters the delay
   // line, so a restart needs that many quiet cycles before it. The look-back
   // is longer than the simulator likes, but it runs only in assertions.
-  assert property (@(posedge clk) disable iff (!band_rst_n) !(restart && eq_in_valid));
+  assert property (@(posedge clk) disable iff (band_rst_n !== 1'b1) !(restart && eq_in_valid));
 
   /* verilator lint_off TICKCOUNT */
   for (genvar d = 1; d < 15; d++) begin : g_drained
-    assert property (@(posedge clk) disable iff (!band_rst_n) !(restart && $past(eq_in_valid, d)));
+    assert property (@(posedge clk) disable iff (band_rst_n !== 1'b1) !(restart && $past(eq_in_valid, d)));
   end
   /* verilator lint_on TICKCOUNT */
 

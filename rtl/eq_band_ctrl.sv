@@ -25,6 +25,8 @@ module eq_band_ctrl import eq_pkg::*; #(
   input  logic                    capture_done,
   input  logic                    capture_loss,
   input  logic                    replay_done,
+  input  logic                    replay_restart,
+  output logic                    short_trials,
 
   output logic                    restart,
   output logic [NUM_TAPS*32-1:0]  load_taps,
@@ -61,7 +63,7 @@ module eq_band_ctrl import eq_pkg::*; #(
   logic        drain_end;
   logic [1:0]  best_set;
   logic        loss;
-  logic [5:0]  mode;
+  logic [6:0]  mode;
 
   logic        command;
   logic        step_command;
@@ -120,13 +122,14 @@ module eq_band_ctrl import eq_pkg::*; #(
     if (!rst_n) begin
       mode <= '0;
     end else if (cfg_write && cfg_addr == BREG_MODE) begin
-      mode <= cfg_wdata[5:0];
+      mode <= cfg_wdata[6:0];
     end
   end
 
   assign qam16 = mode[0];
   assign step_hold = mode[3];
   assign quadrant = mode[5:4];
+  assign short_trials = mode[6];
 
   // starting sets, one gated word per tap
   for (genvar s = 0; s < 3; s++) begin : g_set
@@ -285,6 +288,9 @@ module eq_band_ctrl import eq_pkg::*; #(
         end
 
         SEQ_REPLAY: begin
+          if (replay_restart) begin
+            restart <= 1'b1;
+          end
           if (replay_done) begin
             seq_state <= SEQ_TAIL;
           end
@@ -479,8 +485,8 @@ module eq_band_ctrl import eq_pkg::*; #(
   end
 
   // no message is overwritten in its slot
-  assert property (@(posedge clk) disable iff (!rst_n) !(done_event && done_pending && !done_sent));
-  assert property (@(posedge clk) disable iff (!rst_n) !(window_end && window_pending && !window_sent));
-  assert property (@(posedge clk) disable iff (!rst_n) !(loss_event && loss_pending && !loss_sent));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done_event && done_pending && !done_sent));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(window_end && window_pending && !window_sent));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(loss_event && loss_pending && !loss_sent));
 
 endmodule

@@ -2,7 +2,9 @@
 // equalizer. A capture packs pairs of valid symbols into 64-bit words, even
 // words into SRAM 0 and odd words into SRAM 1 at address word >> 1. A replay
 // reads each SRAM every fourth cycle, alternating between them, and sends one
-// symbol per cycle to the equalizer, pass after pass without a bubble.
+// symbol per cycle to the equalizer, pass after pass without a bubble. With
+// the test bit for short trials, the replay pauses after every 128 symbols
+// until the equalizer has drained, and asks for a restart of the trial.
 module eq_capture (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,9 +16,11 @@ module eq_capture (
   input  logic        capture_start,
   input  logic        replay_start,
   input  logic [1:0]  replay_passes,
+  input  logic        short_trials,
   output logic        capture_done,
   output logic        capture_loss,
   output logic        replay_done,
+  output logic        replay_restart,
 
   output logic [1:0]  ram_access,
   output logic        ram_write,
@@ -45,6 +49,10 @@ module eq_capture (
   logic [1:0]  replay_last_pass;
   logic        replay_read;
   logic        replay_final;
+  logic        replay_advance;
+  logic        pausing;
+  logic [4:0]  pause_count;
+  logic        pause_start;
 
   logic        fetch_valid;
   logic        fetch_high;
@@ -95,8 +103,9 @@ module eq_capture (
   end
 
   // replay address sequence
-  assign replay_read = replaying & !replay_index[0];
-  assign replay_final = replaying & (&replay_index) & (replay_pass == replay_last_pass);
+  assign replay_advance = replaying & !pausing;
+  assign replay_read = replay_advance & !replay_index[0];
+  assign replay_final = replay_advance & (&replay_index) & (replay_pass == replay_last_pass);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,13 +118,34 @@ module eq_capture (
       replay_index <= '0;
       replay_pass <= '0;
       replay_last_pass <= replay_passes;
-    end else if (replaying) begin
+    end else if (replay_advance) begin
       replay_index <= replay_index + 10'd1;
       if (&replay_index) begin
         replay_pass <= replay_pass + 2'd1;
       end
       if (replay_final) begin
         replaying <= 1'b0;
+      end
+    end
+  end
+
+  // Short trials pause 20 cycles after every 128th symbol, which covers the
+  // two fetch stages and the 14 cycles before the last update lands, then
+  // restart the trial.
+  assign pause_start = short_trials & replay_advance & (&replay_index[6:0]) & !replay_final;
+  assign replay_restart = pausing & (pause_count == 5'd19);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pausing <= 1'b0;
+      pause_count <= '0;
+    end else if (pause_start) begin
+      pausing <= 1'b1;
+      pause_count <= '0;
+    end else if (pausing) begin
+      pause_count <= pause_count + 5'd1;
+      if (replay_restart) begin
+        pausing <= 1'b0;
       end
     end
   end
@@ -141,7 +171,7 @@ module eq_capture (
       token_cost <= 1'b0;
       token_last <= 1'b0;
     end else begin
-      fetch_valid <= replaying;
+      fetch_valid <= replay_advance;
       fetch_high <= replay_index[0];
       fetch_sram <= replay_index[1];
       fetch_cost <= replay_pass == replay_last_pass;
@@ -164,7 +194,7 @@ module eq_capture (
   assign eq_adapt = token_valid | live;
   assign eq_cost = token_valid & token_cost;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(token_valid && live));
-  assert property (@(posedge clk) disable iff (!rst_n) !(capturing && replaying));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(token_valid && live));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capturing && replaying));
 
 endmodule

@@ -60,11 +60,15 @@ module eq_carrier
   logic signed [INTEG_W:0] integ_sum;
   logic [PHASE_W-1:0] proportional;
   logic [PHASE_W-1:0] frequency_free;
+  logic signed [19:0] integ_step;
 
+  // The integrator step is rounded, because a floor there adds a bias of half
+  // a step per symbol, which holds a static phase error and lets the taps drift.
   always_comb begin
-    integ_sum = 21'(integ) + 21'(detector >>> LOOP_KI);
+    integ_step = (20'(detector) + 20'(1 << (LOOP_KI - 1))) >>> LOOP_KI;
+    integ_sum = 21'(integ) + 21'(integ_step);
     proportional = PHASE_W'(detector >>> LOOP_KP);
-    frequency_free = proportional + PHASE_W'(integ) + PHASE_W'(detector >>> LOOP_KI);
+    frequency_free = proportional + PHASE_W'(integ) + PHASE_W'(integ_step);
   end
 
   always_ff @(posedge clk) begin

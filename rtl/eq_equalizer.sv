@@ -142,10 +142,10 @@ module eq_equalizer
   // Loop latencies. Each checks that a register moves only as many cycles after the token that
   // moves it as the loop allows, so a lone marker token fails it when a stage is added or removed.
   // verilator lint_off TICKCOUNT
-  adaptation_loop : assert property (@(posedge clk) disable iff (!rst_n)
+  adaptation_loop : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     taps == $past(taps) || $past(restart) || $past(line_update, 14));
 
-  carrier_loop : assert property (@(posedge clk) disable iff (!rst_n)
+  carrier_loop : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     {coef_c, coef_s} == $past({coef_c, coef_s}) || $past(restart) || $past(y_valid, 9));
   // verilator lint_on TICKCOUNT
 

@@ -2,3 +2,4 @@
 lint_off -rule DECLFILENAME -file "*asap7_icg.v"
 lint_off -rule LATCH -file "*asap7_icg.v"
 lint_off -rule UNUSEDPARAM -file "*eq_pkg.sv"
+lint_off -rule WIDTHEXPAND -file "*fakeram_256x64.sv"

@@ -1,0 +1,858 @@
+// Self-checking testbench of tabla_eq
+`timescale 1ns / 1ps
+
+module tabla_eq_tb;
+  import eq_pkg::*;
+  import tabla_eq_tb_pkg::*;
+
+  localparam int NUM_TAPS = NUM_TAPS_DEFAULT;
+  localparam int CENTRE = NUM_TAPS / 2;
+  localparam int HISTORY = 65536;
+
+  // clocks
+  real period_ns;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_enable = 1'b1;
+  longint cycle = 0;
+
+  initial begin
+    period_ns = 0.7407;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #2.0 reg_clk = ~reg_clk;
+
+  initial begin
+    forever begin
+      #5.0;
+      tck = tck_enable ? ~tck : 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // design ports
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [31:0] smp_data [NUM_BANDS];
+  logic smp_valid [NUM_BANDS];
+  logic [23:0] llr_data [NUM_BANDS];
+  logic llr_valid [NUM_BANDS];
+  logic [8:0] scan_out;
+
+  tabla_eq dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .tck          (tck),
+    .tms          (tms),
+    .tdi          (tdi),
+    .trst_n       (trst_n),
+    .tdo          (tdo),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .smp_b0_data  (smp_data[0]),
+    .smp_b0_valid (smp_valid[0]),
+    .llr_b0_data  (llr_data[0]),
+    .llr_b0_valid (llr_valid[0]),
+    .smp_b1_data  (smp_data[1]),
+    .smp_b1_valid (smp_valid[1]),
+    .llr_b1_data  (llr_data[1]),
+    .llr_b1_valid (llr_valid[1]),
+    .smp_b2_data  (smp_data[2]),
+    .smp_b2_valid (smp_valid[2]),
+    .llr_b2_data  (llr_data[2]),
+    .llr_b2_valid (llr_valid[2]),
+    .smp_b3_data  (smp_data[3]),
+    .smp_b3_valid (smp_valid[3]),
+    .llr_b3_data  (llr_data[3]),
+    .llr_b3_valid (llr_valid[3]),
+    .smp_b4_data  (smp_data[4]),
+    .smp_b4_valid (smp_valid[4]),
+    .llr_b4_data  (llr_data[4]),
+    .llr_b4_valid (llr_valid[4]),
+    .smp_b5_data  (smp_data[5]),
+    .smp_b5_valid (smp_valid[5]),
+    .llr_b5_data  (llr_data[5]),
+    .llr_b5_valid (llr_valid[5]),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (9'd0),
+    .scan_out     (scan_out)
+  );
+
+  // failures
+  int failures = 0;
+  string test_name;
+
+  task automatic fail(string message);
+    failures++;
+    $display("BENCH FAIL [%0t, cycle %0d] %s", $realtime, cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL too many failures");
+      $finish;
+    end
+  endtask
+
+  task automatic check_equal(string what, longint actual, longint expected);
+    if (actual != expected) begin
+      fail($sformatf("%s: read %0h, expected %0h", what, actual, expected));
+    end
+  endtask
+
+  // case files
+  logic [39:0] stream_mem [0:NUM_BANDS * STREAM_WORDS - 1];
+  logic [31:0] expect_mem [0:NUM_BANDS * EXPECT_WORDS - 1];
+  logic [31:0] override_mem [0:NUM_BANDS * EXPECT_WORDS - 1];
+  bit has_expect [NUM_BANDS];
+
+  function automatic logic [31:0] expected(int band, int offset);
+    return expect_mem[band * EXPECT_WORDS + offset];
+  endfunction
+
+  task automatic read_case_file(string file, bit stream);
+    int handle;
+    handle = $fopen(file, "r");
+    if (handle == 0) begin
+      fail($sformatf("case file %s missing", file));
+      return;
+    end
+    $fclose(handle);
+    if (stream) begin
+      $readmemh(file, stream_mem);
+    end else begin
+      $readmemh(file, expect_mem);
+    end
+  endtask
+
+  task automatic load_case(string name, bit with_stream = 1'b1);
+    int found;
+    for (int i = 0; i < NUM_BANDS * STREAM_WORDS; i++) stream_mem[i] = '0;
+    for (int i = 0; i < NUM_BANDS * EXPECT_WORDS; i++) expect_mem[i] = '0;
+    if (with_stream) read_case_file({"tests/cases/", name, "_stream.mem"}, 1'b1);
+    read_case_file({"tests/cases/", name, "_expect.mem"}, 1'b0);
+    found = 0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      has_expect[b] = expected(b, 0) == (CASE_TAG | (NUM_TAPS << 8) | 1);
+      if (has_expect[b]) found++;
+      if (expected(b, 0) != 0 && !has_expect[b]) begin
+        fail($sformatf("case %s: band %0d was written for another tap count (%0h)", name, b, expected(b, 0)));
+      end
+    end
+    if (found == 0) fail($sformatf("case %s: no band in tests/cases/%s_expect.mem", name, name));
+  endtask
+
+  // sample sources and LLR checks, set by the test sequence
+  int source [NUM_BANDS];
+  int file_index [NUM_BANDS];
+  int file_stop [NUM_BANDS];
+  int send_count [NUM_BANDS];
+  int valid_per_1024 [NUM_BANDS];
+  bit source_qam16 [NUM_BANDS];
+  int source_turn [NUM_BANDS];
+  bit live [NUM_BANDS];
+  bit exact_clean [NUM_BANDS];
+  bit exact_file [NUM_BANDS];
+  bit demap_qam16 [NUM_BANDS];
+  int demap_quadrant [NUM_BANDS];
+  logic [31:0] random_state [NUM_BANDS];
+  bit virus_invert [NUM_BANDS];
+  int toggle_short [NUM_BANDS];
+  int toggle_cycles [NUM_BANDS];
+  bit toggle_started [NUM_BANDS];
+  bit stray_llr_allowed = 1'b0;
+  bit verbose = 1'b0;
+  bit ignore_llr [NUM_BANDS];
+  bit silent [NUM_BANDS];
+
+  typedef struct {
+    longint cycle;
+    int ordinal;
+    logic [23:0] llr;
+    bit exact;
+  } pending_t;
+
+  localparam int PENDING = 256;
+  pending_t pending [NUM_BANDS][PENDING];
+  int pending_head [NUM_BANDS];
+  int pending_tail [NUM_BANDS];
+  logic [5:0] sent_bits [NUM_BANDS][HISTORY];
+  int live_ordinal [NUM_BANDS];
+  int llr_count [NUM_BANDS];
+  int llr_exact_checked [NUM_BANDS];
+  int bit_checked [NUM_BANDS];
+  int bit_errors [NUM_BANDS][4];
+  int latency_errors [NUM_BANDS];
+  int llr_mismatches [NUM_BANDS];
+  int capture_symbols [NUM_BANDS];
+  int captured_i [NUM_BANDS][1024];
+  int captured_q [NUM_BANDS][1024];
+  int line_i [NUM_BANDS][NUM_TAPS];
+  int line_q [NUM_BANDS][NUM_TAPS];
+
+  task automatic reset_checks(int band);
+    pending_head[band] = 0;
+    pending_tail[band] = 0;
+    live_ordinal[band] = 0;
+    llr_count[band] = 0;
+    llr_exact_checked[band] = 0;
+    bit_checked[band] = 0;
+    for (int lag = 0; lag < 4; lag++) bit_errors[band][lag] = 0;
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      line_i[band][k] = 0;
+      line_q[band][k] = 0;
+    end
+  endtask
+
+  for (genvar b = 0; b < NUM_BANDS; b++) begin : g_lane
+    logic [31:0] last_word;
+
+    initial begin
+      source[b] = SOURCE_IDLE;
+      valid_per_1024[b] = 1024;
+      random_state[b] = 32'h1234_5678 + 32'(b) * 32'h0101_0101;
+      smp_data[b] = '0;
+      smp_valid[b] = 1'b0;
+      last_word = '0;
+    end
+
+    // source
+    always @(posedge clk) begin
+      logic [39:0] word;
+      logic [31:0] state;
+      logic [31:0] data;
+      logic [5:0] bits;
+      int index_i;
+      int index_q;
+      int value_i;
+      int value_q;
+      int swap;
+      int rails [4];
+      bit send;
+
+      send = 1'b0;
+      bits = '0;
+      data = smp_data[b];
+      case (source[b])
+        SOURCE_FILE: begin
+          if (file_index[b] >= STREAM_WORDS) file_index[b] = 1024;
+          word = stream_mem[b * STREAM_WORDS + file_index[b]];
+          file_index[b]++;
+          send = word[38];
+          data = word[31:0];
+          bits = word[37:32];
+        end
+        SOURCE_CLEAN: begin
+          send = (cycle % 1024) < valid_per_1024[b];
+          if (send) begin
+            state = xorshift(random_state[b]);
+            random_state[b] = state;
+            index_i = source_qam16[b] ? int'(state[1:0]) : int'(state[2:0]);
+            index_q = source_qam16[b] ? int'(state[9:8]) : int'(state[10:8]);
+            bits = {gray_bits(index_q, source_qam16[b]), gray_bits(index_i, source_qam16[b])};
+            value_i = level(index_i, source_qam16[b]);
+            value_q = level(index_q, source_qam16[b]);
+            for (int turn = 0; turn < source_turn[b]; turn++) begin
+              swap = value_i;
+              value_i = -value_q;
+              value_q = swap;
+            end
+            // the centre tap sees the later sample when its position is even
+            if (CENTRE % 2 == 0) begin
+              data = {rail_byte(value_q), rail_byte(value_i), 16'd0};
+            end else begin
+              data = {16'd0, rail_byte(value_q), rail_byte(value_i)};
+            end
+          end
+        end
+        SOURCE_VIRUS: begin
+          state = xorshift(random_state[b]);
+          random_state[b] = state;
+          for (int r = 0; r < 4; r++) rails[r] = data[8 * r + 7] ^ virus_invert[b] ? -112 : 112;
+          case (state % 6)
+            0: begin rails[0] = -rails[0]; rails[1] = -rails[1]; end
+            1: begin rails[0] = -rails[0]; rails[2] = -rails[2]; end
+            2: begin rails[0] = -rails[0]; rails[3] = -rails[3]; end
+            3: begin rails[1] = -rails[1]; rails[2] = -rails[2]; end
+            4: begin rails[1] = -rails[1]; rails[3] = -rails[3]; end
+            default: begin rails[2] = -rails[2]; rails[3] = -rails[3]; end
+          endcase
+          virus_invert[b] = !virus_invert[b];
+          data = {rail_byte(rails[3]), rail_byte(rails[2]), rail_byte(rails[1]), rail_byte(rails[0])};
+          if (virus_invert[b]) data = ~data;
+          send = 1'b1;
+        end
+        default: begin
+          send = 1'b0;
+        end
+      endcase
+
+      if (send && file_stop[b] > 0 && send_count[b] >= file_stop[b]) begin
+        send = 1'b0;
+        source[b] = SOURCE_IDLE;
+      end
+
+      smp_valid[b] <= send;
+      smp_data[b] <= data;
+      if (send) begin
+        send_count[b]++;
+        if (capture_symbols[b] < 1024 && !live[b]) begin
+          captured_i[b][capture_symbols[b]] = int'($signed(data[CENTRE % 2 == 0 ? 23 : 7 -: 8]));
+          captured_q[b][capture_symbols[b]] = int'($signed(data[CENTRE % 2 == 0 ? 31 : 15 -: 8]));
+          capture_symbols[b]++;
+        end
+        if (live[b]) begin
+          push_live(b, data, bits);
+        end
+      end
+
+      // toggles at the sample port, from the second virus word on
+      if (source[b] == SOURCE_VIRUS && toggle_started[b]) begin
+        toggle_cycles[b]++;
+        if (popcount32(data ^ last_word) < 24) toggle_short[b]++;
+      end
+      last_word = data;
+      toggle_started[b] = source[b] == SOURCE_VIRUS;
+    end
+
+    // LLR monitor
+    always @(posedge clk) begin
+      pending_t entry;
+      logic [5:0] decoded;
+      if (llr_valid[b] === 1'b1) begin
+        if (pending_head[b] == pending_tail[b]) begin
+          if (!stray_llr_allowed && !ignore_llr[b]) fail($sformatf("band %0d: llr_valid without a live symbol", b));
+        end else begin
+          entry = pending[b][pending_head[b] % PENDING];
+          pending_head[b]++;
+          llr_count[b]++;
+          if (verbose && llr_count[b] <= 16) begin
+            $display("band %0d cycle %0d: LLR %06h for live symbol %0d sent in cycle %0d, expected %06h", b, cycle, llr_data[b], entry.ordinal, entry.cycle, entry.llr);
+          end
+          if (cycle - entry.cycle != LLR_LATENCY) begin
+            latency_errors[b]++;
+            if (latency_errors[b] <= 3) begin
+              fail($sformatf("band %0d: LLR of live symbol %0d after %0d cycles, expected %0d", b, entry.ordinal, cycle - entry.cycle, LLR_LATENCY));
+            end
+          end
+          if (entry.exact) begin
+            llr_exact_checked[b]++;
+            if (llr_data[b] !== entry.llr) begin
+              llr_mismatches[b]++;
+              if (llr_mismatches[b] <= 3) begin
+                fail($sformatf("band %0d: LLR of live symbol %0d is %06h, expected %06h", b, entry.ordinal, llr_data[b], entry.llr));
+              end
+            end
+          end
+          decoded = llr_bits(llr_data[b]);
+          if (entry.ordinal >= 64) begin
+            bit_checked[b]++;
+            for (int lag = 0; lag < 4; lag++) begin
+              if (decoded != sent_bits[b][(entry.ordinal - lag) % HISTORY]) bit_errors[b][lag]++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Expected LLR of a live symbol: the file's model output, or for clean
+  // streams the sample at the centre tap, since the taps never move there.
+  function automatic void push_live(int band, logic [31:0] data, logic [5:0] bits);
+    pending_t entry;
+    int ordinal;
+    ordinal = live_ordinal[band];
+    live_ordinal[band]++;
+    sent_bits[band][ordinal % HISTORY] = bits;
+    entry.cycle = cycle + 1;
+    entry.ordinal = ordinal;
+    entry.exact = 1'b0;
+    entry.llr = '0;
+    if (exact_clean[band]) begin
+      for (int k = NUM_TAPS - 1; k >= 2; k--) begin
+        line_i[band][k] = line_i[band][k - 2];
+        line_q[band][k] = line_q[band][k - 2];
+      end
+      line_i[band][0] = int'($signed(data[23:16]));
+      line_q[band][0] = int'($signed(data[31:24]));
+      if (NUM_TAPS > 1) begin
+        line_i[band][1] = int'($signed(data[7:0]));
+        line_q[band][1] = int'($signed(data[15:8]));
+      end
+      entry.exact = 1'b1;
+      entry.llr = llr_word(line_i[band][CENTRE], line_q[band][CENTRE], demap_qam16[band], demap_quadrant[band]);
+    end else if (exact_file[band] && ordinal < int'(expected(band, AT_COUNTS))) begin
+      entry.exact = 1'b1;
+      entry.llr = expected(band, AT_LLR + ordinal)[23:0];
+    end
+    pending[band][pending_tail[band] % PENDING] = entry;
+    pending_tail[band]++;
+  endfunction
+
+  // watchdog
+  longint watchdog_cycles = 60000;
+
+  initial begin
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: %s did not finish in %0d cycles", test_name, watchdog_cycles));
+    $finish;
+  end
+
+  // register port master
+  int reg_timeout = 4000;
+  int last_reg_cycles;
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    reg_we <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > reg_timeout) begin
+        fail($sformatf("register access to %03h not acknowledged", addr));
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    last_reg_cycles = waited;
+    rdata = reg_rdata;
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > reg_timeout) begin
+        fail($sformatf("reg_ack stuck high after access to %03h", addr));
+        $finish;
+      end
+    end while (reg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    check_equal($sformatf("%s (%03h)", what, addr), rdata, value);
+  endtask
+
+  // TAP master
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms <= tms_value;
+    tdi <= tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    for (int i = 0; i < 6; i++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, 64'(code), captured);
+    check_equal("TAP instruction capture", captured[3:0], 4'b0001);
+  endtask
+
+  // clock waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // band setup and acquisition
+  task automatic write_set(int band, int set, int k, logic [31:0] value);
+    reg_write(band_addr(band, BAND_START + 8'(8 * set + k)), value);
+  endtask
+
+  task automatic write_file_sets(int band);
+    for (int set = 0; set < 3; set++) begin
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        write_set(band, set, k, expected(band, AT_SETS + 8 * set + k));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] default_set_tap(int set, int k);
+    int position;
+    position = set == 0 ? CENTRE : set == 1 ? CENTRE - 1 : CENTRE + 1;
+    return k == position ? 32'd4096 : 32'd0;
+  endfunction
+
+  task automatic poll_step(int mask, int step, int limit);
+    logic [31:0] status;
+    int start;
+    start = int'(cycle);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        do begin
+          reg_read(band_addr(b, BAND_STATUS), status);
+          if (int'(cycle) - start > limit) begin
+            fail($sformatf("band %0d: STATUS step stays %0d, expected %0d", b, status[2:0], step));
+            return;
+          end
+        end while (int'(status[2:0]) != step);
+      end
+    end
+  endtask
+
+  task automatic wait_acquired(int mask, int limit, output logic [31:0] status);
+    int start;
+    start = int'(cycle);
+    do begin
+      reg_read(ADDR_ACQ_STATUS, status);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("acquisition of bands %02h not done: ACQ_STATUS %08h", mask, status));
+        return;
+      end
+    end while ((int'(status[13:8]) & mask) != mask);
+  endtask
+
+  // Start the named bands, feed each its block once the capture has begun,
+  // and hold the input until every band has resumed, so that the first live
+  // symbol is known.
+  task automatic acquire(int mask, int file_offset, int limit);
+    logic [31:0] status;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        live[b] = 1'b0;
+        capture_symbols[b] = 0;
+        source[b] = SOURCE_IDLE;
+      end
+    end
+    reg_write(ADDR_ACQ_START, 32'(mask));
+    poll_step(mask, 1, 6000);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        send_count[b] = 0;
+        file_stop[b] = 1024;
+        if (silent[b]) begin
+          source[b] = SOURCE_IDLE;
+        end else if (has_expect[b]) begin
+          file_index[b] = file_offset;
+          source[b] = SOURCE_FILE;
+        end else begin
+          source[b] = SOURCE_CLEAN;
+        end
+      end
+    end
+    wait_acquired(mask, limit, status);
+  endtask
+
+  task automatic go_live(int mask);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        reset_checks(b);
+        file_stop[b] = 0;
+        live[b] = 1'b1;
+        if (has_expect[b]) begin
+          file_index[b] = 1024;
+          source[b] = SOURCE_FILE;
+        end else begin
+          source[b] = SOURCE_CLEAN;
+        end
+      end
+    end
+  endtask
+
+  // clean bands: expected cost of set 0 over the last pass, from the block
+  function automatic longint clean_cost(int band, int passes, bit qam16);
+    longint total;
+    int lag;
+    int i;
+    total = 0;
+    lag = CENTRE / 2;
+    for (int j = 0; j < 1024; j++) begin
+      if (j >= lag) begin
+        total += cost_term(captured_i[band][j - lag], captured_q[band][j - lag], qam16);
+      end else if (passes > 1) begin
+        i = 1024 - lag + j;
+        total += cost_term(captured_i[band][i], captured_q[band][i], qam16);
+      end else begin
+        total += cost_term(0, 0, qam16);
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic check_clean_acquisition(int band, int passes, bit qam16);
+    logic [31:0] value;
+    reg_read(band_addr(band, BAND_COST), value);
+    check_equal($sformatf("band %0d COST0", band), value, clean_cost(band, passes, qam16));
+    for (int set = 1; set < 3; set++) begin
+      reg_read(band_addr(band, BAND_COST + 8'(set)), value);
+      check_equal($sformatf("band %0d COST%0d", band, set), value, 1024 * cost_term(0, 0, qam16));
+    end
+    reg_read(band_addr(band, BAND_STATUS), value);
+    check_equal($sformatf("band %0d STATUS best set", band), value[4:3], 0);
+    for (int k = 0; k < NUM_TAPS; k++) begin
+      reg_read(band_addr(band, BAND_TAP + 8'(k)), value);
+      check_equal($sformatf("band %0d TAP_%0d", band, k), value, default_set_tap(0, k));
+    end
+  endtask
+
+  task automatic check_file_acquisition(int band, bit taps);
+    logic [31:0] status;
+    logic [31:0] value;
+    for (int set = 0; set < 3; set++) begin
+      reg_read(band_addr(band, BAND_COST + 8'(set)), value);
+      check_equal($sformatf("band %0d COST%0d", band, set), value,
+                  expected(band, AT_COST + set));
+    end
+    reg_read(band_addr(band, BAND_STATUS), status);
+    check_equal($sformatf("band %0d STATUS best set", band), status[4:3],
+                expected(band, AT_BEST));
+    if (taps) begin
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        reg_read(band_addr(band, BAND_TAP + 8'(k)), value);
+        check_equal($sformatf("band %0d TAP_%0d", band, k), value, expected(band, AT_TAPS + k));
+      end
+    end
+  endtask
+
+  // the first live window sum must be one of the model's sliding sums
+  task automatic check_first_window(int mask, int limit);
+    logic [31:0] value;
+    bit done [NUM_BANDS];
+    int start;
+    int remaining;
+    longint total;
+    bit found;
+    int base;
+    start = int'(cycle);
+    remaining = 0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      done[b] = !mask[b];
+      if (mask[b]) remaining++;
+    end
+    while (remaining > 0) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (!done[b]) begin
+          reg_read(ADDR_MSE + 12'(b), value);
+          if (value != 0) begin
+            done[b] = 1'b1;
+            remaining--;
+            total = 0;
+            base = AT_LLR + int'(expected(b, AT_COUNTS));
+            for (int i = 0; i < 1024; i++) total += expected(b, base + i);
+            found = total == longint'(value);
+            for (int k = 1; k <= 1024 && !found; k++) begin
+              total += expected(b, base + k + 1023) - expected(b, base + k - 1);
+              found = total == longint'(value);
+            end
+            if (!found) fail($sformatf("band %0d: first live MSE %0d is no window sum of the model", b, value));
+          end
+        end
+      end
+      if (int'(cycle) - start > limit) begin
+        fail("no live window sum arrived");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_lock(int mask, int limit);
+    logic [31:0] value;
+    int start;
+    start = int'(cycle);
+    do begin
+      reg_read(ADDR_LOCK_STATUS, value);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("bands %02h not locked: LOCK_STATUS %08h", mask, value));
+        return;
+      end
+    end while ((int'(value[5:0]) & mask) != mask || (int'(value[13:8]) & mask) != mask);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        reg_read(band_addr(b, BAND_STATUS), value);
+        check_equal($sformatf("band %0d STATUS decision-directed, live and step", b), {value[7:6], value[2:0]}, 5'b11_100);
+      end
+    end
+  endtask
+
+  task automatic check_bits(int mask, int minimum);
+    int best;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        best = bit_errors[b][0];
+        for (int lag = 1; lag < 4; lag++) if (bit_errors[b][lag] < best) best = bit_errors[b][lag];
+        if (bit_checked[b] < minimum) begin
+          fail($sformatf("band %0d: only %0d decoded symbols checked", b, bit_checked[b]));
+        end else if (best > bit_checked[b] / 1000) begin
+          fail($sformatf("band %0d: %0d of %0d decoded symbols differ from the transmitted bits", b, best, bit_checked[b]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_exact_count(int mask, int minimum);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b] && llr_exact_checked[b] < minimum) begin
+        fail($sformatf("band %0d: only %0d LLRs compared exactly", b, llr_exact_checked[b]));
+      end
+    end
+  endtask
+
+  task automatic setup_clean(int band, bit qam16, int turn, int passes, bit step_hold);
+    source_qam16[band] = qam16;
+    source_turn[band] = turn;
+    demap_qam16[band] = qam16;
+    demap_quadrant[band] = (4 - turn) % 4;
+    exact_clean[band] = 1'b1;
+    exact_file[band] = 1'b0;
+    reg_write(band_addr(band, BAND_MODE), mode_word(qam16, passes, step_hold, demap_quadrant[band]));
+  endtask
+
+  task automatic setup_file(int band);
+    logic [31:0] mode;
+    mode = expected(band, AT_MODE);
+    demap_qam16[band] = mode[0];
+    demap_quadrant[band] = 0;
+    exact_clean[band] = 1'b0;
+    exact_file[band] = 1'b1;
+    reg_write(band_addr(band, BAND_MODE), mode);
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(cycles);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    wait_cycles(8);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic reset_values();
+    reg_expect(ADDR_ID, CHIP_ID, "ID");
+    reg_expect(ADDR_ACQ_STATUS, 32'd0, "ACQ_STATUS");
+    reg_expect(ADDR_LOCK_STATUS, 32'd0, "LOCK_STATUS");
+    reg_expect(ADDR_LOCK_THRESH, LOCK_THRESH_RESET, "LOCK_THRESH");
+    reg_expect(ADDR_UNLOCK_THRESH, UNLOCK_THRESH_RESET, "UNLOCK_THRESH");
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL");
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL");
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_expect(ADDR_MSE + 12'(b), 32'd0, $sformatf("MSE_B%0d", b));
+    end
+    for (int b = 0; b < NUM_BANDS; b += 5) begin
+      reg_expect(band_addr(b, BAND_MODE), 32'd0, $sformatf("band %0d MODE", b));
+      reg_expect(band_addr(b, BAND_STATUS), 32'd0, $sformatf("band %0d STATUS", b));
+      for (int i = 0; i < 4; i++) begin
+        reg_expect(band_addr(b, BAND_COST + 8'(i)), 32'd0, $sformatf("band %0d COST%0d or WINDOW", b, i));
+      end
+      for (int k = 0; k < NUM_TAPS; k++) begin
+        reg_expect(band_addr(b, BAND_TAP + 8'(k)), 32'd0, $sformatf("band %0d TAP_%0d", b, k));
+        for (int set = 0; set < 3; set++) begin
+          reg_expect(band_addr(b, BAND_START + 8'(8 * set + k)), default_set_tap(set, k),
+                     $sformatf("band %0d START_%0d_%0d", b, set, k));
+        end
+      end
+    end
+  endtask
+
+  `include "tabla_eq_tb_tests.svh"
+
+  // test selection
+  initial begin
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reset_checks(b);
+      live[b] = 1'b0;
+      exact_clean[b] = 1'b0;
+      exact_file[b] = 1'b0;
+      has_expect[b] = 1'b0;
+      ignore_llr[b] = 1'b0;
+      silent[b] = 1'b0;
+      file_stop[b] = 0;
+      send_count[b] = 0;
+      capture_symbols[b] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "sustained";
+    verbose = $test$plusargs("verbose");
+    $timeformat(-9, 1, " ns", 10);
+    $display("tabla_eq_tb: test %s, clk period %0.4f ns, %0d taps", test_name, period_ns, NUM_TAPS);
+    power_on();
+    case (test_name)
+      "sustained": test_sustained();
+      "virus": test_virus();
+      "acq16": test_acq16();
+      "reset_core": test_reset_core();
+      "reset_reg": test_reset_reg();
+      "reset_tap": test_reset_tap();
+      "collide": test_collide();
+      "noinput": test_noinput();
+      "bist": test_bist();
+      "quadrant": test_quadrant();
+      "lockreplay": test_lockreplay();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (latency_errors[b] > 3) fail($sformatf("band %0d: %0d LLRs at the wrong latency", b, latency_errors[b]));
+      if (llr_mismatches[b] > 3) fail($sformatf("band %0d: %0d LLRs differ from the model", b, llr_mismatches[b]));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule

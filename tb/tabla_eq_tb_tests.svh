@@ -1,0 +1,601 @@
+// Test sequences of tabla_eq_tb, included into the module
+
+  localparam int ALL_BANDS = (1 << NUM_BANDS) - 1;
+
+  task automatic setup_clean_all(int passes);
+    for (int b = 0; b < NUM_BANDS; b++) setup_clean(b, 1'b0, 0, passes, 1'b0);
+  endtask
+
+  task automatic bring_up_clean(int mask, int passes);
+    acquire(mask, 0, 20000 * passes);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) check_clean_acquisition(b, passes, source_qam16[b]);
+    end
+    go_live(mask);
+    wait_lock(mask, 6000);
+  endtask
+
+  task automatic window_of(int cycles, output longint symbols);
+    bit dropped [NUM_BANDS];
+    symbols = 0;
+    for (int b = 0; b < NUM_BANDS; b++) dropped[b] = 1'b0;
+    do @(posedge clk); while (!(llr_valid[0] && llr_valid[1] && llr_valid[2] && llr_valid[3] && llr_valid[4] && llr_valid[5]));
+    for (int i = 0; i < cycles; i++) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (llr_valid[b]) begin
+          symbols++;
+        end else if (!dropped[b]) begin
+          dropped[b] = 1'b1;
+          fail($sformatf("band %0d: llr_valid low inside the window", b));
+        end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic bist_expected_mask(output logic [11:0] mask);
+    string fault;
+    mask = '0;
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      if (fault.len() != 3 || fault[0] < "0" || fault[0] > "5" || fault[1] != "." || fault[2] < "0" || fault[2] > "1") begin
+        fail($sformatf("+sram_fault=%s names no SRAM", fault));
+      end else begin
+        mask[2 * (fault[0] - "0") + (fault[2] - "0")] = 1'b1;
+      end
+    end
+  endtask
+
+  // one BIST run from its start, polled on the register port
+  task automatic run_bist(bit from_tap, logic [11:0] fail_mask);
+    logic [31:0] value;
+    logic [63:0] captured;
+    longint start;
+    bit busy_seen;
+    start = cycle;
+    if (from_tap) begin
+      tap_instruction(IR_BIST);
+      tap_shift(1'b0, 14, 64'd1, captured);
+    end else begin
+      reg_write(ADDR_BIST_CTRL, 32'd1);
+    end
+    busy_seen = 1'b0;
+    do begin
+      reg_read(ADDR_BIST_CTRL, value);
+      if (value[0]) busy_seen = 1'b1;
+      if (value[1] && value[2] != (fail_mask != 0)) fail($sformatf("BIST done with fail flag %0d", value[2]));
+      if (cycle - start > 8000) begin
+        fail("BIST not done");
+        return;
+      end
+    end while (!value[1] || value[0]);
+    if (!busy_seen) fail("BIST never read busy");
+    if (cycle - start < MARCH_OPERATIONS) fail($sformatf("BIST done after %0d cycles, March C- has %0d operations", cycle - start, MARCH_OPERATIONS));
+    reg_expect(ADDR_BIST_FAIL, 32'(fail_mask), "BIST_FAIL");
+    reg_expect(ADDR_BIST_CTRL, {29'd0, fail_mask != 0, 2'b10}, "BIST_CTRL after done");
+  endtask
+
+  task automatic tap_basics();
+    logic [63:0] captured;
+    tap_reset();
+    tap_shift(1'b0, 32, 64'd0, captured);
+    check_equal("TAP IDCODE after reset", captured[31:0], JTAG_IDCODE);
+    tap_instruction(IR_BYPASS);
+    tap_shift(1'b0, 8, 64'hA5, captured);
+    check_equal("TAP BYPASS", captured[7:0], 8'h4A);
+    tap_instruction(4'b0101);
+    tap_shift(1'b0, 8, 64'h3C, captured);
+    check_equal("TAP unknown instruction as BYPASS", captured[7:0], 8'h78);
+    tap_instruction(IR_IDCODE);
+    tap_shift(1'b0, 32, 64'd0, captured);
+    check_equal("TAP IDCODE", captured[31:0], JTAG_IDCODE);
+  endtask
+
+  // sustained 64-QAM on all bands
+  task automatic test_sustained();
+    longint symbols;
+    int window;
+    watchdog_cycles = 40000;
+    load_case("sustained");
+    for (int b = 0; b < NUM_BANDS; b++) setup_file(b);
+    reg_write(ADDR_LOCK_THRESH, expected(0, AT_LOCK));
+    reg_write(ADDR_UNLOCK_THRESH, expected(0, AT_UNLOCK));
+    acquire(ALL_BANDS, 0, 20000);
+    go_live(ALL_BANDS);
+    check_first_window(ALL_BANDS, 4000);
+    for (int b = 0; b < NUM_BANDS; b++) check_file_acquisition(b, 1'b0);
+    wait_lock(ALL_BANDS, 8000);
+    window = 2048;
+    window_of(window, symbols);
+    $display("FIGURE lane_gbps %0.2f", real'(6 * symbols) / (real'(window) * period_ns));
+    check_exact_count(ALL_BANDS, 1024);
+    check_bits(ALL_BANDS, 2000);
+  endtask
+
+  // 16-QAM acquisition against the model
+  task automatic test_acq16();
+    int mask;
+    watchdog_cycles = 40000;
+    load_case("acq16");
+    mask = 0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (has_expect[b]) begin
+        mask |= 1 << b;
+        setup_file(b);
+        write_file_sets(b);
+      end
+    end
+    if (mask == 0) fail("acq16: no band in the case file");
+    reg_write(ADDR_LOCK_THRESH, expected(1, AT_LOCK));
+    reg_write(ADDR_UNLOCK_THRESH, expected(1, AT_UNLOCK));
+    acquire(mask, 0, 30000);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) check_file_acquisition(b, 1'b1);
+    end
+    go_live(mask);
+    check_first_window(mask, 4000);
+    wait_cycles(600);
+    check_exact_count(mask, 1024);
+    check_bits(mask, 1000);
+  endtask
+
+  // four quarter turns of the channel, undone by MODE.quadrant
+  task automatic test_quadrant();
+    longint symbols;
+    watchdog_cycles = 30000;
+    for (int b = 0; b < 4; b++) setup_clean(b, 1'b0, b, 1, 1'b0);
+    setup_clean(4, 1'b1, 1, 1, 1'b0);
+    setup_clean(5, 1'b1, 3, 2, 1'b0);
+    acquire(ALL_BANDS, 0, 20000);
+    for (int b = 0; b < NUM_BANDS; b++) check_clean_acquisition(b, b == 5 ? 2 : 1, source_qam16[b]);
+    go_live(ALL_BANDS);
+    wait_lock(ALL_BANDS, 6000);
+    window_of(512, symbols);
+    check_exact_count(ALL_BANDS, 1000);
+    check_bits(ALL_BANDS, 1000);
+  endtask
+
+  // no lock on windows inside the replay
+  task automatic test_lockreplay();
+    logic [31:0] status;
+    logic [31:0] lock;
+    int start;
+    watchdog_cycles = 40000;
+    for (int b = 0; b < NUM_BANDS; b++) setup_clean(b, b[0], 0, 4, 1'b0);
+    reg_write(ADDR_LOCK_THRESH, 32'h0000_1000);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      live[b] = 1'b0;
+      capture_symbols[b] = 0;
+      source[b] = SOURCE_IDLE;
+    end
+    reg_write(ADDR_ACQ_START, ALL_BANDS);
+    poll_step(ALL_BANDS, 1, 6000);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      send_count[b] = 0;
+      file_stop[b] = 1024;
+      source[b] = SOURCE_CLEAN;
+    end
+    start = int'(cycle);
+    do begin
+      reg_read(ADDR_ACQ_STATUS, status);
+      reg_read(ADDR_LOCK_STATUS, lock);
+      if (lock != 0 && (status[13:8] != 6'h3F)) fail($sformatf("LOCK_STATUS %08h during acquisition", lock));
+      if (int'(cycle) - start > 30000) begin
+        fail("acquisition with four passes not done");
+        break;
+      end
+    end while (status[13:8] != 6'h3F);
+    for (int b = 0; b < NUM_BANDS; b++) check_clean_acquisition(b, 4, source_qam16[b]);
+    go_live(ALL_BANDS);
+    wait_lock(ALL_BANDS, 6000);
+    wait_cycles(300);
+    check_exact_count(ALL_BANDS, 500);
+    check_bits(ALL_BANDS, 300);
+  endtask
+
+  // one band without input, one with too few symbols for a true low sum
+  task automatic test_noinput();
+    logic [31:0] value;
+    logic [31:0] status;
+    int start;
+    watchdog_cycles = 30000;
+    load_case("noinput");
+    if (!has_expect[5]) fail("noinput: no case for band 5");
+    for (int b = 1; b < 5; b++) setup_clean(b, 1'b0, 0, 1, 1'b0);
+    silent[0] = 1'b1;
+    ignore_llr[5] = 1'b1;
+    reg_write(band_addr(5, BAND_MODE), expected(5, AT_MODE));
+    reg_write(ADDR_LOCK_THRESH, expected(5, AT_LOCK));
+    reg_write(ADDR_UNLOCK_THRESH, expected(5, AT_UNLOCK));
+    has_expect[5] = 1'b0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      live[b] = 1'b0;
+      capture_symbols[b] = 0;
+      source[b] = SOURCE_IDLE;
+    end
+    reg_write(ADDR_ACQ_START, ALL_BANDS);
+    poll_step(ALL_BANDS, 1, 6000);
+    for (int b = 1; b < 5; b++) begin
+      send_count[b] = 0;
+      file_stop[b] = 1024;
+      source[b] = SOURCE_CLEAN;
+    end
+    file_index[5] = 0;
+    file_stop[5] = 0;
+    source[5] = SOURCE_FILE;
+    wait_acquired(ALL_BANDS, 20000, status);
+    check_equal("ACQ_STATUS loss of input", status[21:16], 6'h01);
+    reg_read(band_addr(0, BAND_STATUS), value);
+    check_equal("band 0 STATUS loss of input", value[5], 1);
+    go_live(6'h1E);
+    for (int b = 1; b < 5; b++) check_clean_acquisition(b, 1, 1'b0);
+    wait_lock(6'h1E, 6000);
+    start = int'(cycle);
+    while (int'(cycle) - start < 6000) begin
+      reg_read(ADDR_LOCK_STATUS, value);
+      if (value[0] || value[5]) fail($sformatf("LOCK_STATUS %08h: a band without enough input locked", value));
+      if (value[4:1] != 4'hF) fail($sformatf("LOCK_STATUS %08h: a band with input lost lock", value));
+      wait_cycles(200);
+    end
+    reg_read(ADDR_MSE + 12'd5, value);
+    if (value < expected(5, AT_LOCK)) fail($sformatf("band 5 live window sum %0h is not above the lock threshold", value));
+    reg_read(ADDR_ACQ_STATUS, status);
+    check_equal("ACQ_STATUS loss of input of bands 0 and 5 at the end", status[21:16] & 6'h21, 6'h01);
+    reg_read(band_addr(5, BAND_STATUS), value);
+    check_equal("band 5 STATUS loss, live and step", {value[7], value[5], value[2:0]}, 5'b10_100);
+    check_bits(6'h1E, 2000);
+  endtask
+
+  // memory BIST, clean or with a stuck bit in one SRAM
+  task automatic test_bist();
+    logic [11:0] fail_mask;
+    logic [63:0] captured;
+    watchdog_cycles = 20000;
+    bist_expected_mask(fail_mask);
+    tap_basics();
+    reset_values();
+    reg_expect(12'h0FF, 32'd0, "unmapped top register");
+    reg_write(12'h0FF, 32'hFFFF_FFFF);
+    reg_expect(12'h0FF, 32'd0, "unmapped top register after a write");
+    reg_expect(12'h7A0, 32'd0, "unmapped block");
+    reg_write(band_addr(2, 8'h3F), 32'h1234_5678);
+    reg_expect(band_addr(2, 8'h3F), 32'd0, "band 2 register 3F");
+    reg_write(band_addr(3, BAND_TAP), 32'h0000_0400);
+    reg_expect(band_addr(3, BAND_TAP), 32'd0, "band 3 TAP_0 after a write");
+    reg_write(band_addr(4, BAND_START + 8'd7), 32'h0000_0400);
+    reg_expect(band_addr(4, BAND_START + 8'd7), NUM_TAPS > 7 ? 32'h0000_0400 : 32'd0, "band 4 START_0_7");
+    reg_write(ADDR_LOCK_THRESH, 32'h0001_2345);
+    reg_expect(ADDR_LOCK_THRESH, 32'h0001_2345, "LOCK_THRESH");
+    reg_write(band_addr(1, BAND_MODE), 32'h0000_003F);
+    reg_expect(band_addr(1, BAND_MODE), 32'h0000_003F, "band 1 MODE");
+    run_bist(1'b0, fail_mask);
+    run_bist(1'b1, fail_mask);
+    tap_instruction(IR_BIST);
+    tap_shift(1'b0, 14, 64'd0, captured);
+    check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
+  endtask
+
+  // power workload
+  task automatic test_virus();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] floor;
+    int rounds;
+    watchdog_cycles = 30000;
+    stray_llr_allowed = 1'b1;
+    load_case("virus", 1'b0);
+    floor = expected(0, AT_LOCK);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_write(band_addr(b, BAND_MODE), mode_word(1'b0, 1, 1'b1, 0));
+      for (int set = 0; set < 3; set++) begin
+        for (int k = 0; k < NUM_TAPS; k++) write_set(b, set, k, expected(0, AT_SETS + 8 * set + k));
+      end
+      source[b] = SOURCE_VIRUS;
+    end
+    rounds = 0;
+    repeat (2) begin
+      reg_write(ADDR_ACQ_START, ALL_BANDS);
+      wait_acquired(ALL_BANDS, 12000, status);
+      rounds++;
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        reg_read(band_addr(b, BAND_WINDOW), value);
+        if (value < floor) fail($sformatf("band %0d: window sum %0h fell below %0h", b, value, floor));
+      end
+    end
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (toggle_cycles[b] < 1000 || toggle_short[b] != 0) begin
+        fail($sformatf("band %0d: %0d of %0d cycles toggled under 75%% of the sample bits", b, toggle_short[b], toggle_cycles[b]));
+      end
+    end
+  endtask
+
+  // core reset in mid-traffic
+  task automatic test_reset_core();
+    logic [31:0] value;
+    logic [63:0] captured;
+    longint released;
+    longint acknowledged;
+    watchdog_cycles = 40000;
+    setup_clean_all(1);
+    bring_up_clean(ALL_BANDS, 1);
+
+    // an access held through the reset, and a BIST request from the TAP
+    tap_reset();
+    fork
+      begin
+        reg_write(ADDR_LOCK_THRESH, 32'h0000_3000);
+        acknowledged = cycle;
+      end
+      begin
+        repeat (2) @(posedge reg_clk);
+        stray_llr_allowed = 1'b1;
+        for (int b = 0; b < NUM_BANDS; b++) live[b] = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b0;
+        tap_instruction(IR_BIST);
+        tap_shift(1'b0, 14, 64'd1, captured);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+    join
+    if (acknowledged < released + CORE_DRAIN_CYCLES) begin
+      fail($sformatf("access acknowledged %0d cycles after the core reset ended", acknowledged - released));
+    end
+    for (int b = 0; b < NUM_BANDS; b++) reset_checks(b);
+    stray_llr_allowed = 1'b0;
+    reg_expect(ADDR_LOCK_THRESH, 32'h0000_3000, "LOCK_THRESH written through the reset");
+    reg_expect(ADDR_ACQ_STATUS, 32'd0, "ACQ_STATUS after reset");
+    reg_expect(ADDR_LOCK_STATUS, 32'd0, "LOCK_STATUS after reset");
+    for (int b = 0; b < NUM_BANDS; b += 3) begin
+      reg_expect(band_addr(b, BAND_MODE), 32'd0, "MODE after reset");
+      reg_expect(band_addr(b, BAND_STATUS), 32'd0, "STATUS after reset");
+      reg_expect(band_addr(b, BAND_TAP + 8'(CENTRE)), 32'd0, "centre tap after reset");
+      reg_expect(band_addr(b, BAND_COST), 32'd0, "COST0 after reset");
+    end
+    for (int b = 0; b < NUM_BANDS; b++) reg_expect(ADDR_MSE + 12'(b), 32'd0, "MSE after reset");
+    run_bist_wait(1'b0);
+
+    // an acquisition start in the first cycle after the reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    stray_llr_allowed = 1'b1;
+    wait_cycles(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int b = 0; b < NUM_BANDS; b++) reset_checks(b);
+    stray_llr_allowed = 1'b0;
+    bring_up_clean(ALL_BANDS, 1);
+    wait_cycles(200);
+    check_exact_count(ALL_BANDS, 200);
+  endtask
+
+  // wait for a BIST run that was started elsewhere
+  task automatic run_bist_wait(bit expect_fail);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    do begin
+      reg_read(ADDR_BIST_CTRL, value);
+      if (cycle - start > 8000) begin
+        fail($sformatf("BIST requested before the reset was not served: BIST_CTRL %08h", value));
+        return;
+      end
+    end while (!value[1] || value[0]);
+    check_equal("BIST fail after the reset", value[2], expect_fail);
+  endtask
+
+  // register port reset in mid-traffic
+  task automatic test_reset_reg();
+    logic [31:0] value;
+    int latency;
+    watchdog_cycles = 40000;
+    setup_clean_all(1);
+    bring_up_clean(ALL_BANDS, 1);
+    source[5] = SOURCE_IDLE;
+    live[5] = 1'b0;
+    reg_read(ADDR_ID, value);
+    latency = last_reg_cycles;
+
+    // the core takes the write, the port is reset before it acknowledges
+    @(posedge reg_clk);
+    reg_we <= 1'b1;
+    reg_addr <= ADDR_LOCK_THRESH;
+    reg_wdata <= 32'h0000_1800;
+    reg_req <= 1'b1;
+    repeat (latency - 2) @(posedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+    repeat (4) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0) fail("reg_ack high during the register port reset");
+    end
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // an access and an acquisition start in the first cycle after it
+    fork
+      acquire(6'h20, 0, 20000);
+      begin
+        repeat (2) begin
+          @(posedge reg_clk);
+          if (reg_ack !== 1'b0) fail("reg_ack high after the register port reset");
+        end
+      end
+    join
+    check_clean_acquisition(5, 1, 1'b0);
+    reg_expect(ADDR_LOCK_THRESH, 32'h0000_1800, "LOCK_THRESH written before the port reset");
+    reg_read(ADDR_LOCK_STATUS, value);
+    check_equal("bands 0 to 4 still locked", value[4:0], 5'h1F);
+    go_live(6'h20);
+    wait_lock(ALL_BANDS, 6000);
+    wait_cycles(200);
+    check_bits(6'h1F, 3000);
+  endtask
+
+  // TAP reset with its clock stopped
+  task automatic test_reset_tap();
+    logic [31:0] value;
+    logic [63:0] captured;
+    bit unused;
+    watchdog_cycles = 40000;
+    setup_clean_all(1);
+    bring_up_clean(ALL_BANDS, 1);
+    source[5] = SOURCE_IDLE;
+    live[5] = 1'b0;
+
+    // BIST started from the TAP runs to its end through the reset
+    tap_reset();
+    tap_instruction(IR_BIST);
+    tap_shift(1'b0, 14, 64'd1, captured);
+    wait_cycles(300);
+    tap_reset_stopped();
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1'b0, 32, 64'd0, captured);
+    check_equal("IDCODE after TAP reset", captured[31:0], JTAG_IDCODE);
+    run_bist_wait(1'b0);
+    wait_cycles(3000);
+    reg_expect(ADDR_BIST_CTRL, 32'h0000_0002, "BIST_CTRL after its end");
+
+    // reset in the middle of an instruction shift
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_reset_stopped();
+    fork
+      begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_shift(1'b0, 32, 64'd0, captured);
+        check_equal("IDCODE in the first access after TAP reset", captured[31:0], JTAG_IDCODE);
+      end
+      acquire(6'h20, 0, 20000);
+    join
+    check_clean_acquisition(5, 1, 1'b0);
+    reg_read(ADDR_LOCK_STATUS, value);
+    check_equal("bands 0 to 4 still locked", value[4:0], 5'h1F);
+    go_live(6'h20);
+    wait_lock(ALL_BANDS, 6000);
+    wait_cycles(200);
+    check_bits(6'h1F, 3000);
+  endtask
+
+  task automatic tap_reset_stopped();
+    @(negedge tck);
+    tck_enable = 1'b0;
+    #20.0;
+    trst_n = 1'b0;
+    #30.0;
+    trst_n = 1'b1;
+    #20.0;
+    tck_enable = 1'b1;
+    tms <= 1'b0;
+  endtask
+
+  // register collisions and westbound traffic
+  task automatic test_collide();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] collide_set [8];
+    logic [63:0] captured;
+    longint start;
+    longint released;
+    int start_cycle;
+    watchdog_cycles = 45000;
+    load_case("sustained");
+    for (int i = 0; i < NUM_BANDS * EXPECT_WORDS; i++) override_mem[i] = '0;
+    $readmemh("tests/cases/collide_expect.mem", override_mem);
+    if (override_mem[2 * EXPECT_WORDS] != expected(2, 0)) fail("collide: no case for band 2");
+    for (int i = 0; i < EXPECT_WORDS; i++) expect_mem[2 * EXPECT_WORDS + i] = override_mem[2 * EXPECT_WORDS + i];
+    for (int b = 0; b < NUM_BANDS; b++) setup_file(b);
+    reg_write(ADDR_LOCK_THRESH, expected(0, AT_LOCK));
+    reg_write(ADDR_UNLOCK_THRESH, expected(0, AT_UNLOCK));
+    for (int k = 0; k < 8; k++) collide_set[k] = expected(2, AT_SETS + 16 + k);
+
+    // start sets written during the capture and after the first trial's load
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      live[b] = 1'b0;
+      source[b] = SOURCE_IDLE;
+    end
+    reg_write(ADDR_ACQ_START, ALL_BANDS);
+    poll_step(ALL_BANDS, 1, 6000);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      send_count[b] = 0;
+      file_stop[b] = 1024;
+      file_index[b] = 0;
+      source[b] = SOURCE_FILE;
+    end
+    for (int k = 0; k < NUM_TAPS; k++) write_set(2, 2, k, collide_set[k]);
+    reg_read(band_addr(2, BAND_STATUS), value);
+    check_equal("band 2 still capturing after the set write", value[2:0], 1);
+    reg_expect(band_addr(2, BAND_START + 8'(16 + CENTRE)), collide_set[CENTRE], "band 2 START_2 read back");
+    wait_cycles(1500);
+    reg_write(ADDR_ACQ_START, 32'd1);
+    write_set(3, 0, CENTRE, 32'h0100_0F00);
+
+    // read replies against step-done messages of the trials
+    start_cycle = int'(cycle);
+    do begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        reg_read(band_addr(b, BAND_MODE), value);
+        check_equal($sformatf("band %0d MODE during acquisition", b), value, expected(b, AT_MODE));
+      end
+      reg_expect(band_addr(3, BAND_START + 8'(CENTRE)), 32'h0100_0F00, "band 3 START_0 read back");
+      reg_read(ADDR_ACQ_STATUS, status);
+      if (int'(cycle) - start_cycle > 20000) begin
+        fail("acquisition not done");
+        break;
+      end
+    end while (status[13:8] != 6'h3F);
+
+    // live windows of five bands against loss messages of the sixth
+    go_live(6'h1F);
+    check_first_window(6'h1F, 4000);
+    for (int b = 0; b < NUM_BANDS; b++) check_file_acquisition(b, 1'b0);
+    start_cycle = int'(cycle);
+    while (int'(cycle) - start_cycle < 2500) begin
+      for (int b = 0; b < NUM_BANDS; b++) reg_read(band_addr(b, BAND_WINDOW), value);
+    end
+    reg_read(ADDR_ACQ_STATUS, status);
+    check_equal("ACQ_STATUS loss of input", status[21:16], 6'h20);
+    reg_read(band_addr(5, BAND_STATUS), value);
+    check_equal("band 5 STATUS loss of input", value[5], 1);
+    check_bits(6'h1F, 2000);
+
+    // BIST started from the TAP and the register port together
+    tap_reset();
+    tap_instruction(IR_BIST);
+    start = cycle;
+    fork
+      tap_shift(1'b0, 14, 64'd1, captured);
+      begin
+        #100.0;
+        reg_write(ADDR_BIST_CTRL, 32'd1);
+      end
+    join
+    run_bist_wait(1'b0);
+    if (cycle - start > MARCH_OPERATIONS + 600) fail($sformatf("two BIST starts took %0d cycles", cycle - start));
+    wait_cycles(400);
+    reg_expect(ADDR_BIST_CTRL, 32'h0000_0002, "BIST_CTRL after one run");
+
+    // an access during the core reset
+    stray_llr_allowed = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        reg_write(ADDR_UNLOCK_THRESH, 32'h0000_7000);
+        start = cycle;
+      end
+      begin
+        wait_cycles(40);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+    join
+    if (start < released + CORE_DRAIN_CYCLES) fail("access acknowledged during the core reset or its drain");
+    reg_expect(ADDR_UNLOCK_THRESH, 32'h0000_7000, "UNLOCK_THRESH written during the core reset");
+  endtask
