@@ -7,7 +7,7 @@ LEVELS := eq_band tabla_eq
 include tools/flow.mk
 include tools/layout.mk
 
-.PHONY: help ci lint
+.PHONY: help ci ci-bench ci-flow lint
 
 help:
 	@echo "make ci         landing checks (README)"
@@ -19,3 +19,17 @@ help:
 lint:
 	verilator --lint-only -Wall tb/lint.vlt tb/models/asap7_icg.v \
 	  $(call synth_files,tabla_eq) tb/models/fakeram_256x64.sv --top-module tabla_eq
+
+# Landing checks: sign-off's source checks at both levels, the flow at full
+# size as far as it goes, early sign-off on each placed level, equivalence
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/eq_band.toml --only lock,design,bench --out build/signoff/ci_eq_band
+	signoff run signoff/tabla_eq.toml --only lock,design,bench --out build/signoff/ci_tabla_eq
+
+ci-flow:
+	$(MAKE) place-eq_band place-tabla_eq
+	signoff run signoff/eq_band.toml --early build/eq_band/placed.def --out build/signoff/ci_eq_band_early
+	signoff run signoff/tabla_eq.toml --early build/tabla_eq/placed.def --out build/signoff/ci_tabla_eq_early
+	$(MAKE) equiv-eq_band equiv-tabla_eq

@@ -66,15 +66,38 @@
   "bench": {
     "top": "tabla_eq_tb",
     "files": [
+      "tb/tabla_eq_tb_pkg.sv",
       "tb/tabla_eq_tb.sv"
     ],
-    "inc": [],
-    "data": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/acq16_expect.mem",
+      "tests/cases/acq16_stream.mem",
+      "tests/cases/collide_expect.mem",
+      "tests/cases/noinput_expect.mem",
+      "tests/cases/noinput_stream.mem",
+      "tests/cases/sustained_expect.mem",
+      "tests/cases/sustained_stream.mem",
+      "tests/cases/virus_expect.mem"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=sustained",
-      "+test=virus"
-    ]
+      "+test=virus",
+      "+test=acq16",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_tap",
+      "+test=collide",
+      "+test=noinput",
+      "+test=bist",
+      "+test=bist +sram_fault=5.1",
+      "+test=quadrant",
+      "+test=lockreplay"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/eq_model.py",
