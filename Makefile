@@ -6,6 +6,7 @@ LEVELS := eq_band tabla_eq
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/test.mk
 
 .PHONY: help ci ci-bench ci-flow lint
 
