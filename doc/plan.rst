@@ -547,10 +547,18 @@ and the TAP's registers, which need an asynchronous reset. Clock gates are
 ``eq_clock_gate`` wrappers around the kit's ICG cell, with the test enable
 driven by ``test_mode | scan_en``. ``scan_en`` and ``test_mode`` reach the
 flops through buffer trees from the pins, never through registers. Each band
-has eight chains. At the top, chain i of the eight ``clk`` chains runs
-through chain i of every band from west to east, with a lockup latch in the
-channel at each band boundary, and returns along the channel. Chain 8 holds
-the ``reg_clk`` registers.
+has eight chains of about 762 flops, stitched by location after global
+placement. At the top, chain i of the eight ``clk`` chains runs from
+``scan_in[i]`` through chain i of every band from west to east, with a lockup
+latch in the channel at each band boundary, then returns west through its
+share of the top's own ``clk`` flops, which all sit in the channel, to
+``scan_out[i]`` (about 4,800 flops a chain). Chain 8 holds the 88 ``reg_clk``
+registers. Outside the chains stay the four reset synchronizer stages, the 46
+TAP registers with an asynchronous reset and the 30 synchronizer flops on
+``tck``, listed in each layout's chain report. No chain ends on a
+synchronizer's first stage. The flush simulation runs in zero delay, so it
+does not show a lockup latch of the wrong polarity; shift-mode hold timing
+covers that.
 
 Sizing
 ------
