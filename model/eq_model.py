@@ -23,6 +23,10 @@ TAP_LATENCY = 14
 PHASE_LATENCY = 10
 COEF_LEAD = 3
 
+# MODE.short_trials, from the register map
+SHORT_TRIAL_SYMBOLS = 128
+SHORT_TRIAL_PAUSE = 20
+
 
 def read_constants(path=ROOT / "rtl" / "eq_pkg.sv"):
     constants = {}
@@ -229,16 +233,27 @@ class Band:
             self.clock(None)
 
 
-def run_trial(band, block, start_taps, passes):
-    """One replay trial: restart, passes over the block, cost over the last pass."""
+def run_trial(band, block, start_taps, passes, short_trials=False, powers=None):
+    """One replay trial: restart, passes over the block, cost over the last pass.
+
+    With short trials the replay pauses after every 128 symbols and restarts
+    from the starting set. The error power of every token goes into powers
+    when a list is given.
+    """
     band.restart(start_taps)
     band.drain(1)
     total = 0
-    for number in range(passes):
-        last = number == passes - 1
-        for sample in block:
-            out = band.clock(sample, adapt=True, cost=last)
-            total = min(total + out["cost"], (1 << 32) - 1)
+    count = passes * len(block)
+    for n in range(count):
+        if short_trials and n > 0 and n % SHORT_TRIAL_SYMBOLS == 0:
+            band.drain(SHORT_TRIAL_PAUSE)
+            band.restart(start_taps)
+            band.drain(1)
+        last = n >= count - len(block)
+        out = band.clock(block[n % len(block)], adapt=True, cost=last)
+        total = min(total + out["cost"], (1 << 32) - 1)
+        if powers is not None:
+            powers.append(out["power"])
     band.drain(band.k["DRAIN_CYCLES"])
     return total, list(band.taps)
 
@@ -267,6 +282,11 @@ def run_live(band, stream):
         if out is not None:
             outputs.append(out)
     return outputs
+
+
+def aligned_sums(powers, length=1024):
+    """Sums of consecutive windows from the first token on, as the band sends them."""
+    return [sum(powers[start : start + length]) for start in range(0, len(powers) - length + 1, length)]
 
 
 def window_sums(powers, length=1024):

@@ -15,9 +15,11 @@ from eq_model import (  # noqa: E402
     ROOT,
     Band,
     acquire,
+    aligned_sums,
     default_start_sets,
     read_constants,
     run_live,
+    run_trial,
     window_sums,
 )
 
@@ -32,6 +34,9 @@ LIVE_LLRS = 1024
 LIVE_POWERS = 2048
 TAG = 0x7AB10000
 SUSTAINED_SNR_DB = 36.0
+VIRUS_SEED = 0x12345678
+VIRUS_SEED_STEP = 0x01010101
+VIRUS_PASSES = 4
 
 # expected block layout, in words from the band's base
 AT_MODE = 1
@@ -42,6 +47,8 @@ AT_UNLOCK = 7
 AT_SETS = 8
 AT_TAPS = 32
 AT_COUNTS = 40
+AT_FLOOR = 44
+AT_WINDOWS = 48
 AT_LLR = 64
 
 
@@ -79,8 +86,8 @@ def write_memory(name, blocks, width_hex, base_step):
     (CASES / name).write_text("".join(lines))
 
 
-def mode_word(qam16, passes, step_hold=False, quadrant=0):
-    return int(qam16) | (passes - 1) << 1 | int(step_hold) << 3 | quadrant << 4
+def mode_word(qam16, passes, step_hold=False, quadrant=0, short_trials=False):
+    return int(qam16) | (passes - 1) << 1 | int(step_hold) << 3 | quadrant << 4 | int(short_trials) << 6
 
 
 class BandCase:
@@ -226,9 +233,9 @@ def noinput_case(constants):
     write_memory("noinput_expect.mem", [(5, header)], 8, EXPECT_WORDS)
 
 
-def virus_words(count):
-    """Band 0's virus samples as the testbench makes them."""
-    state = 0x12345678
+def virus_words(seed, count):
+    """One band's virus samples as the testbench makes them from its seed."""
+    state = seed
     rails = [112] * 4
     inverted = 0
     pairs = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
@@ -247,27 +254,53 @@ def virus_words(count):
 
 
 def virus_case(constants):
-    """Lowest window sum over three trials on the virus block, halved for margin."""
-    block = virus_words(BLOCK)
+    """Window sums of short trials on each band's virus block, and the floor under them.
+
+    The acquisition level of a band is the error power of the first pass of
+    a trial without short trials, over the 1,024 symbols after its restart.
+    The floor is half of the lowest over the three sets. Short trials replay
+    the same eight segments from the same start in every pass, so every
+    window of a trial has the same sum.
+    """
     sets = default_start_sets(constants["NUM_TAPS_DEFAULT"])
-    band = Band(constants, step_hold=True)
-    powers = []
-    for taps in sets:
-        band.restart(taps)
-        band.drain(1)
-        for sample in block:
-            powers.append(band.clock(sample)["power"])
-        band.drain(constants["DRAIN_CYCLES"])
-    floor = min(window_sums(powers)) // 2
-    print("virus: lowest window sum over the trials %d, floor %#x" % (2 * floor, floor))
-    header = [0] * AT_LLR
-    header[0] = TAG | band.num_taps << 8 | 1
-    header[AT_MODE] = mode_word(False, 1, step_hold=True)
-    header[AT_LOCK] = floor
-    for number, taps in enumerate(sets):
-        for k, tap in enumerate(taps):
-            header[AT_SETS + 8 * number + k] = tap_word(tap)
-    write_memory("virus_expect.mem", [(0, header)], 8, EXPECT_WORDS)
+    blocks = []
+    for band_number in range(BANDS):
+        seed = (VIRUS_SEED + band_number * VIRUS_SEED_STEP) & 0xFFFFFFFF
+        block = virus_words(seed, BLOCK)
+        header = [0] * AT_LLR
+        header[0] = TAG | len(sets[0]) << 8 | 1
+        header[AT_MODE] = mode_word(False, VIRUS_PASSES, step_hold=True, short_trials=True)
+
+        first = []
+        settled = []
+        for taps in sets:
+            powers = []
+            run_trial(Band(constants, step_hold=True), block, taps, VIRUS_PASSES, powers=powers)
+            sums = aligned_sums(powers)
+            first.append(sums[0])
+            settled.append(min(sums))
+        floor = min(first) // 2
+
+        short = []
+        for taps in sets:
+            powers = []
+            run_trial(Band(constants, step_hold=True), block, taps, VIRUS_PASSES, short_trials=True, powers=powers)
+            sums = aligned_sums(powers)
+            if len(set(sums)) != 1 or sums[0] <= floor:
+                raise SystemExit("virus band %d: short trial windows %s against floor %d" % (band_number, sums, floor))
+            short.append(sums[0])
+
+        print(
+            "virus band %d: acquisition %s, floor %d, short trials %s, without them down to %s"
+            % (band_number, first, floor, short, settled)
+        )
+        header[AT_FLOOR] = floor
+        header[AT_WINDOWS : AT_WINDOWS + 3] = short
+        for number, taps in enumerate(sets):
+            for k, tap in enumerate(taps):
+                header[AT_SETS + 8 * number + k] = tap_word(tap)
+        blocks.append((band_number, header))
+    write_memory("virus_expect.mem", blocks, 8, EXPECT_WORDS)
 
 
 def main():
@@ -279,6 +312,12 @@ def main():
     lock = max(0x2000, (worst * 3 // 2 + 0xFFF) & ~0xFFF)
     unlock = 2 * lock
     print("sustained: lock threshold %#x, unlock threshold %#x" % (lock, unlock))
+
+    # The sustained run keeps the reset thresholds, so its first live window must lock.
+    default_lock = constants["LOCK_THRESH_RESET"]
+    print("sustained: highest first live window %d against the reset lock threshold %d" % (worst, default_lock))
+    if worst >= default_lock:
+        raise SystemExit("sustained: the reset lock threshold would not lock every band")
     write_memory("sustained_stream.mem", [(b, c.stream()) for b, c in enumerate(sustained)], 10, STREAM_WORDS)
     write_memory(
         "sustained_expect.mem", [(b, c.expected(lock, unlock)) for b, c in enumerate(sustained)], 8, EXPECT_WORDS

@@ -201,6 +201,8 @@ module tabla_eq_tb;
   int bit_checked [NUM_BANDS];
   int bit_errors [NUM_BANDS][4];
   int latency_errors [NUM_BANDS];
+  int unknown_llr [NUM_BANDS];
+  bit outputs_known = 1'b0;
   int llr_mismatches [NUM_BANDS];
   int capture_symbols [NUM_BANDS];
   int captured_i [NUM_BANDS][1024];
@@ -229,6 +231,18 @@ module tabla_eq_tb;
       source[b] = SOURCE_IDLE;
       valid_per_1024[b] = 1024;
       random_state[b] = 32'h1234_5678 + 32'(b) * 32'h0101_0101;
+      virus_invert[b] = 1'b0;
+      toggle_short[b] = 0;
+      toggle_cycles[b] = 0;
+      toggle_started[b] = 1'b0;
+      file_index[b] = 0;
+      latency_errors[b] = 0;
+      unknown_llr[b] = 0;
+      llr_mismatches[b] = 0;
+      source_qam16[b] = 1'b0;
+      source_turn[b] = 0;
+      demap_qam16[b] = 1'b0;
+      demap_quadrant[b] = 0;
       smp_data[b] = '0;
       smp_valid[b] = 1'b0;
       last_word = '0;
@@ -337,6 +351,12 @@ module tabla_eq_tb;
     always @(posedge clk) begin
       pending_t entry;
       logic [5:0] decoded;
+      if (outputs_known && ($isunknown(llr_valid[b]) || (llr_valid[b] === 1'b1 && $isunknown(llr_data[b])))) begin
+        unknown_llr[b]++;
+        if (unknown_llr[b] <= 3) begin
+          fail($sformatf("band %0d: unknown bits in llr_valid %b or llr_data %h", b, llr_valid[b], llr_data[b]));
+        end
+      end
       if (llr_valid[b] === 1'b1) begin
         if (pending_head[b] == pending_tail[b]) begin
           if (!stray_llr_allowed && !ignore_llr[b]) fail($sformatf("band %0d: llr_valid without a live symbol", b));
@@ -438,6 +458,7 @@ module tabla_eq_tb;
     end while (reg_ack !== 1'b1);
     last_reg_cycles = waited;
     rdata = reg_rdata;
+    if (!write && $isunknown(rdata)) fail($sformatf("read of %03h returned unknown bits %h", addr, rdata));
     reg_req <= 1'b0;
     waited = 0;
     do begin
@@ -779,6 +800,7 @@ module tabla_eq_tb;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
     wait_cycles(40);
+    outputs_known = 1'b1;
   endtask
 
   task automatic reset_values();
@@ -846,6 +868,7 @@ module tabla_eq_tb;
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (latency_errors[b] > 3) fail($sformatf("band %0d: %0d LLRs at the wrong latency", b, latency_errors[b]));
       if (llr_mismatches[b] > 3) fail($sformatf("band %0d: %0d LLRs differ from the model", b, llr_mismatches[b]));
+      if (unknown_llr[b] > 3) fail($sformatf("band %0d: %0d cycles with unknown LLR outputs", b, unknown_llr[b]));
     end
     if (failures == 0) begin
       $display("BENCH PASS");

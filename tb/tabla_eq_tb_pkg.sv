@@ -39,6 +39,8 @@ package tabla_eq_tb_pkg;
   localparam int AT_SETS = 8;
   localparam int AT_TAPS = 32;
   localparam int AT_COUNTS = 40;
+  localparam int AT_FLOOR = 44;
+  localparam int AT_WINDOWS = 48;
   localparam int AT_LLR = 64;
   localparam int CASE_TAG = 32'h7AB1_0000;
 

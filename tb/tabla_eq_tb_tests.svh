@@ -1,6 +1,7 @@
 // Test sequences of tabla_eq_tb, included into the module
 
   localparam int ALL_BANDS = (1 << NUM_BANDS) - 1;
+  localparam int VIRUS_SPAN_CYCLES = 2600;
 
   task automatic setup_clean_all(int passes);
     for (int b = 0; b < NUM_BANDS; b++) setup_clean(b, 1'b0, 0, passes, 1'b0);
@@ -15,11 +16,12 @@
     wait_lock(mask, 6000);
   endtask
 
-  task automatic window_of(int cycles, output longint symbols);
+  task automatic window_of(int cycles, output longint symbols, output realtime from_ns, output realtime to_ns);
     bit dropped [NUM_BANDS];
     symbols = 0;
     for (int b = 0; b < NUM_BANDS; b++) dropped[b] = 1'b0;
     do @(posedge clk); while (!(llr_valid[0] && llr_valid[1] && llr_valid[2] && llr_valid[3] && llr_valid[4] && llr_valid[5]));
+    from_ns = $realtime;
     for (int i = 0; i < cycles; i++) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         if (llr_valid[b]) begin
@@ -31,6 +33,7 @@
       end
       @(posedge clk);
     end
+    to_ns = $realtime;
   endtask
 
   task automatic bist_expected_mask(output logic [11:0] mask);
@@ -90,23 +93,27 @@
     check_equal("TAP IDCODE", captured[31:0], JTAG_IDCODE);
   endtask
 
-  // sustained 64-QAM on all bands
+  // sustained 64-QAM on all bands, locked at the reset thresholds
   task automatic test_sustained();
     longint symbols;
     int window;
+    realtime from_ns;
+    realtime to_ns;
     watchdog_cycles = 40000;
     load_case("sustained");
     for (int b = 0; b < NUM_BANDS; b++) setup_file(b);
-    reg_write(ADDR_LOCK_THRESH, expected(0, AT_LOCK));
-    reg_write(ADDR_UNLOCK_THRESH, expected(0, AT_UNLOCK));
+    reg_expect(ADDR_LOCK_THRESH, LOCK_THRESH_RESET, "LOCK_THRESH");
+    reg_expect(ADDR_UNLOCK_THRESH, UNLOCK_THRESH_RESET, "UNLOCK_THRESH");
     acquire(ALL_BANDS, 0, 20000);
     go_live(ALL_BANDS);
     check_first_window(ALL_BANDS, 4000);
     for (int b = 0; b < NUM_BANDS; b++) check_file_acquisition(b, 1'b0);
     wait_lock(ALL_BANDS, 8000);
     window = 2048;
-    window_of(window, symbols);
+    window_of(window, symbols, from_ns, to_ns);
     $display("FIGURE lane_gbps %0.2f", real'(6 * symbols) / (real'(window) * period_ns));
+    $display("FIGURE power_from_ns %0.2f", from_ns);
+    $display("FIGURE power_to_ns %0.2f", to_ns);
     check_exact_count(ALL_BANDS, 1024);
     check_bits(ALL_BANDS, 2000);
   endtask
@@ -141,6 +148,8 @@
   // four quarter turns of the channel, undone by MODE.quadrant
   task automatic test_quadrant();
     longint symbols;
+    realtime from_ns;
+    realtime to_ns;
     watchdog_cycles = 30000;
     for (int b = 0; b < 4; b++) setup_clean(b, 1'b0, b, 1, 1'b0);
     setup_clean(4, 1'b1, 1, 1, 1'b0);
@@ -149,7 +158,7 @@
     for (int b = 0; b < NUM_BANDS; b++) check_clean_acquisition(b, b == 5 ? 2 : 1, source_qam16[b]);
     go_live(ALL_BANDS);
     wait_lock(ALL_BANDS, 6000);
-    window_of(512, symbols);
+    window_of(512, symbols, from_ns, to_ns);
     check_exact_count(ALL_BANDS, 1000);
     check_bits(ALL_BANDS, 1000);
   endtask
@@ -196,6 +205,7 @@
   task automatic test_noinput();
     logic [31:0] value;
     logic [31:0] status;
+    logic [5:0] waiting;
     int start;
     watchdog_cycles = 30000;
     load_case("noinput");
@@ -222,11 +232,28 @@
     file_index[5] = 0;
     file_stop[5] = 0;
     source[5] = SOURCE_FILE;
-    wait_acquired(ALL_BANDS, 20000, status);
+
+    // Bands 1 to 4 resume before band 5 ends its longer capture. Each gets
+    // its live input as soon as it reads acquired, since its first loss
+    // window starts at its RESUME.
+    waiting = 6'h1E;
+    start = int'(cycle);
+    do begin
+      reg_read(ADDR_ACQ_STATUS, status);
+      for (int b = 1; b < 5; b++) begin
+        if (waiting[b] && status[8 + b]) begin
+          go_live(1 << b);
+          waiting[b] = 1'b0;
+        end
+      end
+      if (int'(cycle) - start > 20000) begin
+        fail($sformatf("acquisition of all bands not done: ACQ_STATUS %08h", status));
+        break;
+      end
+    end while (status[13:8] != 6'h3F);
     check_equal("ACQ_STATUS loss of input", status[21:16], 6'h01);
     reg_read(band_addr(0, BAND_STATUS), value);
     check_equal("band 0 STATUS loss of input", value[5], 1);
-    go_live(6'h1E);
     for (int b = 1; b < 5; b++) check_clean_acquisition(b, 1, 1'b0);
     wait_lock(6'h1E, 6000);
     start = int'(cycle);
@@ -239,9 +266,13 @@
     reg_read(ADDR_MSE + 12'd5, value);
     if (value < expected(5, AT_LOCK)) fail($sformatf("band 5 live window sum %0h is not above the lock threshold", value));
     reg_read(ADDR_ACQ_STATUS, status);
-    check_equal("ACQ_STATUS loss of input of bands 0 and 5 at the end", status[21:16] & 6'h21, 6'h01);
-    reg_read(band_addr(5, BAND_STATUS), value);
-    check_equal("band 5 STATUS loss, live and step", {value[7], value[5], value[2:0]}, 5'b10_100);
+    check_equal("ACQ_STATUS loss of input at the end", status[21:16], 6'h01);
+    reg_read(band_addr(0, BAND_STATUS), value);
+    check_equal("band 0 STATUS loss of input at the end", value[5], 1);
+    for (int b = 1; b < NUM_BANDS; b++) begin
+      reg_read(band_addr(b, BAND_STATUS), value);
+      check_equal($sformatf("band %0d STATUS live, loss and step at the end", b), {value[7], value[5], value[2:0]}, 5'b10_100);
+    end
     check_bits(6'h1E, 2000);
   endtask
 
@@ -274,35 +305,67 @@
     check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
   endtask
 
-  // power workload
+  // power workload: short trials on maximum-toggle samples in every band
   task automatic test_virus();
-    logic [31:0] status;
     logic [31:0] value;
-    logic [31:0] floor;
-    int rounds;
-    watchdog_cycles = 30000;
-    stray_llr_allowed = 1'b1;
+    int first_window [NUM_BANDS];
+    bit low_reported [NUM_BANDS];
+    bit model_reported [NUM_BANDS];
+    int start;
+    watchdog_cycles = 12000;
     load_case("virus", 1'b0);
-    floor = expected(0, AT_LOCK);
     for (int b = 0; b < NUM_BANDS; b++) begin
-      reg_write(band_addr(b, BAND_MODE), mode_word(1'b0, 1, 1'b1, 0));
+      if (!has_expect[b]) fail($sformatf("virus: no case for band %0d", b));
+      reg_write(band_addr(b, BAND_MODE), expected(b, AT_MODE));
       for (int set = 0; set < 3; set++) begin
-        for (int k = 0; k < NUM_TAPS; k++) write_set(b, set, k, expected(0, AT_SETS + 8 * set + k));
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          if (expected(b, AT_SETS + 8 * set + k) != default_set_tap(set, k)) begin
+            write_set(b, set, k, expected(b, AT_SETS + 8 * set + k));
+          end
+        end
       end
-      source[b] = SOURCE_VIRUS;
+      first_window[b] = -1;
+      low_reported[b] = 1'b0;
+      model_reported[b] = 1'b0;
     end
-    rounds = 0;
-    repeat (2) begin
-      reg_write(ADDR_ACQ_START, ALL_BANDS);
-      wait_acquired(ALL_BANDS, 12000, status);
-      rounds++;
+
+    // The generators start with the capture, so each band holds the block that the model replays.
+    reg_write(ADDR_ACQ_START, ALL_BANDS);
+    poll_step(ALL_BANDS, 1, 6000);
+    for (int b = 0; b < NUM_BANDS; b++) source[b] = SOURCE_VIRUS;
+    poll_step(ALL_BANDS, 2, 3000);
+    wait_cycles(2 * DRAIN_CYCLES);
+
+    // window sums of the first trial
+    $display("FIGURE power_from_ns %0.2f", $realtime);
+    start = int'(cycle);
+    while (int'(cycle) - start < VIRUS_SPAN_CYCLES) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         reg_read(band_addr(b, BAND_WINDOW), value);
-        if (value < floor) fail($sformatf("band %0d: window sum %0h fell below %0h", b, value, floor));
+        if (value != 0) begin
+          if (first_window[b] < 0) first_window[b] = int'(cycle) - start;
+          if (!low_reported[b] && value < expected(b, AT_FLOOR)) begin
+            low_reported[b] = 1'b1;
+            fail($sformatf("band %0d: window sum %0d fell below %0d, half its acquisition level", b, value, expected(b, AT_FLOOR)));
+          end
+          if (!model_reported[b] && value != expected(b, AT_WINDOWS)) begin
+            model_reported[b] = 1'b1;
+            fail($sformatf("band %0d: window sum %0d, the model gives %0d for short trials of set 0", b, value, expected(b, AT_WINDOWS)));
+          end
+        end
       end
     end
+    $display("FIGURE power_to_ns %0.2f", $realtime);
+
     for (int b = 0; b < NUM_BANDS; b++) begin
-      if (toggle_cycles[b] < 1000 || toggle_short[b] != 0) begin
+      if (first_window[b] < 0) begin
+        fail($sformatf("band %0d: no window sum in %0d cycles of replay", b, VIRUS_SPAN_CYCLES));
+      end else if (first_window[b] > VIRUS_SPAN_CYCLES / 2) begin
+        fail($sformatf("band %0d: first window sum %0d cycles into the span, too late for a second", b, first_window[b]));
+      end
+      reg_read(band_addr(b, BAND_STATUS), value);
+      check_equal($sformatf("band %0d STATUS step after the span", b), value[2:0], STEP_TRIAL);
+      if (toggle_cycles[b] < VIRUS_SPAN_CYCLES || toggle_short[b] != 0) begin
         fail($sformatf("band %0d: %0d of %0d cycles toggled under 75%% of the sample bits", b, toggle_short[b], toggle_cycles[b]));
       end
     end
