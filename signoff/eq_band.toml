@@ -62,6 +62,10 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis"
 
 [power]
+# the span printed by each workload's run: replay in the virus, the
+# throughput window in the sustained run
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 # brings each SRAM from its Liberty's 3.76 mW (1.345 pJ on both clock edges
 # at 1.35 GHz plus 0.13 mW leakage) to the 4 mW estimate
 macro_mw = { fakeram_256x64 = 0.24 }

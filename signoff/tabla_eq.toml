@@ -78,4 +78,8 @@ from = ["reg_rst_n", "trst_n"]
 reason = "asynchronous resets from outside pins, released through synchronizers"
 
 [power]
+# the span printed by each workload's run: replay in the virus, the
+# throughput window in the sustained run
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 macro_mw = { fakeram_256x64 = 0.24 }
