@@ -19,7 +19,7 @@ set row_x [expr {ceil($west_block_width / 0.432) * 0.432}]
 set row_y [expr {ceil($channel_height / 0.048) * 0.048}]
 set row_pitch [expr {$partition_width + $partition_gap}]
 set die_width [expr {$row_x + $count * $row_pitch - $partition_gap + $core_margin + $row_halo_x}]
-set die_height [expr {$row_y + $partition_height + $core_margin + $row_halo_y}]
+set die_height [expr {$row_y + $partition_height + $row_halo_y + $port_strip + $core_margin}]
 set die_width [expr {ceil($die_width / 0.054) * 0.054}]
 set die_height [expr {ceil($die_height / 0.27) * 0.27}]
 initialize_floorplan -site $site \

@@ -2,7 +2,10 @@ source flow/settings_common.tcl
 
 # design
 set top_module eq_band
-lappend liberty_files $sram_liberty
+proc macro_liberty {corner} {
+  return [list $::sram_liberty]
+}
+lappend liberty_files {*}[macro_liberty $corner]
 set macro_lefs [list $sram_lef]
 
 # floorplan
@@ -27,6 +30,8 @@ set dense_band {0.30 0.72}
 # routing layers
 set signal_layers M2-M6
 set clock_layers M4-M6
+set blocked_masters {}
+set blocked_layers {}
 
 # placement
 set place_density 0.70
@@ -34,3 +39,14 @@ set place_density 0.70
 # scan
 set scan_enable_port scan_en
 set scan_exclude {}
+
+# port buffers
+# Sample data pins have little hold in hand behind them, and the top's
+# sample ports abut them with nothing but a port buffer between.
+set abutting_inputs {smp_data*}
+set abutting_input_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# clock tree
+# The SRAMs' clock pins join the register tree after it is built: on a
+# macro tree of their own they were clocked well ahead of the flops.
+set late_clock_masters {fakeram_*}

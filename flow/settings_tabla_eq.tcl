@@ -4,8 +4,11 @@ source flow/settings_common.tcl
 set top_module tabla_eq
 set partition_master eq_band
 set partition_lef build/eq_band/views/eq_band.lef
-set partition_liberty build/eq_band/views/eq_band_$corner.lib
-lappend liberty_files $partition_liberty
+proc macro_liberty {corner} {
+  return [list build/eq_band/views/eq_band_$corner.lib]
+}
+set partition_liberty [macro_liberty $corner]
+lappend liberty_files {*}$partition_liberty
 set macro_lefs [list $partition_lef]
 
 # floorplan
@@ -15,6 +18,8 @@ set channel_height 10.0
 set partition_gap 2.0
 set row_halo_x 1.0
 set row_halo_y 0.54
+# rows over the partitions for the sample ports' buffers
+set port_strip 1.62
 
 # pins
 set pins_west {clk rst_n reg_* tck tms tdi tdo trst_n scan_* test_mode}
@@ -31,6 +36,11 @@ set strap_pitch_m9 10.8
 # routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set blocked_masters [list $partition_master]
+set blocked_layers {M7}
+# The channel carries the spine on M4 and M6 at a fifth of their tracks; the
+# stock cut of a quarter left a few gcells beside the first band short by one.
+set global_route_adjustment 0.15
 
 # placement
 set place_density 0.55
@@ -38,3 +48,12 @@ set place_density 0.55
 # scan
 set scan_enable_port scan_en
 set scan_exclude {u_tap.* *reset_sync.*}
+
+# port buffers
+set abutting_inputs {}
+set abutting_input_cells {}
+
+# clock tree
+# The partitions stay on the tree, which balances each against the insertion
+# delay that its timing view gives.
+set late_clock_masters {}

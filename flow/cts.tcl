@@ -1,0 +1,129 @@
+set stage_input build/$::env(LEVEL)/placed.odb
+source flow/read_stage.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# port buffers
+# buffer_ports passes over inputs under case analysis, which switch in other
+# modes; those get a buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [get_property [get_cells [[[lindex $loads 0] getInst] getName]] is_buffer]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer
+}
+
+# Inputs that abut the top's ports take their hold margin here, where rows
+# stand: at the top the partition's registers were clocked up to 50 ps after
+# the top's own at the fast corner, and the top has only a strip of rows for
+# its port buffers there.
+foreach pattern $abutting_inputs {
+  foreach port [get_ports $pattern] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    foreach cell $abutting_input_cells {
+      set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $cell]
+    }
+  }
+}
+detailed_placement
+
+# macro clock pins off the tree
+set late_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set late 0
+  foreach pattern $late_clock_masters {
+    if {[string match $pattern [$master getName]]} {
+      set late 1
+    }
+  }
+  if {!$late} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[sta::is_clock $pin]} {
+      lappend late_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock pins held off the tree: [llength $late_clock_pins]"
+
+# tree
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+
+# macro clock pins onto the nearest register leaf
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend register_clock_pins [$inst findITerm [get_name [$pin port]]]
+}
+foreach iterm $late_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $register_clock_pins {
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set leaf_net [$best getNet]
+  $iterm connect $leaf_net
+  puts [format "%s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$leaf_net getName] [expr {$best_distance / double($micron)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# constraints behind the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+report_clock_skew -digits 1
+
+# repair
+repair_design -case_ports -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+set stage_name cts
+source flow/report_stage.tcl
