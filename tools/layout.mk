@@ -1,4 +1,5 @@
-# Layout through placement: floorplan-<level>, place-<level>, early-<level>
+# Layout: floorplan-<level>, place-<level>, early-<level>, route-<level>,
+# final-<level>, report-<level>
 
 LAYOUT_THREADS ?= 8
 LAYPNR ?= laypnr
@@ -10,7 +11,8 @@ layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 layout_lefs_eq_band = $(layout_lefs) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 layout_lefs_tabla_eq = $(layout_lefs) build/eq_band/views/eq_band.lef
-layout_views = build/eq_band/views/eq_band.lef $(foreach corner,SS FF TT,build/eq_band/views/eq_band_$(corner).lib)
+layout_views = build/eq_band/views/eq_band.lef $(foreach corner,SS FF TT,build/eq_band/views/eq_band_$(corner).lib) \
+  build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef
 
 layout_common = flow/read_design.tcl flow/settings_common.tcl
 layout_sdc = constraints/$(1).func.sdc constraints/$(1).common.sdc
@@ -31,7 +33,7 @@ endef
 
 layout-force:
 
-.PRECIOUS: build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp build/%/abstract.stamp \
+.PRECIOUS: build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp build/eq_band/views.stamp \
   build/%/floorplan.def build/%/pdn.def build/%/placed.def
 
 # floorplan, pins, taps and scan flops
@@ -60,13 +62,14 @@ build/%/place.stamp: flow/place.tcl flow/report_timing.tcl flow/settings_%.tcl $
 build/%/placed.def: build/%/place.stamp
 	$(call layout_run,$*,flow/place.tcl,place)
 
-# partition views for the top, one corner a session
-build/eq_band/abstract.stamp: flow/abstract.tcl $(layout_common) build/eq_band/placed.def layout-force
+# partition views for the top from the routed partition, one corner a
+# session; the slow one also writes the LEF, netlist and parasitics
+build/eq_band/views.stamp: flow/views.tcl flow/settings_eq_band.tcl $(layout_common) build/eq_band/final.def layout-force
 	$(layout_stamp)
 
-$(layout_views) &: build/eq_band/abstract.stamp
+$(layout_views) &: build/eq_band/views.stamp
 	mkdir -p build/eq_band/views
-	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout_run,eq_band,flow/abstract.tcl,abstract_$(corner)) &&) true
+	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout_run,eq_band,flow/views.tcl,views_$(corner)) &&) true
 
 views-eq_band: $(layout_views)
 
@@ -99,3 +102,84 @@ place-eq_band place-tabla_eq: place-%: build/%/placed.def build/%/vt_mix.rpt bui
 
 early-eq_band early-tabla_eq: early-%: build/%/placed.def signoff/%.toml
 	signoff run signoff/$*.toml --early build/$*/placed.def
+
+# Layout from the clock tree to GDS: cts, global and detailed route, ECO,
+# fill and final, then the partition's views and the GDS of each level.
+layout_stage_common = flow/read_stage.tcl flow/report_stage.tcl flow/settings_common.tcl
+
+.PRECIOUS: build/%/cts.stamp build/%/cts.def build/%/groute.stamp build/%/groute.def \
+  build/%/route.stamp build/%/route.def build/%/eco.stamp build/%/eco.def build/%/final.stamp \
+  build/%/final.def build/%/gds.stamp build/%/final.gds
+
+# clock tree and repair at both corners
+build/%/cts.stamp: flow/cts.tcl flow/settings_%.tcl $(layout_stage_common) build/%/placed.def layout-force
+	$(layout_stamp)
+
+build/%/cts.def: build/%/cts.stamp
+	$(call layout_run,$*,flow/cts.tcl,cts)
+
+# global route, repair on its parasitics, antennas
+build/%/groute.stamp: flow/global_route.tcl flow/settings_%.tcl $(layout_stage_common) build/%/cts.def layout-force
+	$(layout_stamp)
+
+build/%/groute.def: build/%/groute.stamp
+	$(call layout_run,$*,flow/global_route.tcl,groute)
+
+# detailed route and routed timing
+build/%/route.stamp: flow/detailed_route.tcl flow/settings_%.tcl $(layout_stage_common) build/%/groute.def layout-force
+	$(layout_stamp)
+
+build/%/route.def: build/%/route.stamp
+	$(call layout_run,$*,flow/detailed_route.tcl,route)
+
+# ECO round on the routed database: a copy when nothing misses
+build/%/eco.stamp: flow/eco_%.tcl flow/eco_repair.tcl flow/settings_%.tcl $(layout_stage_common) \
+    build/%/route.def layout-force
+	$(layout_stamp)
+
+build/%/eco.def: build/%/eco.stamp
+	$(call layout_run,$*,flow/eco_$*.tcl,eco)
+
+# fill, final database, netlist and parasitics
+build/%/final.stamp: flow/final.tcl flow/settings_%.tcl $(layout_stage_common) build/%/eco.def layout-force
+	$(layout_stamp)
+
+build/%/final.def: build/%/final.stamp
+	$(call layout_run,$*,flow/final.tcl,final)
+
+# GDS: the DEF streamed with the platform's layer map, cells and partitions
+# merged in by KLayout
+KLAYOUT ?= klayout
+gds_cells = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds_libraries_eq_band = $(gds_cells)
+gds_libraries_tabla_eq = $(gds_cells) build/eq_band/final.gds
+
+build/eq_band/gds.stamp: build/eq_band/final.def scripts/gds_merge.py layout-force
+	$(layout_stamp)
+
+build/tabla_eq/gds.stamp: build/tabla_eq/final.def scripts/gds_merge.py build/eq_band/final.gds layout-force
+	$(layout_stamp)
+
+build/%/final.gds: build/%/gds.stamp
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd design=build/$*/final.def -rd out=$@.new \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(layout_lefs_$*)" \
+	  -rd gds="$(gds_libraries_$*)" -rd allow_empty='fakeram_*' > build/$*/gds.log 2>&1 \
+	  || { tail -n 20 build/$*/gds.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: route-eq_band route-tabla_eq final-eq_band final-tabla_eq report-eq_band report-tabla_eq
+
+route-eq_band route-tabla_eq: route-%: build/%/route.def
+	@cat build/$*/route_timing.rpt
+
+final-eq_band: build/eq_band/final.gds $(layout_views) report-eq_band
+final-tabla_eq: build/tabla_eq/final.gds report-tabla_eq
+
+# figures of a level: routed slack at both corners, overflow, router
+# markers, area
+report-eq_band report-tabla_eq: report-%: build/%/route.def
+	@{ echo "$* after detailed route (extracted)"; head -n 4 build/$*/route_timing.rpt; \
+	  grep '^Total ' build/$*/groute.log | tail -n 1 | awk '{print "global route overflow, horizontal / vertical / total: " $$5 " / " $$7 " / " $$9}'; \
+	  grep 'Number of violations' build/$*/route.log | tail -n 1 | sed 's/.*Number of/detailed route: number of/'; \
+	  if [ -f build/$*/final_timing.rpt ]; then echo "$* final"; head -n 4 build/$*/final_timing.rpt; fi; \
+	} | tee build/$*/layout_report.txt
