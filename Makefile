@@ -13,7 +13,10 @@ include tools/test.mk
 help:
 	@echo "make ci         landing checks (README)"
 	@echo "make lint       RTL lint"
-	@echo "make synth-LEVEL, place-LEVEL, early-LEVEL, equiv-LEVEL"
+	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
+	@echo "make scan-LEVEL, xprop"
+	@echo "make -f tb/bench.mk bench"
+
 
 # RTL lint, with waivers only for the simulation model of the ICG cell and the
 # package constants that one level does not use
@@ -22,15 +25,20 @@ lint:
 	  $(call synth_files,tabla_eq) tb/models/fakeram_256x64.sv --top-module tabla_eq
 
 # Landing checks: sign-off's source checks at both levels, the flow at full
-# size as far as it goes, early sign-off on each placed level, equivalence
+# size through routing, early sign-off on each placed level, sign-off's
+# layout checks on each routed level, and equivalence of the last netlists
 ci: ci-bench ci-flow
 
 ci-bench:
 	signoff run signoff/eq_band.toml --only lock,design,bench --out build/signoff/ci_eq_band
 	signoff run signoff/tabla_eq.toml --only lock,design,bench --out build/signoff/ci_tabla_eq
 
+routed_checks := constrained,sdc,placement,macros,grid,routing,slack
+
 ci-flow:
-	$(MAKE) place-eq_band place-tabla_eq
+	$(MAKE) final-eq_band final-tabla_eq
 	signoff run signoff/eq_band.toml --early build/eq_band/placed.def --out build/signoff/ci_eq_band_early
 	signoff run signoff/tabla_eq.toml --early build/tabla_eq/placed.def --out build/signoff/ci_tabla_eq_early
+	signoff run signoff/eq_band.toml --only $(routed_checks) --out build/signoff/ci_eq_band_routed
+	signoff run signoff/tabla_eq.toml --only $(routed_checks) --out build/signoff/ci_tabla_eq_routed
 	$(MAKE) equiv-eq_band equiv-tabla_eq

@@ -591,6 +591,36 @@ share the south edge, which faces the channel. The outline is derived from
 the synthesized cell area at 63% utilization and is recorded here at RTL
 freeze.
 
+A strip of 1.62 um of rows runs along the north edge of the top, over the
+partitions, to hold a buffer for each sample port. Each top port sits
+straight over or under the partition pin that it feeds, so its net crosses
+the strip or the channel without running sideways. Without that, the sample
+nets ran along the 1 um margin above the partitions and global routing
+overflowed by 3,259. The band's sample data inputs get three delay cells
+each inside the partition, because at the fast corner the partition's
+boundary registers are clocked up to 50 ps after the top's port clock.
+
+.. list-table:: Outline (first full-size layout, before freeze)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - partition core
+     - 105.352 x 105.300 um, from (5,135.7 + 443.8 + 1,404.5) um2 / 0.63
+   * - partition die
+     - 106.432 x 106.380 um
+   * - west block
+     - 47.088 um wide
+   * - channel
+     - 10.032 um, 365 tracks on M4 and M6
+   * - top die
+     - 697.248 x 119.340 um, 5.84 to 1
+
+The partition's area is synthesized cells plus the growth of the scan flops
+plus both SRAMs, over 63%. The top's width is the west block, six partitions
+and five 2 um gaps. Its height is the partition, the channel and the port
+strip, with the margins that the rows need.
+
 Power grid and IR drop
 ----------------------
 

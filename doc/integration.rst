@@ -1,0 +1,77 @@
+Integration notes
+=================
+
+Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
+``eq_band`` partitions already placed inside it. This note covers what chip
+integration needs to place, connect and time it. Ports and registers are in
+``interface.rst``.
+
+Views
+-----
+
+``make views`` builds every hand-off view from a clean checkout into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``tabla_eq.gds`` (the partition's GDS merged in)
+   * - abstract
+     - ``tabla_eq.lef``
+   * - timing
+     - ``tabla_eq_SS.lib``, ``tabla_eq_FF.lib``, ``tabla_eq_TT.lib``
+   * - netlist
+     - ``tabla_eq.v`` and ``eq_band.v``
+   * - parasitics
+     - ``tabla_eq.spef`` and ``eq_band.spef`` (each copy of the band reads
+       the same file under its instance path)
+   * - constraints
+     - ``tabla_eq.func.sdc``, ``tabla_eq.shift.sdc``, ``tabla_eq.mbist.sdc``
+       and the shared ``tabla_eq.common.sdc`` that they source
+
+The timing views are written in one session per corner, from constraints
+without a driving cell, so the fast view keeps the fast clock-to-output.
+
+Placement and pins
+------------------
+
+The block is a strip of about 6:1. Its west edge carries the clocks, the
+resets, the register port, the TAP and the scan pins. Each band's sample
+pins sit on the north edge over that band, facing the band-split front end,
+and its LLR pins on the south edge under it, facing the FEC decoder. The pin
+orders for both neighbours are written from the layout by
+``scripts/pin_order.tcl`` into ``build/handoff/pins_north.csv`` and
+``pins_south.csv``.
+
+Signals use M1 to M7. M8 and M9 carry power only.
+
+Power
+-----
+
+Supply comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
+alternating, landing on M9. The block's own grid is M9 vertical and M8
+horizontal straps. The static drop bound at 1.25 times the virus power is 3%
+of 0.7 V, which we share as 0.7% inside each partition and 1.7% from the
+bumps to the partition pins and in the top's logic.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.35 GHz), ``reg_clk`` (250 MHz) and ``tck`` (100 MHz) are
+asynchronous to each other. The sample and LLR budgets (300 ps in, 330 ps
+out) are counted from the mean arrival of ``clk`` at the port registers,
+which are the partitions' boundary registers. ``rst_n`` and ``reg_rst_n``
+may be asserted at any time but must be held for at least two cycles of
+their own running clock. ``trst_n`` works with ``tck`` stopped.
+
+Test
+----
+
+Scan shift runs ``clk`` and ``reg_clk`` at 100 MHz with ``scan_en`` and
+``test_mode`` high. There are nine chains: 0 to 7 on ``clk`` (about 4,800
+flops each) and 8 on ``reg_clk`` (88 flops). Scan flops in ASAP7 have only
+an inverted output, so each flop inverts the chain data. Memory BIST is
+started and read through the TAP (instruction 1000) or the register port.
