@@ -66,6 +66,18 @@ reason = "scan flops and chains are added after synthesis"
 # throughput window in the sustained run
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-# brings each SRAM from its Liberty's 3.76 mW (1.345 pJ on both clock edges
-# at 1.35 GHz plus 0.13 mW leakage) to the 4 mW estimate
-macro_mw = { fakeram_256x64 = 0.24 }
+# brings each SRAM from the 3.775 mW that sign-off's power report gives it
+# (3.642 mW internal, 1.345 pJ on both clock edges at 1.35 GHz, 0.129 mW
+# leakage and under 0.01 mW on its outputs) to the 4 mW estimate
+macro_mw = { fakeram_256x64 = 0.225 }
+
+# code that no input reaches
+[[coverage.exclude]]
+module = "eq_band_ctrl"
+text = ["cost_sum <= cost_next[32] ? '1 : cost_next[31:0];"]
+reason = "the cost restarts with every trial and sums one 17-bit term for each of at most 1,024 tokens of the last pass, so it stays under 2^27 and never reaches the 32-bit limit"
+
+[[coverage.exclude]]
+module = "eq_band_ctrl"
+text = ["window_value <= window_next[32] ? '1 : window_next[31:0];", "window_sum <= window_next[32] ? '1 : window_next[31:0];"]
+reason = "a window sums one 20-bit error power for each of 1,024 valid symbols and then starts again from zero, so it stays under 2^30 and never reaches the 32-bit limit"
