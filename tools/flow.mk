@@ -78,3 +78,61 @@ build/%/syn/eqcheck.pass: build/%/syn/eqcheck.yaml build/%/synth.v
 	  || { tail -n 5 $*/syn/eqcheck.out; exit 1; }
 	@tail -n 1 build/$*/syn/eqcheck.out
 	@touch $@
+
+# equivalence of each level's routed netlist with the RTL, in function mode
+# The routed netlist also holds RVT cells from repair and the tree.
+final_equiv_libraries = $(foreach vt,LVT SLVT RVT, \
+    $(synth_lib_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(synth_lib_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(synth_lib_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(synth_lib_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(synth_lib_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(synth_lib_dir)/fakeram_256x64.lib
+final_equiv_scan_outputs = scan_out
+# The RTL ties each band's scan_in low; with scan_en held at 0 the band
+# ignores it, which the band's own check proves, so the copy ties it too.
+final_equiv_ties_tabla_eq = --tie-box-input eq_band.scan_in
+
+equiv-force:
+
+.PHONY: equiv-force $(addprefix equiv-final-,$(synth_levels))
+.PRECIOUS: build/%/final_equiv/inputs.stamp
+
+$(addprefix equiv-final-,$(synth_levels)): equiv-final-%: build/%/final_equiv/eqcheck.pass
+
+# The routed netlist is read as it stands: no layout stage is rerun from here.
+build/%/final_equiv/inputs.stamp: equiv-force
+	@mkdir -p $(@D)
+	@set -o pipefail; { $(GATESYN) --version; $(EQCHECK) --version; \
+	  echo $(final_equiv_libraries) $(synth_libraries) $(synth_blackboxes_$*) $(synth_clocks_$*) \
+	    $(synth_control_rule_$*) $(final_equiv_scan_outputs) $(final_equiv_ties_$*); \
+	  sha256sum $(call synth_files,$*) build/$*/final.v build/$*/syn/stages/* \
+	    tools/eqcheck/final_job.yaml tools/eqcheck/functional_netlist.py; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/final_equiv/eqcheck.pass: build/%/final_equiv/inputs.stamp
+	@rm -f $@
+	@echo "equivalence of the routed $* in build/$*/final_equiv"
+	@$(GATESYN) ref --top $* $(addprefix --lib ,$(synth_libraries)) $(addprefix --blackbox ,$(synth_blackboxes_$*)) \
+	  $(addprefix --remove-port ,$(final_equiv_scan_outputs)) -o build/$*/final_equiv/ref.v \
+	  --findings build/$*/final_equiv/ref.found $(call synth_files,$*) > build/$*/final_equiv/ref.log 2>&1 \
+	  || { tail -n 20 build/$*/final_equiv/ref.log; exit 1; }
+	@$(PYTHON) tools/eqcheck/functional_netlist.py build/$*/final.v build/$*/final_equiv/final.v --top $* \
+	  $(addprefix --remove-output ,$(final_equiv_scan_outputs)) $(final_equiv_ties_$*)
+	@sed -e 's|@LEVEL@|$*|g' -e 's|@DIR@|$*/final_equiv|g' \
+	  -e "s|@CLOCKS@|$(call synth_yaml_list,$(synth_clocks_$*))|" \
+	  -e 's|@CONTROL_RULE@|$(synth_control_rule_$*)|' \
+	  -e 's|@THREADS@|$(SYNTH_THREADS)|' \
+	  -e "s|@LIBRARIES@|$(call synth_yaml_list,$(final_equiv_libraries))|" \
+	  tools/eqcheck/final_job.yaml > build/$*/final_equiv/eqcheck.yaml
+	@start=$$(date +%s); \
+	cd "$$(cd build && pwd -P)" && $(EQCHECK) --config $*/final_equiv/eqcheck.yaml > $*/final_equiv/eqcheck.out 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ]; then \
+	  tail -n 5 $*/final_equiv/eqcheck.out; \
+	  echo "equiv-final-$*: FAIL (exit $$status after $$seconds s, log build/$*/final_equiv/eqcheck.out)"; \
+	  exit 1; \
+	fi; \
+	tail -n 1 $*/final_equiv/eqcheck.out; \
+	echo "equiv-final-$*: equivalent in $$seconds s"
+	@touch $@

@@ -68,3 +68,117 @@ xprop: tests/xprop/xprop_tb.sv $(xprop_files) $(test_models)
 	done
 
 .PHONY: scan-eq_band scan-tabla_eq xprop
+
+# flat timing of the top
+# Six sessions, one a mode and corner, three at a time. The netlists and
+# parasitics are read as they stand: no layout stage is rerun from here.
+FLAT_THREADS ?= 2
+TIMING_TIMEOUT ?= 900
+flat_timing_modes = func shift mbist
+flat_timing_corners = SS FF
+flat_timing_files = build/tabla_eq/final.v build/tabla_eq/final.spef \
+  build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef
+flat_timing_inputs = FLAT_TOP_NETLIST=build/tabla_eq/final.v FLAT_TOP_SPEF=build/tabla_eq/final.spef \
+  FLAT_BLOCK_NETLIST=build/eq_band/views/eq_band.v FLAT_BLOCK_SPEF=build/eq_band/views/eq_band.spef \
+  PLATFORM_DIR=$(PLATFORM_DIR)
+
+timing-force:
+
+.PHONY: timing-force flat-timing
+.PRECIOUS: build/tabla_eq/flat_timing.stamp
+
+flat-timing: build/tabla_eq/flat_timing.pass
+
+build/tabla_eq/flat_timing.stamp: timing-force
+	@mkdir -p $(@D)
+	@set -o pipefail; { $(LAYPNR) -version; echo $(PLATFORM_DIR) $(flat_timing_modes) $(flat_timing_corners); \
+	  sha256sum $(flat_timing_files) scripts/flat_timing.tcl constraints/tabla_eq.*.sdc /opt/signoff/sdc.tcl; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A session passes only on exit 0 with its report's last line saying done.
+build/tabla_eq/flat_timing.pass: build/tabla_eq/flat_timing.stamp
+	@rm -f $@ build/tabla_eq/flat/*.rpt
+	@mkdir -p build/tabla_eq/flat
+	@start=$$(date +%s); failed=0; \
+	for corner in $(flat_timing_corners); do \
+	  pids=""; \
+	  for mode in $(flat_timing_modes); do \
+	    $(flat_timing_inputs) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/tabla_eq/flat/$${mode}_$$corner.rpt \
+	      timeout $(TIMING_TIMEOUT) $(LAYPNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
+	      > build/tabla_eq/flat/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!:$$mode"; \
+	  done; \
+	  for job in $$pids; do \
+	    wait $${job%%:*}; status=$$?; mode=$${job#*:}; \
+	    report=build/tabla_eq/flat/$${mode}_$$corner.rpt; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$report 2>/dev/null)" != "flat timing $$mode $$corner: done" ]; then \
+	      failed=1; echo "flat timing $$mode $$corner: exit $$status, log build/tabla_eq/flat/$${mode}_$$corner.log"; \
+	    fi; \
+	  done; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	{ echo "Flat timing of tabla_eq: build/tabla_eq/final.v with build/eq_band/views/eq_band.v in each band,"; \
+	  echo "each level's parasitics, clocks propagated, one session a mode and corner"; echo; \
+	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
+	    grep -E '^(func|shift|mbist) .* WNS ' build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null \
+	      || echo "$$mode $$corner: no figures"; \
+	  done; done; echo; \
+	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
+	    tail -n 1 build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null || echo "flat timing $$mode $$corner: no report"; \
+	  done; done; \
+	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
+	    echo; echo "==== $$mode $$corner"; cat build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null; \
+	  done; done; } > build/tabla_eq/flat_timing.rpt; \
+	sed -n '4,/^$$/p' build/tabla_eq/flat_timing.rpt; \
+	if [ $$failed -ne 0 ]; then \
+	  grep -h -A 12 'endpoints at zero slack or less' build/tabla_eq/flat/*.rpt 2>/dev/null | head -n 60; \
+	  grep -h 'FAIL in' build/tabla_eq/flat/*.rpt 2>/dev/null; \
+	  echo "flat-timing: FAIL after $$seconds s (build/tabla_eq/flat_timing.rpt)"; exit 1; \
+	fi; \
+	echo "flat-timing: no negative slack, $$seconds s (build/tabla_eq/flat_timing.rpt)"
+	@touch $@
+
+# clock insertion and skew of each level at both corners
+# The top is read flat, as for flat timing.
+CLOCK_THREADS ?= 4
+clock_report_files_eq_band = build/eq_band/final.v build/eq_band/final.spef
+clock_report_files_tabla_eq = build/tabla_eq/final.v build/tabla_eq/final.spef \
+  build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef
+clock_report_inputs_eq_band = CLOCK_BLOCK_NETLIST=build/eq_band/final.v CLOCK_BLOCK_SPEF=build/eq_band/final.spef
+clock_report_inputs_tabla_eq = CLOCK_TOP_NETLIST=build/tabla_eq/final.v CLOCK_TOP_SPEF=build/tabla_eq/final.spef \
+  CLOCK_BLOCK_NETLIST=build/eq_band/views/eq_band.v CLOCK_BLOCK_SPEF=build/eq_band/views/eq_band.spef
+
+.PHONY: clock-report-eq_band clock-report-tabla_eq
+.PRECIOUS: build/%/clock_report.stamp
+
+clock-report-eq_band clock-report-tabla_eq: clock-report-%: build/%/clock.rpt
+	@sed -n '/insertion delay/,/^latest/p' build/$*/clock.rpt
+
+build/%/clock_report.stamp: timing-force
+	@mkdir -p $(@D)
+	@set -o pipefail; { $(LAYPNR) -version; echo $(PLATFORM_DIR); \
+	  sha256sum $(clock_report_files_$*) scripts/clock_report.tcl constraints/$*.func.sdc constraints/$*.common.sdc \
+	    /opt/signoff/sdc.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/clock.rpt: build/%/clock_report.stamp
+	@mkdir -p build/$*/clock
+	@failed=0; pids=""; \
+	for corner in SS FF; do \
+	  rm -f build/$*/clock/$$corner.rpt; \
+	  $(clock_report_inputs_$*) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LEVEL=$* CLOCK_CORNER=$$corner \
+	    CLOCK_REPORT=build/$*/clock/$$corner.rpt \
+	    timeout $(TIMING_TIMEOUT) $(LAYPNR) -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_report.tcl \
+	    > build/$*/clock/$$corner.log 2>&1 & \
+	  pids="$$pids $$!:$$corner"; \
+	done; \
+	for job in $$pids; do \
+	  wait $${job%%:*}; status=$$?; corner=$${job#*:}; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 build/$*/clock/$$corner.rpt 2>/dev/null)" != "clock report $* $$corner: done" ]; then \
+	    failed=1; echo "clock-report-$* at $$corner: exit $$status, log build/$*/clock/$$corner.log"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1
+	@cat build/$*/clock/SS.rpt build/$*/clock/FF.rpt > $@.new
+	@mv $@.new $@
