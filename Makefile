@@ -14,7 +14,7 @@ help:
 	@echo "make ci         landing checks (README)"
 	@echo "make lint       RTL lint"
 	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
-	@echo "make scan-LEVEL, xprop"
+	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -41,4 +41,5 @@ ci-flow:
 	signoff run signoff/tabla_eq.toml --early build/tabla_eq/placed.def --out build/signoff/ci_tabla_eq_early
 	signoff run signoff/eq_band.toml --only $(routed_checks) --out build/signoff/ci_eq_band_routed
 	signoff run signoff/tabla_eq.toml --only $(routed_checks) --out build/signoff/ci_tabla_eq_routed
-	$(MAKE) equiv-eq_band equiv-tabla_eq
+	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
+	$(MAKE) scan-eq_band scan-tabla_eq xprop
