@@ -49,4 +49,36 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      -
      - see record
 
-Records: ``r01_sizing.rst``, ``r02_first_placement.rst``.
+   * - r03
+     - cb68a36
+     - eq_band
+     - GDS
+     - +25.8
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 5,896
+   * - r03
+     - cb68a36
+     - tabla_eq
+     - GDS
+     - 0.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - 1,502 (own)
+   * - r04
+     - 965ba48
+     - eq_band
+     - sign-off
+     - +31.0
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 5,896
+
+Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
+``r03_routing.rst``, ``r04_band_signoff.rst``.
