@@ -15,6 +15,7 @@ help:
 	@echo "make lint       RTL lint"
 	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
 	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
+	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -43,3 +44,22 @@ ci-flow:
 	signoff run signoff/tabla_eq.toml --only $(routed_checks) --out build/signoff/ci_tabla_eq_routed
 	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
 	$(MAKE) scan-eq_band scan-tabla_eq xprop
+
+# Hand-off views of the block for chip integration
+handoff_dir := build/handoff
+
+$(handoff_dir)/pins.stamp: build/tabla_eq/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
+	mkdir -p $(handoff_dir)
+	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=build/tabla_eq/final.def PIN_DIR=$(handoff_dir) \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/pin_order.tcl > $(handoff_dir)/pins.log 2>&1 \
+	  || { tail -n 20 $(handoff_dir)/pins.log; exit 1; }
+	touch $@
+
+.PHONY: handoff
+handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
+	cp build/tabla_eq/final.gds $(handoff_dir)/tabla_eq.gds
+	cp build/tabla_eq/views/tabla_eq.lef build/tabla_eq/views/tabla_eq_*.lib $(handoff_dir)/
+	cp build/tabla_eq/views/tabla_eq.v build/tabla_eq/views/tabla_eq.spef $(handoff_dir)/
+	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
+	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
+	@ls $(handoff_dir)

@@ -9,7 +9,7 @@ integration needs to place, connect and time it. Ports and registers are in
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout into
+``make handoff`` builds every hand-off view from a clean checkout into
 ``build/handoff/``.
 
 .. list-table::
@@ -42,9 +42,12 @@ The block is a strip of about 6:1. Its west edge carries the clocks, the
 resets, the register port, the TAP and the scan pins. Each band's sample
 pins sit on the north edge over that band, facing the band-split front end,
 and its LLR pins on the south edge under it, facing the FEC decoder. The pin
-orders for both neighbours are written from the layout by
-``scripts/pin_order.tcl`` into ``build/handoff/pins_north.csv`` and
-``pins_south.csv``.
+orders for both neighbours are written from the routed layout by
+``scripts/pin_order.tcl`` into ``build/handoff/``, and the current ones are
+kept in ``doc/pins/``: ``pins_north.csv`` for the band-split front end and
+``pins_south.csv`` for the FEC decoder, each pin with its centre and layer,
+west to east. Sign-off's ``rebuilt`` check holds the kept copies to the
+layout.
 
 Signals use M1 to M7. M8 and M9 carry power only.
 

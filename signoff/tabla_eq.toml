@@ -78,6 +78,11 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
+# pin orders kept for the neighbours
+[[rebuilt]]
+committed = "doc/pins/pins_*.csv"
+built = "build/handoff/pins_*.csv"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "u_band*/scan_in*"]
