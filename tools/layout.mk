@@ -33,7 +33,7 @@ endef
 
 layout-force:
 
-.PRECIOUS: build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp build/eq_band/views.stamp \
+.PRECIOUS: build/%/floorplan.stamp build/%/pdn.stamp build/%/place.stamp build/eq_band/views.stamp build/tabla_eq/views.stamp \
   build/%/floorplan.def build/%/pdn.def build/%/placed.def
 
 # floorplan, pins, taps and scan flops
@@ -73,6 +73,19 @@ $(layout_views) &: build/eq_band/views.stamp
 
 views-eq_band: $(layout_views)
 
+# hand-off views of the top, the same way
+top_views = build/tabla_eq/views/tabla_eq.lef $(foreach corner,SS FF TT,build/tabla_eq/views/tabla_eq_$(corner).lib) \
+  build/tabla_eq/views/tabla_eq.v build/tabla_eq/views/tabla_eq.spef
+
+build/tabla_eq/views.stamp: flow/views.tcl flow/settings_tabla_eq.tcl $(layout_common) build/tabla_eq/final.def layout-force
+	$(layout_stamp)
+
+$(top_views) &: build/tabla_eq/views.stamp
+	mkdir -p build/tabla_eq/views
+	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout_run,tabla_eq,flow/views.tcl,views_$(corner)) &&) true
+
+views-tabla_eq: $(top_views)
+
 # checks and picture of a placed level
 build/%/vt_mix.rpt: build/%/placed.def scripts/vt_mix.tcl
 	CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
@@ -92,7 +105,7 @@ build/%/placed.png: build/%/placed.def scripts/picture.tcl
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_splash -threads 1 -exit scripts/picture.tcl \
 	  > build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
 
-.PHONY: views-eq_band floorplan-eq_band floorplan-tabla_eq place-eq_band place-tabla_eq early-eq_band early-tabla_eq
+.PHONY: views-eq_band views-tabla_eq floorplan-eq_band floorplan-tabla_eq place-eq_band place-tabla_eq early-eq_band early-tabla_eq
 
 floorplan-eq_band floorplan-tabla_eq: floorplan-%: build/%/pdn.def
 	@echo "$*: build/$*/floorplan.def build/$*/pdn.def"
