@@ -1,4 +1,4 @@
-include = "signoff/tabla_eq.limits.toml"
+include = ["signoff/tabla_eq.limits.toml", "signoff/tabla_eq.bumps.toml"]
 design = "designs/tabla_eq.json"
 
 [files]
@@ -84,10 +84,10 @@ committed = "doc/pins/pins_*.csv"
 built = "build/handoff/pins_*.csv"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_band*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_band*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis, and the chains rewire the bands' scan inputs"
+reason = "scan flops, chains and lockup latches are added after synthesis; the chains drive the bands' scan inputs, which the RTL ties low and each band ignores while scan_en is low, as its own equivalence shows"
 
 # lockup latches between the chains of neighbouring bands and on the way back
 [[allow]]
@@ -142,8 +142,7 @@ reason = "held from before the core raises its acknowledge until the request fal
 # throughput window in the sustained run
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-# the SRAMs sit inside eq_band, whose own run gives their power
-macro_mw = { fakeram_256x64 = 0.225 }
+# each eq_band counts with its own run's power, its SRAMs included
 
 # code that no input reaches
 [[coverage.exclude]]
