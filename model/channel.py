@@ -22,18 +22,20 @@ def centre_slot(num_taps):
     return 1 if (num_taps // 2) % 2 == 0 else 0
 
 
-def through_channel(rng, symbols, response, phase_deg, snr_db, qam16, slot=1):
+def through_channel(rng, symbols, response, phase_deg, snr_db, qam16, slot=1, turns_per_symbol=0.0):
     """Samples s0, s1 of each symbol as int arrays of shape (count, 2, 2).
 
     The symbol sits in the given slot of its pair, and response is a list of
-    complex T/2 taps starting at that slot. The noise is complex white
+    complex T/2 taps starting at that slot. The carrier turns by
+    turns_per_symbol from one symbol to the next. The noise is complex white
     Gaussian with its power per sample set against the mean symbol power.
     """
     count = len(symbols)
     upsampled = np.zeros(2 * count, dtype=complex)
     upsampled[slot::2] = symbols
     received = np.convolve(upsampled, np.asarray(response, dtype=complex))[: 2 * count]
-    received *= np.exp(1j * np.deg2rad(phase_deg))
+    half_symbols = np.arange(2 * count)
+    received *= np.exp(1j * (np.deg2rad(phase_deg) + np.pi * turns_per_symbol * half_symbols))
 
     levels = np.array(QAM16_LEVELS if qam16 else QAM64_LEVELS)
     symbol_power = 2.0 * np.mean(levels.astype(float) ** 2)

@@ -104,6 +104,9 @@ class Band:
         self.dd_mode = False
         self.filter_uses_new_integrator = True
         self.cycle = 0
+        self.table_indices = set()
+        self.peak_z = 0
+        self.peak_magnitude = 0
         self.restart([(0, 0)] * self.num_taps)
 
     def restart(self, taps):
@@ -166,6 +169,7 @@ class Band:
 
         # rotation and slicing
         c, s = coefficient(self.phase)
+        self.table_indices.add((self.phase >> 6) & 0xFF)
         z_i = sat((y_i * c + y_q * s + 128) >> 8, 10)
         z_q = sat((y_q * c - y_i * s + 128) >> 8, 10)
         d_i = slice_rail(z_i, qam16)
@@ -189,6 +193,8 @@ class Band:
         u_q = sat((e_q * c + e_i * s + 128) >> 8, 12)
 
         # smoother, after this token's step index is taken
+        self.peak_z = max(self.peak_z, abs(z_i), abs(z_q))
+        self.peak_magnitude = max(self.peak_magnitude, abs(z_i - d_i) + abs(z_q - d_q))
         a = min(abs(z_i - d_i) + abs(z_q - d_q), 255)
         self.smoother = self.smoother + (((a << 4) - self.smoother) >> 5)
 

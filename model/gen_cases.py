@@ -11,12 +11,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from channel import as_stream, centre_slot, pack_word, random_symbols, symbol_values, through_channel  # noqa: E402
 from eq_model import (  # noqa: E402
     QAM16_BITS,
+    QAM16_LEVELS,
     QAM64_BITS,
+    QAM64_LEVELS,
     ROOT,
     Band,
     acquire,
     aligned_sums,
     default_start_sets,
+    llr_word,
     read_constants,
     run_live,
     run_trial,
@@ -37,6 +40,10 @@ SUSTAINED_SNR_DB = 36.0
 VIRUS_SEED = 0x12345678
 VIRUS_SEED_STEP = 0x01010101
 VIRUS_PASSES = 4
+
+# Set 2 of the sustained bands holds a centre tap of 2.5 beside its own tap of
+# one, so its trial cost sums squares of rails well outside the constellation.
+LOUD_GAIN = 10240
 
 # expected block layout, in words from the band's base
 AT_MODE = 1
@@ -91,22 +98,32 @@ def mode_word(qam16, passes, step_hold=False, quadrant=0, short_trials=False):
 
 
 class BandCase:
-    def __init__(self, constants, seed, qam16, response, phase_deg, snr_db, passes, start_sets, live=STREAM_WORDS - BLOCK):
+    def __init__(
+        self, constants, seed, qam16, response, phase_deg, snr_db, passes, start_sets,
+        live=STREAM_WORDS - BLOCK, turns_per_symbol=0.0,
+    ):
         rng = np.random.default_rng(seed)
         count = BLOCK + live
         self.index_i, self.index_q = random_symbols(rng, count, qam16)
         symbols = symbol_values(self.index_i, self.index_q, qam16)
         slot = centre_slot(constants["NUM_TAPS_DEFAULT"])
-        self.samples = as_stream(through_channel(rng, symbols, response, phase_deg, snr_db, qam16, slot))
+        received = through_channel(rng, symbols, response, phase_deg, snr_db, qam16, slot, turns_per_symbol)
+        self.samples = as_stream(received)
         self.qam16 = qam16
         self.passes = passes
         self.start_sets = start_sets
+        self.quadrant = 0
 
         band = Band(constants, qam16=qam16)
         self.num_taps = band.num_taps
         self.costs, self.best, snapshots = acquire(band, self.samples[:BLOCK], start_sets, passes)
+        self.acquisition_indices = set(band.table_indices)
         self.loaded = snapshots[self.best]
+        band.table_indices.clear()
         self.live = run_live(band, self.samples[BLOCK:])
+        self.live_indices = band.table_indices
+        self.peak_z = band.peak_z
+        self.peak_magnitude = band.peak_magnitude
         self.powers = [out["power"] for out in self.live]
         self.sums = window_sums(self.powers[:LIVE_POWERS])
 
@@ -116,7 +133,7 @@ class BandCase:
     def expected(self, lock, unlock):
         words = [0] * AT_LLR
         words[0] = TAG | self.num_taps << 8 | 1
-        words[AT_MODE] = mode_word(self.qam16, self.passes)
+        words[AT_MODE] = mode_word(self.qam16, self.passes, quadrant=self.quadrant)
         words[AT_COST : AT_COST + 3] = self.costs
         words[AT_BEST] = self.best
         words[AT_LOCK] = lock
@@ -131,6 +148,32 @@ class BandCase:
         words += [out["llr"] for out in self.live[:LIVE_LLRS]]
         words += self.powers[:LIVE_POWERS]
         return words
+
+    def settle_quadrant(self):
+        """Set MODE.quadrant to undo the quarter turn that the carrier loop settled on.
+
+        The last 1,024 live decisions, turned by the quadrant and taken at the
+        lag of the centre tap, give back the transmitted levels.
+        """
+        levels = QAM16_LEVELS if self.qam16 else QAM64_LEVELS
+        lag = (self.num_taps // 2) // 2
+        start = len(self.live) - LIVE_LLRS
+        best = None
+        for quadrant in range(4):
+            errors = 0
+            for n in range(start, len(self.live)):
+                d_i, d_q = self.live[n]["d"]
+                for _ in range(quadrant):
+                    d_i, d_q = -d_q, d_i
+                sent = BLOCK + n - lag
+                errors += (d_i, d_q) != (levels[self.index_i[sent]], levels[self.index_q[sent]])
+            if best is None or errors < best[1]:
+                best = (quadrant, errors)
+        self.quadrant, errors = best
+        if errors > LIVE_LLRS // 1000:
+            raise SystemExit("%d of the last %d live decisions are wrong in every quadrant" % (errors, LIVE_LLRS))
+        for out in self.live:
+            out["llr"] = llr_word(out["z"][0], out["z"][1], self.qam16, self.quadrant)
 
     def summary(self, name):
         first = self.sums[: BLOCK + 1]
@@ -150,11 +193,16 @@ def sustained_cases(constants):
         [1.02, 0.07j, -0.05],
     ]
     phases = [4, 0, 2, 5, 3, 1]
-    sets = default_start_sets(constants["NUM_TAPS_DEFAULT"])
+    num_taps = constants["NUM_TAPS_DEFAULT"]
+    sets = default_start_sets(num_taps)
+    sets[2] = list(sets[2])
+    sets[2][num_taps // 2] = (LOUD_GAIN, 0)
     cases = []
     for band in range(BANDS):
         case = BandCase(constants, 100 + band, False, responses[band], phases[band], SUSTAINED_SNR_DB, 1, sets)
         case.summary("sustained band %d" % band)
+        if case.best != 0 or case.peak_z < 4 * 64:
+            raise SystemExit("sustained band %d: set 2 wins or stays under a rail of 256" % band)
         cases.append(case)
     return cases
 
@@ -180,7 +228,41 @@ def acq16_cases(constants):
         if case.costs[2] <= max(case.costs[0], case.costs[1]):
             raise SystemExit("acq16 band %d: the collapsed set does not lose" % band)
         cases[band] = case
+    cases[0] = tracking_case(constants)
     return cases
+
+
+def tracking_case(constants):
+    """Band 0 of the 16-QAM run: a carrier offset, and set 0 at a gain of four.
+
+    The carrier turns by -0.0005 of a turn per symbol, about 33 phase steps,
+    under the 64 steps of one table entry, so the NCO visits every entry of
+    the quarter-wave table in the trials and again once live. The gain of
+    set 0 drives the slicer into its clamp and the error magnitude past its
+    limit before the adaptation pulls it down, and set 2, at the centre, wins.
+    """
+    num_taps = constants["NUM_TAPS_DEFAULT"]
+    centre = num_taps // 2
+    loud = [(0, 0)] * num_taps
+    loud[centre] = (16384, 0)
+    unity = [(0, 0)] * num_taps
+    unity[centre] = (4096, 0)
+    sets = [loud, default_start_sets(num_taps)[1], unity]
+    case = BandCase(constants, 300, True, [1.0, 0.08, -0.05j], 2, 30.0, 1, sets, turns_per_symbol=-0.0005)
+    case.settle_quadrant()
+    case.summary("acq16 band 0, carrier offset, quadrant %d" % case.quadrant)
+    if case.best != 2:
+        raise SystemExit("acq16 band 0: set %d wins, not set 2" % case.best)
+    if case.peak_z < 128 or case.peak_magnitude <= 255:
+        raise SystemExit(
+            "acq16 band 0: largest rail %d and error magnitude %d miss the clamps" % (case.peak_z, case.peak_magnitude)
+        )
+    if len(case.acquisition_indices) != 256 or len(case.live_indices) != 256:
+        raise SystemExit(
+            "acq16 band 0: the NCO visits %d table entries in the trials and %d live"
+            % (len(case.acquisition_indices), len(case.live_indices))
+        )
+    return case
 
 
 def collide_sets(constants):

@@ -21,7 +21,7 @@ BENCH_RUNS := \
   +test=collide \
   +test=noinput \
   +test=bist \
-  +test=bist@+sram_fault=5.1 \
+  +test=bist@+sram_fault=3.0,5.1 \
   +test=quadrant \
   +test=lockreplay
 

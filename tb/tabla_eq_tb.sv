@@ -523,6 +523,44 @@ module tabla_eq_tb;
     check_equal("TAP instruction capture", captured[3:0], 4'b0001);
   endtask
 
+  // A shift that leaves through Exit1 after bit pause_at, waits in Pause,
+  // returns through Exit2, and ends through Pause and Exit2 to Update.
+  task automatic tap_shift_paused(bit instruction, int length, logic [63:0] data_in, int pause_at,
+                                  output logic [63:0] data_out);
+    bit unused;
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_at, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == pause_at && i != length - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Capture straight to Exit1 and Update, shifting nothing
+  task automatic tap_empty_scan(bit instruction);
+    bit unused;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
   // clock waits
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -536,7 +574,9 @@ module tabla_eq_tb;
   task automatic write_file_sets(int band);
     for (int set = 0; set < 3; set++) begin
       for (int k = 0; k < NUM_TAPS; k++) begin
-        write_set(band, set, k, expected(band, AT_SETS + 8 * set + k));
+        if (expected(band, AT_SETS + 8 * set + k) != default_set_tap(set, k)) begin
+          write_set(band, set, k, expected(band, AT_SETS + 8 * set + k));
+        end
       end
     end
   endtask
@@ -775,7 +815,7 @@ module tabla_eq_tb;
     logic [31:0] mode;
     mode = expected(band, AT_MODE);
     demap_qam16[band] = mode[0];
-    demap_quadrant[band] = 0;
+    demap_quadrant[band] = int'(mode[5:4]);
     exact_clean[band] = 1'b0;
     exact_file[band] = 1'b1;
     reg_write(band_addr(band, BAND_MODE), mode);

@@ -36,14 +36,19 @@
     to_ns = $realtime;
   endtask
 
+  // +sram_fault=B.S, or a list such as 3.0,5.1
   task automatic bist_expected_mask(output logic [11:0] mask);
     string fault;
     mask = '0;
     if ($value$plusargs("sram_fault=%s", fault)) begin
-      if (fault.len() != 3 || fault[0] < "0" || fault[0] > "5" || fault[1] != "." || fault[2] < "0" || fault[2] > "1") begin
-        fail($sformatf("+sram_fault=%s names no SRAM", fault));
-      end else begin
-        mask[2 * (fault[0] - "0") + (fault[2] - "0")] = 1'b1;
+      if (fault.len() % 4 != 3) fail($sformatf("+sram_fault=%s names no list of SRAMs", fault));
+      for (int i = 0; i + 2 < fault.len(); i += 4) begin
+        if (fault[i] < "0" || fault[i] > "5" || fault[i + 1] != "." || fault[i + 2] < "0" || fault[i + 2] > "1"
+            || (i + 3 < fault.len() && fault[i + 3] != ",")) begin
+          fail($sformatf("+sram_fault=%s names no SRAM at %0d", fault, i));
+        end else begin
+          mask[2 * (fault[i] - "0") + (fault[i + 2] - "0")] = 1'b1;
+        end
       end
     end
   endtask
@@ -93,6 +98,54 @@
     check_equal("TAP IDCODE", captured[31:0], JTAG_IDCODE);
   endtask
 
+  // Every instruction code, its data register by length and capture, the
+  // Pause states, and the ways back to IDCODE. BIST is only captured here,
+  // since an update with bit 0 high would start a run.
+  task automatic tap_walk();
+    localparam logic [63:0] PATTERN = 64'h0000_0003_96E1_5A3D;
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    int length;
+    bit unused;
+    for (int code = 0; code < 16; code++) begin
+      length = code == int'(IR_IDCODE) ? 32 : code == int'(IR_BIST) ? 14 : 1;
+      pattern = PATTERN & ((64'd1 << (length + 2)) - 1);
+      if (code == int'(IR_BIST)) pattern[2] = 1'b0;
+      if (code == int'(IR_IDCODE)) begin
+        tap_shift_paused(1'b1, 4, 64'(code), 1, captured);
+        check_equal("TAP instruction capture through Pause-IR", captured[3:0], 4'b0001);
+        tap_shift_paused(1'b0, length + 2, pattern, 12, captured);
+      end else begin
+        tap_instruction(4'(code));
+        tap_shift(1'b0, length + 2, pattern, captured);
+      end
+      check_equal($sformatf("TAP instruction %04b data register length", code), captured[length +: 2], pattern[1:0]);
+      if (code == int'(IR_IDCODE)) begin
+        check_equal("TAP IDCODE through Pause-DR", captured[31:0], JTAG_IDCODE);
+      end else if (code != int'(IR_BIST)) begin
+        check_equal($sformatf("TAP instruction %04b captures BYPASS", code), captured[0], 0);
+      end
+    end
+
+    // Capture-IR straight to Update-IR selects IDCODE
+    tap_instruction(IR_BYPASS);
+    tap_empty_scan(1'b1);
+    tap_empty_scan(1'b0);
+    tap_shift(1'b0, 32, 64'd0, captured);
+    check_equal("TAP IDCODE after an empty instruction scan", captured[31:0], JTAG_IDCODE);
+
+    // five TMS highs from Shift-DR reach Test-Logic-Reset
+    tap_instruction(IR_BYPASS);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b1, unused);
+    tap_step(1'b0, 1'b1, unused);
+    for (int i = 0; i < 5; i++) tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_shift(1'b0, 32, 64'd0, captured);
+    check_equal("TAP IDCODE after Test-Logic-Reset by TMS", captured[31:0], JTAG_IDCODE);
+  endtask
+
   // sustained 64-QAM on all bands, locked at the reset thresholds
   task automatic test_sustained();
     longint symbols;
@@ -101,7 +154,10 @@
     realtime to_ns;
     watchdog_cycles = 40000;
     load_case("sustained");
-    for (int b = 0; b < NUM_BANDS; b++) setup_file(b);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      setup_file(b);
+      write_file_sets(b);
+    end
     reg_expect(ADDR_LOCK_THRESH, LOCK_THRESH_RESET, "LOCK_THRESH");
     reg_expect(ADDR_UNLOCK_THRESH, UNLOCK_THRESH_RESET, "UNLOCK_THRESH");
     acquire(ALL_BANDS, 0, 20000);
@@ -283,7 +339,21 @@
     watchdog_cycles = 20000;
     bist_expected_mask(fail_mask);
     tap_basics();
-    reset_values();
+    fork
+      tap_walk();
+      begin
+        reset_values();
+        register_map_edges();
+        run_bist(1'b0, fail_mask);
+      end
+    join
+    run_bist(1'b1, fail_mask);
+    tap_instruction(IR_BIST);
+    tap_shift(1'b0, 14, 64'd0, captured);
+    check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
+  endtask
+
+  task automatic register_map_edges();
     reg_expect(12'h0FF, 32'd0, "unmapped top register");
     reg_write(12'h0FF, 32'hFFFF_FFFF);
     reg_expect(12'h0FF, 32'd0, "unmapped top register after a write");
@@ -298,11 +368,6 @@
     reg_expect(ADDR_LOCK_THRESH, 32'h0001_2345, "LOCK_THRESH");
     reg_write(band_addr(1, BAND_MODE), 32'h0000_003F);
     reg_expect(band_addr(1, BAND_MODE), 32'h0000_003F, "band 1 MODE");
-    run_bist(1'b0, fail_mask);
-    run_bist(1'b1, fail_mask);
-    tap_instruction(IR_BIST);
-    tap_shift(1'b0, 14, 64'd0, captured);
-    check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
   endtask
 
   // power workload: short trials on maximum-toggle samples in every band
@@ -317,13 +382,7 @@
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (!has_expect[b]) fail($sformatf("virus: no case for band %0d", b));
       reg_write(band_addr(b, BAND_MODE), expected(b, AT_MODE));
-      for (int set = 0; set < 3; set++) begin
-        for (int k = 0; k < NUM_TAPS; k++) begin
-          if (expected(b, AT_SETS + 8 * set + k) != default_set_tap(set, k)) begin
-            write_set(b, set, k, expected(b, AT_SETS + 8 * set + k));
-          end
-        end
-      end
+      write_file_sets(b);
       first_window[b] = -1;
       low_reported[b] = 1'b0;
       model_reported[b] = 1'b0;
@@ -451,6 +510,7 @@
   task automatic test_reset_reg();
     logic [31:0] value;
     int latency;
+    real core_period_ns;
     watchdog_cycles = 40000;
     setup_clean_all(1);
     bring_up_clean(ALL_BANDS, 1);
@@ -494,6 +554,30 @@
     wait_lock(ALL_BANDS, 6000);
     wait_cycles(200);
     check_bits(6'h1F, 3000);
+
+    // A band read cut off by a short port reset at several points of the
+    // access. The core clock runs at 2.5 times its period here, so that the
+    // core is still busy with the read when the port could take the next
+    // request. The write raised right after each reset must wait for the
+    // core to drop the read, then land.
+    core_period_ns = period_ns;
+    period_ns = 2.5 * core_period_ns;
+    for (int cut = 3; cut <= 9; cut++) begin
+      @(posedge reg_clk);
+      reg_we <= 1'b0;
+      reg_addr <= band_addr(cut % NUM_BANDS, BAND_START + 8'(CENTRE));
+      reg_req <= 1'b1;
+      repeat (cut) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      #1.0;
+      reg_rst_n = 1'b1;
+      @(posedge reg_clk);
+      reg_write(ADDR_UNLOCK_THRESH, 32'h0000_5000 + 32'(cut));
+      reg_expect(ADDR_UNLOCK_THRESH, 32'h0000_5000 + 32'(cut), $sformatf("UNLOCK_THRESH written after a band read cut off at %0d", cut));
+    end
+    period_ns = core_period_ns;
   endtask
 
   // TAP reset with its clock stopped
@@ -517,7 +601,7 @@
     tap_shift(1'b0, 32, 64'd0, captured);
     check_equal("IDCODE after TAP reset", captured[31:0], JTAG_IDCODE);
     run_bist_wait(1'b0);
-    wait_cycles(3000);
+    wait_cycles(400);
     reg_expect(ADDR_BIST_CTRL, 32'h0000_0002, "BIST_CTRL after its end");
 
     // reset in the middle of an instruction shift
@@ -528,21 +612,80 @@
     tap_step(1'b0, 1'b1, unused);
     tap_step(1'b0, 1'b1, unused);
     tap_reset_stopped();
+    source[2] = SOURCE_IDLE;
+    live[2] = 1'b0;
     fork
       begin
         tap_step(1'b0, 1'b0, unused);
         tap_shift(1'b0, 32, 64'd0, captured);
         check_equal("IDCODE in the first access after TAP reset", captured[31:0], JTAG_IDCODE);
       end
-      acquire(6'h20, 0, 20000);
+      acquire_one_at_a_time(6'h24, 20000);
     join
+    check_clean_acquisition(2, 1, 1'b0);
     check_clean_acquisition(5, 1, 1'b0);
     reg_read(ADDR_LOCK_STATUS, value);
-    check_equal("bands 0 to 4 still locked", value[4:0], 5'h1F);
-    go_live(6'h20);
+    check_equal("bands 0, 1, 3 and 4 still locked", value[5:0] & 6'h1B, 6'h1B);
     wait_lock(ALL_BANDS, 6000);
     wait_cycles(200);
-    check_bits(6'h1F, 3000);
+    check_bits(6'h1B, 3000);
+    check_bits(6'h24, 1000);
+  endtask
+
+  // Bands of the mask in one-at-a-time mode, from the lowest up, while the
+  // other bands stay live. Each queued band keeps its step until the one
+  // before it has resumed, and each goes live as soon as it has. Read replies
+  // with every bit high meet each capture on the westbound spine.
+  task automatic acquire_one_at_a_time(int mask, int limit);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [2:0] step_before [NUM_BANDS];
+    int waiting;
+    int other;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        live[b] = 1'b0;
+        capture_symbols[b] = 0;
+        source[b] = SOURCE_IDLE;
+        reg_read(band_addr(b, BAND_STATUS), value);
+        step_before[b] = value[2:0];
+      end
+    end
+    other = 0;
+    while (mask[other]) other++;
+    write_set(other, 2, NUM_TAPS - 1, 32'hFFFF_FFFF);
+    reg_write(ADDR_ACQ_START, 32'h100 | 32'(mask));
+    reg_read(ADDR_ACQ_STATUS, status);
+    check_equal("ACQ_STATUS acquiring after a one-at-a-time start", status[5:0], mask);
+    check_equal("ACQ_STATUS acquired of the started bands", status[13:8] & mask, 0);
+    check_equal("ACQ_STATUS loss of input of the started bands", status[21:16] & mask, 0);
+    reg_read(ADDR_LOCK_STATUS, value);
+    check_equal("LOCK_STATUS of the started bands", {value[13:8] & mask, value[5:0] & mask}, 0);
+    waiting = mask;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        waiting &= ~(1 << b);
+        poll_step(1 << b, 1, 6000);
+        for (int later = b + 1; later < NUM_BANDS; later++) begin
+          if (waiting[later]) begin
+            reg_read(band_addr(later, BAND_STATUS), value);
+            check_equal($sformatf("band %0d STATUS step while band %0d acquires", later, b), value[2:0], step_before[later]);
+          end
+        end
+        send_count[b] = 0;
+        file_stop[b] = 1024;
+        source[b] = SOURCE_CLEAN;
+        do begin
+          reg_expect(band_addr(other, BAND_START + 8'(16 + NUM_TAPS - 1)), 32'hFFFF_FFFF, "START of a band outside the mask");
+          reg_read(band_addr(b, BAND_STATUS), value);
+        end while (value[2:0] == STEP_CAPTURE);
+        wait_acquired(1 << b, limit, status);
+        go_live(1 << b);
+        check_equal($sformatf("ACQ_STATUS acquiring after band %0d", b), status[5:0], waiting);
+        check_equal($sformatf("ACQ_STATUS loss of input of the started bands after band %0d", b), status[21:16] & mask, 0);
+      end
+    end
+    write_set(other, 2, NUM_TAPS - 1, default_set_tap(2, NUM_TAPS - 1));
   endtask
 
   task automatic tap_reset_stopped();
@@ -572,7 +715,10 @@
     $readmemh("tests/cases/collide_expect.mem", override_mem);
     if (override_mem[2 * EXPECT_WORDS] != expected(2, 0)) fail("collide: no case for band 2");
     for (int i = 0; i < EXPECT_WORDS; i++) expect_mem[2 * EXPECT_WORDS + i] = override_mem[2 * EXPECT_WORDS + i];
-    for (int b = 0; b < NUM_BANDS; b++) setup_file(b);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      setup_file(b);
+      if (b != 2) write_file_sets(b);
+    end
     reg_write(ADDR_LOCK_THRESH, expected(0, AT_LOCK));
     reg_write(ADDR_UNLOCK_THRESH, expected(0, AT_UNLOCK));
     for (int k = 0; k < 8; k++) collide_set[k] = expected(2, AT_SETS + 16 + k);
@@ -613,19 +759,21 @@
       end
     end while (status[13:8] != 6'h3F);
 
-    // live windows of five bands against loss messages of the sixth
-    go_live(6'h1F);
-    check_first_window(6'h1F, 4000);
+    // live windows of two bands against loss messages of the other four
+    go_live(6'h05);
+    check_first_window(6'h05, 4000);
     for (int b = 0; b < NUM_BANDS; b++) check_file_acquisition(b, 1'b0);
     start_cycle = int'(cycle);
     while (int'(cycle) - start_cycle < 2500) begin
       for (int b = 0; b < NUM_BANDS; b++) reg_read(band_addr(b, BAND_WINDOW), value);
     end
     reg_read(ADDR_ACQ_STATUS, status);
-    check_equal("ACQ_STATUS loss of input", status[21:16], 6'h20);
-    reg_read(band_addr(5, BAND_STATUS), value);
-    check_equal("band 5 STATUS loss of input", value[5], 1);
-    check_bits(6'h1F, 2000);
+    check_equal("ACQ_STATUS loss of input", status[21:16], 6'h3A);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(band_addr(b, BAND_STATUS), value);
+      check_equal($sformatf("band %0d STATUS loss of input", b), value[5], b != 0 && b != 2);
+    end
+    check_bits(6'h05, 2000);
 
     // BIST started from the TAP and the register port together
     tap_reset();

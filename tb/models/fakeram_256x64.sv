@@ -1,6 +1,7 @@
 // Simulation model of the 256x64 SRAM macro with plain writes and an optional
 // stuck-at-one bit. The plusarg +sram_fault=B.S puts the fault into SRAM S of
-// band B, which we find from the instance path.
+// band B, which we find from the instance path; a list such as 3.0,5.1 puts
+// one into each SRAM named.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -41,8 +42,12 @@ module fakeram_256x64 (
       path = $sformatf("%m");
       band = digit_after(path, "u_band");
       sram = digit_after(path, "sram");
-      if (fault.len() == 3 && band == fault[0] - "0" && sram == fault[2] - "0") begin
-        faulty = 1'b1;
+      for (int i = 0; i + 2 < fault.len(); i += 4) begin
+        if (band == fault[i] - "0" && sram == fault[i + 2] - "0") begin
+          faulty = 1'b1;
+        end
+      end
+      if (faulty) begin
         $display("fakeram_256x64: stuck-at-one fault at word %0d bit %0d in %s", FAULT_ADDR, FAULT_BIT, path);
       end
     end
