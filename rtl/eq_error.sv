@@ -147,7 +147,7 @@ module eq_error
     deviation_i <= rail_deviation(slice_square_i, qam16);
     deviation_q <= rail_deviation(slice_square_q, qam16);
     error_power <= 20'(power_i) + 20'(power_q);
-    cost_term <= 17'(16'(deviation_i * deviation_i)) + 17'(16'(deviation_q * deviation_q));
+    cost_term <= 17'(deviation_i * deviation_i) + 17'(deviation_q * deviation_q);
   end
 
   // error stage 1: half products of z * g, magnitude for the smoother
