@@ -25,14 +25,15 @@ lint:
 	verilator --lint-only -Wall tb/lint.vlt tb/models/asap7_icg.v \
 	  $(call synth_files,tabla_eq) tb/models/fakeram_256x64.sv --top-module tabla_eq
 
-# Landing checks: sign-off's source checks at both levels, the flow at full
+# Landing checks: sign-off's source checks at both levels (coverage and
+# mutants at the top, whose RTL holds the band's), the flow at full
 # size through routing, early sign-off on each placed level, sign-off's
 # layout checks on each routed level, and equivalence of the last netlists
 ci: ci-bench ci-flow
 
 ci-bench:
 	signoff run signoff/eq_band.toml --only lock,design,bench --out build/signoff/ci_eq_band
-	signoff run signoff/tabla_eq.toml --only lock,design,bench --out build/signoff/ci_tabla_eq
+	signoff run signoff/tabla_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq
 
 routed_checks := constrained,sdc,placement,macros,grid,routing,slack
 
