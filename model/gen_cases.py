@@ -41,6 +41,11 @@ VIRUS_SEED = 0x12345678
 VIRUS_SEED_STEP = 0x01010101
 VIRUS_PASSES = 4
 
+# Every virus tap starts at a gain of about 5.3 with mixed signs, so the FIR
+# output, the error and the update products are at full scale from the first
+# symbol of each short trial.
+VIRUS_TAP = 0x5555
+
 # Set 2 of the sustained bands holds a centre tap of 2.5 beside its own tap of
 # one, so its trial cost sums squares of rails well outside the constellation.
 LOUD_GAIN = 10240
@@ -320,19 +325,27 @@ def virus_words(seed, count):
     state = seed
     rails = [112] * 4
     inverted = 0
-    pairs = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
     samples = []
     for _ in range(count):
         state ^= (state << 13) & 0xFFFFFFFF
         state ^= state >> 17
         state ^= (state << 5) & 0xFFFFFFFF
-        first, second = pairs[state % 6]
-        rails[first] = -rails[first]
-        rails[second] = -rails[second]
+        if state & 0x100:
+            rails[state % 4] = -rails[state % 4]
         inverted ^= 1
         values = [-value - 1 if inverted else value for value in rails]
         samples.append(((values[0], values[1]), (values[2], values[3])))
     return samples
+
+
+def virus_sets(num_taps):
+    """Three starting sets of taps 0x5555 and 0xAAAA, with the signs mixed differently in each."""
+    high = VIRUS_TAP
+    low = -VIRUS_TAP - 1
+    return [
+        [((high, low)[(k + number) % 2], (low, high)[(k + number) // 2 % 2]) for k in range(num_taps)]
+        for number in range(3)
+    ]
 
 
 def virus_case(constants):
@@ -344,7 +357,7 @@ def virus_case(constants):
     the same eight segments from the same start in every pass, so every
     window of a trial has the same sum.
     """
-    sets = default_start_sets(constants["NUM_TAPS_DEFAULT"])
+    sets = virus_sets(constants["NUM_TAPS_DEFAULT"])
     blocks = []
     for band_number in range(BANDS):
         seed = (VIRUS_SEED + band_number * VIRUS_SEED_STEP) & 0xFFFFFFFF

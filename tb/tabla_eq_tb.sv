@@ -301,14 +301,9 @@ module tabla_eq_tb;
           state = xorshift(random_state[b]);
           random_state[b] = state;
           for (int r = 0; r < 4; r++) rails[r] = data[8 * r + 7] ^ virus_invert[b] ? -112 : 112;
-          case (state % 6)
-            0: begin rails[0] = -rails[0]; rails[1] = -rails[1]; end
-            1: begin rails[0] = -rails[0]; rails[2] = -rails[2]; end
-            2: begin rails[0] = -rails[0]; rails[3] = -rails[3]; end
-            3: begin rails[1] = -rails[1]; rails[2] = -rails[2]; end
-            4: begin rails[1] = -rails[1]; rails[3] = -rails[3]; end
-            default: begin rails[2] = -rails[2]; rails[3] = -rails[3]; end
-          endcase
+          // One rail turns over in about half the cycles, since the inversion alone is a tone
+          // that the equalizer would fit. At least 29 of the 32 bits toggle.
+          if (state[8]) rails[state % 4] = -rails[state % 4];
           virus_invert[b] = !virus_invert[b];
           data = {rail_byte(rails[3]), rail_byte(rails[2]), rail_byte(rails[1]), rail_byte(rails[0])};
           if (virus_invert[b]) data = ~data;

@@ -377,7 +377,8 @@
     bit low_reported [NUM_BANDS];
     bit model_reported [NUM_BANDS];
     int start;
-    watchdog_cycles = 12000;
+    // the 126 starting-set writes take about 8,600 cycles
+    watchdog_cycles = 20000;
     load_case("virus", 1'b0);
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (!has_expect[b]) fail($sformatf("virus: no case for band %0d", b));
