@@ -15,6 +15,7 @@ help:
 	@echo "make lint       RTL lint"
 	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
 	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
+	@echo "make signoff   whole sign-off of both levels and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
 	@echo "make -f tb/bench.mk bench"
 
@@ -64,3 +65,26 @@ handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
 	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
 	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
 	@ls $(handoff_dir)
+
+# Whole sign-off of every level from the sources, then the project's own
+# checks. Every step runs; the target fails if any of them failed.
+signoff_dir := build/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final-eq_band final-tabla_eq handoff
+	status=0; \
+	signoff run signoff/eq_band.toml -j 8 || status=1; \
+	signoff run signoff/eq_band.toml -j 8 --only power -D workload=test=sustained \
+	  --out $(signoff_dir)/eq_band_sustained || status=1; \
+	signoff run signoff/tabla_eq.toml -j 8 || status=1; \
+	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
+	  --out $(signoff_dir)/tabla_eq_sustained || status=1; \
+	$(PYTHON) scripts/power_ratio.py \
+	  --band-virus $(signoff_dir)/eq_band/report.json \
+	  --band-sustained $(signoff_dir)/eq_band_sustained/report.json \
+	  --top-virus $(signoff_dir)/tabla_eq/report.json \
+	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
+	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq || status=1; \
+	exit $$status
