@@ -352,7 +352,7 @@ module tabla_eq_tb;
           fail($sformatf("band %0d: unknown bits in llr_valid %b or llr_data %h", b, llr_valid[b], llr_data[b]));
         end
       end
-      if (llr_valid[b] === 1'b1) begin
+      if (outputs_known && llr_valid[b] === 1'b1) begin
         if (pending_head[b] == pending_tail[b]) begin
           if (!stray_llr_allowed && !ignore_llr[b]) fail($sformatf("band %0d: llr_valid without a live symbol", b));
         end else begin
