@@ -41,6 +41,17 @@ set m8_pitch [expr {int(round($strap_pitch_m8 * $micron))}]
 set m8_offset [expr {($power_center % $m8_pitch) / double($micron)}]
 set m8_spacing [expr {($ground_center - $power_center) / double($micron) - $m8_width}]
 
+# The channel's M6 pair lies under an M8 VSS strap, so its VDD gets an M6
+# strap of its own, with a narrow M8 VDD strap over it midway between that
+# VSS strap and the first VDD strap.
+set channel_width 0.6
+set channel_power [expr {($ground_center + $power_center + $m8_pitch) / 2 % $m8_pitch}]
+set partition_bottom [expr {$partition_y - $core_bottom - int(round($row_halo_y * $micron))}]
+if {$channel_power + int(round(0.144 * $micron)) > $partition_bottom} {
+  error "no room for a VDD strap in the channel"
+}
+set channel_offset [expr {$channel_power / double($micron)}]
+
 # The top's own M6 straps follow the partitions' regular ones, VSS first.
 # Offsets place a strap's centre line.
 set m6_offset [expr {(($power_center - int(round(0.384 * $micron))) % $pair_step) / double($micron)}]
@@ -52,24 +63,34 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset $m6_offset \
   -starts_with GROUND
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch_m6 -offset $channel_offset \
+  -number_of_straps 1 -nets VDD
 
 # M8 and M9 over the whole strip
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $strap_pitch_m8 \
   -offset $m8_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch $strap_pitch_m9 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $channel_width -pitch $strap_pitch_m8 -offset $channel_offset \
+  -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$strap_pitch_m9 / 2 - $m9_width}] \
+  -pitch $strap_pitch_m9 -offset 1.0
 
 # Above M6 the kit's spacing rules want vias farther apart than pdngen's
 # default arrays place them.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch {0.078 0.078}
+# M6 and M8 run the same way, so one via array would leave an M7 pad the
+# length of their overlap (M7.W.2 allows 640 nm) and take the wide V6 rule's
+# cuts, 34 nm apart (V6.S.1-2-3 wants 45). Split the stack into single cuts
+# of the plain rule instead: at 0.12 um their M7 pads, grown to M7's minimum
+# area, keep the 40 nm of M7.S.2 and the 48 nm of M7's end-of-line keepout.
+add_pdn_connect -grid core -layers {M6 M8} -dont_use_vias {M7_M6widePWR.*} -split_cuts {M7 0.12}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions
 define_pdn_grid -name partitions -voltage_domains Core -macro -cells $partition_master \
   -halo [list $row_halo_x $row_halo_y $row_halo_x $row_halo_y]
-add_pdn_connect -grid partitions -layers {M6 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M8} -dont_use_vias {M7_M6widePWR.*} -split_cuts {M7 0.12}
 
 pdngen
 check_power_grid -net VDD

@@ -31,7 +31,10 @@ set pdn_top_layer M9
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set strap_pitch_m8 10.8
-set strap_pitch_m9 10.8
+# M9 straps 1 um apart, as wide M9 wants, so that each 16 um bump pad
+# covers two whole straps of its net
+set strap_pitch_m9 5.4
+set m9_width 1.7
 
 # routing layers
 set signal_layers M2-M7

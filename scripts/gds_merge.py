@@ -21,8 +21,8 @@ technology.load(lyt)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
-# Macros come as their LEF geometry, so that one without a layout keeps its
-# pins; those with a layout are overwritten below.
+# Macros come as their LEF geometry; those with a layout are overwritten
+# below, and those without are emptied.
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = pya.Layout()
@@ -50,8 +50,13 @@ missing = sorted(name for name in placed - drawn if not (empty_pattern and fnmat
 if missing:
     print("gds_merge: no layout for " + " ".join(missing))
     sys.exit(1)
+# A macro with no layout stays an empty cell, as the stock flow streams it, so
+# that sign-off takes it as a black box drawn as its LEF pins. Drawn as metal,
+# the signal pins of fakeram_256x64 stand 24 nm from its supply pins and break
+# M4.S.2 in every level that holds it.
 for name in sorted(placed - drawn):
-    print(f"gds_merge: {name} keeps its LEF view")
+    layout.cell(name).clear_shapes()
+    print(f"gds_merge: {name} is left empty, a black box")
 
 # library cells that nothing places
 for cell in list(layout.top_cells()):
