@@ -600,21 +600,21 @@ overflowed by 3,259. The band's sample data inputs get three delay cells
 each inside the partition, because at the fast corner the partition's
 boundary registers are clocked up to 50 ps after the top's port clock.
 
-.. list-table:: Outline (first full-size layout, before freeze)
+.. list-table:: Outline, fixed at RTL freeze (commit 935836c)
    :header-rows: 1
 
    * - Item
      - Size
    * - partition core
-     - 105.352 x 105.300 um, from (5,135.7 + 443.8 + 1,404.5) um2 / 0.63
+     - 104.920 x 105.300 um (390 rows), from (5,108.8 + 444.3 + 1,404.5) um2 / 0.63
    * - partition die
-     - 106.432 x 106.380 um
+     - 106.000 x 106.380 um
    * - west block
      - 47.088 um wide
    * - channel
      - 10.032 um, 365 tracks on M4 and M6
    * - top die
-     - 697.248 x 119.340 um, 5.84 to 1
+     - 694.656 x 119.340 um, 5.82 to 1
 
 The partition's area is synthesized cells plus the growth of the scan flops
 plus both SRAMs, over 63%. The top's width is the west block, six partitions
@@ -629,6 +629,20 @@ alternating, landing on M9. The top's grid is M9 vertical and M8 horizontal
 straps, with stacked vias down to the partitions' M6 supply pins and to the
 top logic's own M5 and M6 straps. Partitions have M1 and M2 rails with M5
 vertical and M6 horizontal straps, denser over the multiplier band.
+
+Bumps sit on a 50 um grid centred on the die, 14 columns by 3 rows, 21 for
+each rail. VDD takes the south-west bump and the nets alternate along rows
+and columns. A bump at this pitch is taken as half the pitch across, 25 um,
+which leaves 25 um of clearance to its neighbours, and its pad on M9 as two
+thirds of the bump, 16 um. The top's M9 straps repeat every 5.4 um for each
+net, 1.7 um wide and 1 um apart, so every pad covers at least two whole
+straps of its own net (16 um is more than 2 x 5.4 + 1.7 um) wherever the
+array falls. Sign-off feeds each bump along the centre line of each M9 strap
+of its net that lies whole under its pad, at points one strap width apart.
+``scripts/bumps.tcl`` finds those straps in the routed top and writes them
+to ``signoff/tabla_eq.bumps.toml``, and is run again whenever the outline or
+the grid changes. The channel's M6 pair lies under an M8 VSS strap, so the
+channel's VDD has an M6 strap of its own under a 0.6 um M8 VDD strap.
 
 The requirement bounds static drop at 3% of 0.7 V per rail at 1.25 times the
 virus power. Drop scales with current, so the bound is 2.4% at the virus

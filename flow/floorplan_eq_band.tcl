@@ -38,6 +38,14 @@ set die_width_needed [expr {$core_area / $core_height + 2 * $core_margin}]
 set die_width [expr {ceil(($die_width_needed + 2.0) / $partition_die_grid) * $partition_die_grid - 2.0}]
 set die_width [expr {round($die_width * 1000) / 1000.0}]
 set die_height [expr {round($die_height * 1000) / 1000.0}]
+
+# The outline was fixed at RTL freeze from the sizing above; a later netlist
+# must fit it, not move it.
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+  set rows [expr {int(round(($die_height - 2 * $core_margin) / 0.27))}]
+  set core_height [expr {$rows * 0.27}]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -52,6 +60,8 @@ puts $report [format "core area at %.0f%%            %10.1f um2 = (%.1f + %.1f +
 puts $report [format "core                         %.3f x %.3f um (%d rows)" \
   [expr {$die_width - 2 * $core_margin}] $core_height $rows]
 puts $report [format "die                          %.3f x %.3f um" $die_width $die_height]
+puts $report [format "utilization in the outline   %.1f%%" \
+  [expr {100 * ($cell_area + $scan_area + $sram_area) / (($die_width - 2 * $core_margin) * $core_height)}]]
 close $report
 
 # SRAMs stacked on the east edge

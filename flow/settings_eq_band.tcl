@@ -50,3 +50,7 @@ set abutting_input_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_
 # The SRAMs' clock pins join the register tree after it is built: on a
 # macro tree of their own they were clocked well ahead of the flops.
 set late_clock_masters {fakeram_*}
+
+# outline at RTL freeze, commit 935836c: 63% of (5,108.8 um2 of cells +
+# 444.3 um2 for scan + 1,404.5 um2 of SRAM)
+set frozen_die {106.000 106.380}
