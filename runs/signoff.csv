@@ -1,0 +1,16 @@
+name,figure,value
+eq_band,bench_lane_gbps,48.6
+eq_band,bench_power_from_ns,7941.31
+eq_band,bench_power_to_ns,10038
+eq_band,cell_area_um2,5896.72
+eq_band,core_area_um2,11042.6
+eq_band,die_area_um2,11276.3
+eq_band,excepted_endpoints,0
+eq_band,exceptions,4
+eq_band,hold_slack_ns,0.010021
+eq_band,period_ns,0.7407
+eq_band,power_mw,46.4461
+eq_band,setup_slack_ns,0.023806
+eq_band,synth_cells,34257
+eq_band,timed_endpoints,37224
+eq_band,wire_length_um,180613
