@@ -80,5 +80,37 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0
      - 5,896
 
+   * - r05
+     - 3d31ea9
+     - tabla_eq
+     - power and IR
+     - +19.4
+     - 0
+     - +6.6 (FF)
+     - 1 / 0 / 3
+     - 0
+     - 1,473 (own)
+   * - r06
+     - a55c48d
+     - tabla_eq
+     - DRC
+     - +7.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,473 (own)
+   * - r07
+     - 935836c
+     - eq_band
+     - whole sign-off
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,897
+
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
-``r03_routing.rst``, ``r04_band_signoff.rst``.
+``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
+``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``.
