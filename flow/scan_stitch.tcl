@@ -1,4 +1,4 @@
-# helpers
+# procedures
 set db [ord::get_db]
 set report_file $build/scan_chains.rpt
 file delete -force $report_file
