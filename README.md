@@ -13,8 +13,9 @@ strip.
 ![Routed top level: west block, six partitions, channel](doc/images/tabla_eq.png)
 
 **The design is not signed off.** Both levels reach GDS with timing closed
-and DRC and LVS clean, and every sign-off check of the partition passes but
-its gate-level run, which failed on a bench monitor mended since. At the top,
+and DRC and LVS clean. Every sign-off check of the partition passes, its
+gate-level runs in a run of their own after a bench monitor was mended, so
+its whole run has yet to be repeated. At the top,
 static IR drop from the bumps is far over its share. Both are listed in
 `signoff/pending` and below. `doc/plan.rst` is the
 specification.
@@ -46,7 +47,7 @@ on the RTL of commit 935836c unless the run says otherwise.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI |
 | DRC and LVS, partition | clean | clean | r07 |
 | DRC and LVS, top | clean | clean (DRC on 168 of 840 windows) | r06, sign-off `full_top` |
-| gate-level bench, partition | every run, four starts | failed in cycle 0 on a bench monitor, mended since | r07 |
+| gate-level bench, partition | every run, four starts | 24 of 24 after the bench monitor was mended (run alone) | r07 |
 | partition cells | about 50,000 | 34,257 at seven taps, the largest setting | r07 |
 
 The virus figures of r05 come from the strengthened virus of commit 2cb441a.
@@ -71,8 +72,8 @@ Open:
 - The top's IR drop of r05 was measured while the stacked vias changed to
   single cuts (r06), and has not been repeated on the final grid.
 - The partition's whole sign-off failed only its gate-level runs, on the
-  bench monitor mended in commit 867e39a; the whole run has not been
-  repeated, so the top's `levels` check is open.
+  bench monitor mended in commit 867e39a; they pass when run alone, but the
+  whole run has not been repeated, so the top's `levels` check is open.
 - The top's clock tree is the tool's own, with up to 13 levels and about
   1,400 hold buffers. The planned trunk along the channel, balanced against
   each partition's insertion delay, is not built yet.
