@@ -26,3 +26,10 @@ monitor now waits for the reset, as its unknown-bit check already did; all
 twelve runs then passed from a random start in the two-state simulator. The
 gate-level check was run again alone afterwards (``gatesim_band``), and the
 whole run has not been repeated.
+
+The whole run was then repeated with the mended monitor and gave the
+partition's first pass, with its figures recorded in ``runs/signoff.csv``::
+
+  signoff run signoff/eq_band.toml -j 6 --record
+  PASS  gatesim      24 of 24 items passed
+  SIGNOFF PASS eq_band: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -13,9 +13,8 @@ strip.
 ![Routed top level: west block, six partitions, channel](doc/images/tabla_eq.png)
 
 **The design is not signed off.** Both levels reach GDS with timing closed
-and DRC and LVS clean. Every sign-off check of the partition passes, its
-gate-level runs in a run of their own after a bench monitor was mended, so
-its whole run has yet to be repeated. At the top,
+and DRC and LVS clean. The partition `eq_band` is signed off: its whole
+sign-off run gives SIGNOFF PASS (r07). At the top,
 static IR drop from the bumps is far over its share. Both are listed in
 `signoff/pending` and below. `doc/plan.rst` is the
 specification.
@@ -47,7 +46,8 @@ on the RTL of commit 935836c unless the run says otherwise.
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | CI |
 | DRC and LVS, partition | clean | clean | r07 |
 | DRC and LVS, top | clean | clean (DRC on 168 of 840 windows) | r06, sign-off `full_top` |
-| gate-level bench, partition | every run, four starts | 24 of 24 after the bench monitor was mended (run alone) | r07 |
+| gate-level bench, partition | every run, four starts | 24 of 24 | r07 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r07 |
 | partition cells | about 50,000 | 34,257 at seven taps, the largest setting | r07 |
 
 The virus figures of r05 come from the strengthened virus of commit 2cb441a.
@@ -71,14 +71,11 @@ Open:
   0.7%.
 - The top's IR drop of r05 was measured while the stacked vias changed to
   single cuts (r06), and has not been repeated on the final grid.
-- The partition's whole sign-off failed only its gate-level runs, on the
-  bench monitor mended in commit 867e39a; they pass when run alone, but the
-  whole run has not been repeated, so the top's `levels` check is open.
 - The top's clock tree is the tool's own, with up to 13 levels and about
   1,400 hold buffers. The planned trunk along the channel, balanced against
   each partition's insertion delay, is not built yet.
-- The top's whole sign-off run needs the partition's recorded run, and
-  `runs/signoff.csv` holds no row for the top yet.
+- The top's whole sign-off run, with its gate-level runs, has not been made
+  in one piece, and `runs/signoff.csv` holds no row for the top yet.
 - Weaknesses found on the way: the scan flush runs in zero delay, so a
   lockup latch of the wrong polarity would pass it (shift-mode hold timing
   covers it); the carrier loop acquires a phase offset of about 8 degrees at
