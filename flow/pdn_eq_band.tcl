@@ -45,5 +45,8 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# pin shapes cut into the pieces that the M5 straps feed
+source flow/pin_pieces.tcl
+
 write_db $build/pdn.odb
 write_def $build/pdn.def

@@ -23,6 +23,10 @@ set pin_layers_horizontal {M4 M6}
 
 # power grid
 set pdn_pin_layer M6
+# Each M6 pin shape is cut at the M5 straps of its net (flow/pin_pieces.tcl),
+# so that the level above sees the current enter through the pieces that
+# the partition's straps draw it from, not along one line.
+set piece_strap_layer M5
 set strap_pitch_m5 5.4
 set strap_pitch_m6 5.4
 set dense_band {0.30 0.72}

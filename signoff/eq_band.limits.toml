@@ -23,6 +23,12 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
 
+# outline fixed at RTL freeze: 106.000 x 106.380 um, from the synthesized
+# cells, scan growth and both SRAMs at 63% utilization of the core
+[[goal]]
+figure = "die_area_um2"
+max = 11277.0
+
 [limits]
 # 0.7% of the 2.4% at virus power (3% at 1.25 times); the top has the rest
 ir_drop_pct = 0.7

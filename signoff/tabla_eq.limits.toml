@@ -72,6 +72,12 @@ load_ff = 10.0
 figure = "bench_lane_gbps"
 min = 48.6
 
+# outline fixed at RTL freeze: 694.656 x 123.660 um, the west block, six
+# partitions in a row, the channel and the port strip (about 5.6 to 1)
+[[goal]]
+figure = "die_area_um2"
+max = 85902.0
+
 [limits]
 # 1.7% of the 2.4% at virus power (3% at 1.25 times); each partition has 0.7%
 ir_drop_pct = 1.7
