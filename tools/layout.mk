@@ -51,6 +51,8 @@ build/%/floorplan.def: build/%/floorplan.stamp
 build/%/pdn.stamp: flow/pdn_%.tcl flow/settings_%.tcl $(layout_common) build/%/floorplan.def layout-force
 	$(layout_stamp)
 
+build/eq_band/pdn.stamp: flow/pin_pieces.tcl
+
 build/%/pdn.def: build/%/pdn.stamp
 	$(call layout_run,$*,flow/pdn_$*.tcl,pdn)
 
