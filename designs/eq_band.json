@@ -73,7 +73,7 @@
       "+test=noinput",
       "+test=bist",
       "+test=bist +sram_fault=3.0,5.1",
-      "+test=quadrant",
+      "+test=quadrant,windows",
       "+test=lockreplay"
     ],
     "timescale": "1ns/1ps"

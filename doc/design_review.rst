@@ -112,7 +112,7 @@ last column names the test or run that covers it.
      - ``MODE.quadrant`` turns the demapper input by a multiple of 90
        degrees outside both loops, set by software from FEC
        synchronization.
-     - bench run ``quadrant`` (all four turns)
+     - bench run ``quadrant,windows`` (all four turns)
    * - S2
      - A window sum of band 5 and a read reply of band 1 can need the shared
        return bus in one cycle, and one would be lost.

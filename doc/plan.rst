@@ -560,6 +560,90 @@ synchronizer's first stage. The flush simulation runs in zero delay, so it
 does not show a lockup latch of the wrong polarity; shift-mode hold timing
 covers that.
 
+Mutants that no port shows
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutation check leaves seven changes alive in its current draws,
+four at the top and three in the partition. None of them changes a value at
+a port or in a register that the register map defines while ``scan_en`` and
+``test_mode`` are low, so we answer them here and not with a bench test. The
+bench tried each one with all twelve runs and with the sequences below, and
+the RTL with the change passed them all.
+
+Top, ``rtl/eq_band_ctrl.sv`` line 290, the step-done event held high in a
+trial's tail (``u_band2``)
+   The band then sends its last step-done message again in each cycle of
+   the 16-cycle tail drain, before the real one. Each copy carries the code
+   of the step before, and the sequencer takes a step-done message only when
+   its code matches the command in flight, so it drops them. The lock unit
+   and the bridge do not read step-done messages. What is left is traffic on
+   the westbound bus. Bands 0 and 1 send their own messages up to about 17
+   cycles later, which the spine allows, since passing traffic goes first
+   (``interface.rst``, Collisions) and the round trip stays under 30 cycles
+   (``interface.rst``, Register port). We read band 0 and band 1 registers
+   back to back through two acquisitions of band 2, 84 reads, and each read
+   took 8 ``reg_clk`` cycles, with the change and without it.
+
+Top, ``rtl/eq_spine_arbiter.sv`` line 61, bit 27 of the data of sequencer messages
+   A band reads only ``acq_cmd``, bits 2:0, from an acquisition message. The
+   other bits reach its ``cfg_wdata`` pins and boundary register, but
+   ``MODE`` and the starting sets load that register only on a register
+   write, and a write brings its own data in the same message.
+
+Top, ``rtl/eq_carrier.sv`` line 132, the rotator cosine kept through a restart (``u_band5``)
+   The coefficient register then holds the old cosine for one cycle after
+   the restart, and the restarted table stage sets it to 256 in the next.
+   A restart follows at least 16 cycles without a token, and the first
+   replayed token uses the coefficient of the sixth cycle after the restart
+   or later (Order of updates). The error power, the cost, the loop and the
+   taps move only for valid tokens. The one port that shows the change is
+   ``llr_bN_data`` in a cycle with ``llr_bN_valid`` low, where
+   ``interface.rst`` defines no value. The carrier-loop assertion in
+   ``eq_equalizer`` sees it, but the mutation check simulates without
+   assertions. The runs include the restarts of the trials and of the best
+   taps, and the virus restarts its trial after each 128 symbols.
+
+Top, ``rtl/eq_band_ctrl.sv`` line 444, no reset of the loss-of-input slot (``u_band0``)
+   In reset the slot takes its next value from the logic that sends it.
+   From the first reset cycle on the band is not live and has no read reply
+   or step-done message waiting, so the slot is empty from the second reset
+   cycle. The synchronizer holds the core reset for at least two cycles for
+   a pulse of any length, and the spine passes it on in full. A message that
+   the band forms in its first reset cycle stops at the output boundary,
+   which is in reset, and the top's core logic stays in reset for 24 more
+   cycles in any case (Clocks, resets and modes). We let band 0 run live on
+   40 symbols, so that its first loss window ends in a loss message, and
+   pulsed ``rst_n`` for 0.2 ns, two cycles and 12 cycles, starting from 8
+   cycles before that message to 4 cycles after it. ``ACQ_STATUS`` and band
+   0's ``STATUS`` read zero after the drain in all 39 cases.
+
+Partition, ``rtl/eq_band.sv`` line 112, bit 16 of the reset value of the write data boundary register
+   The valid and write flags of the same boundary stage reset with it, so
+   the reset value does not go with a write. Only with ``test_mode`` or
+   ``scan_en`` high do the starting-set clock gates open in the first cycle
+   after reset and take it. We held a write to a starting set of each band
+   through a 12-cycle core reset. Each read back as written, with set 0 at
+   its reset values.
+
+Partition, ``rtl/eq_tap_update.sv`` line 124, the update condition of tap 6 stuck high
+   The tap register is clocked through the tap gate, which opens only for
+   reset, a restart or an update that is due. Reset and restart take
+   precedence in the register, so the update condition is read only when it
+   is high anyway. The register would take a step on other cycles only with
+   the gate's test enable high.
+
+Partition, ``rtl/eq_band_ctrl.sv`` line 273, the load of the best taps reports through the trial's branch
+   The step-done value of ``LOAD_BEST`` is then formed as at a trial's end.
+   Its step code is still that of ``LOAD_BEST``, and its set field is still
+   the best set. The cost sum holds the cost of set 2 up to the load, and
+   set 2 becomes the best only with a cost below the best before it, so
+   the sum is not below the best cost and the trial's comparison fails.
+   The value formed at the end of a trial's first drain is replaced in the
+   tail before it is sent. This holds while the band steps through
+   ``CAPTURE``, ``REPLAY`` of sets 0 to 2 and ``LOAD_BEST`` in that order,
+   which is the only order the sequencer sends (Acquisition). The clean runs
+   include sets 1 and 2 with equal costs.
+
 Sizing
 ------
 

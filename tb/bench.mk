@@ -22,7 +22,7 @@ BENCH_RUNS := \
   +test=noinput \
   +test=bist \
   +test=bist@+sram_fault=3.0,5.1 \
-  +test=quadrant \
+  +test=quadrant,windows \
   +test=lockreplay
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vtabla_eq_tb

@@ -23,7 +23,9 @@ module tabla_eq_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #2.0 reg_clk = ~reg_clk;
+  localparam realtime REG_PERIOD_NS = 4.0;
+
+  initial forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
 
   initial begin
     forever begin
@@ -33,6 +35,19 @@ module tabla_eq_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // the last core clock edge, to tell which cycle a later moment falls in
+  realtime edge_ns = 0.0;
+  realtime edge_period_ns = 1.0;
+
+  always @(posedge clk) begin
+    edge_period_ns = $realtime - edge_ns;
+    edge_ns = $realtime;
+  end
+
+  function automatic longint cycle_at(realtime moment_ns);
+    return cycle + longint'($floor((moment_ns - edge_ns) / edge_period_ns));
+  endfunction
 
   // design ports
   logic rst_n = 1'b0;
@@ -183,6 +198,30 @@ module tabla_eq_tb;
   bit ignore_llr [NUM_BANDS];
   bit silent [NUM_BANDS];
 
+  // Timed clean symbols send from timed_from up to timed_until, except in
+  // the gap. All three count in the cycles of a symbol's entry.
+  int clean_offset [NUM_BANDS];
+  longint timed_from [NUM_BANDS];
+  longint timed_until [NUM_BANDS];
+  longint timed_gap_from [NUM_BANDS];
+  longint timed_gap_to [NUM_BANDS];
+
+  // every llr_valid, checked or not
+  longint llr_seen [NUM_BANDS];
+  longint llr_first [NUM_BANDS];
+  longint llr_last [NUM_BANDS];
+
+  function automatic bit timed_send(int band, longint entry);
+    return entry >= timed_from[band] && entry < timed_until[band]
+           && !(entry >= timed_gap_from[band] && entry < timed_gap_to[band]);
+  endfunction
+
+  function automatic void count_llr_from_now(int band);
+    llr_seen[band] = 0;
+    llr_first[band] = -1;
+    llr_last[band] = -1;
+  endfunction
+
   typedef struct {
     longint cycle;
     int ordinal;
@@ -243,6 +282,12 @@ module tabla_eq_tb;
       source_turn[b] = 0;
       demap_qam16[b] = 1'b0;
       demap_quadrant[b] = 0;
+      clean_offset[b] = 0;
+      timed_from[b] = 0;
+      timed_until[b] = 0;
+      timed_gap_from[b] = 0;
+      timed_gap_to[b] = 0;
+      count_llr_from_now(b);
       smp_data[b] = '0;
       smp_valid[b] = 1'b0;
       last_word = '0;
@@ -274,15 +319,19 @@ module tabla_eq_tb;
           data = word[31:0];
           bits = word[37:32];
         end
-        SOURCE_CLEAN: begin
-          send = (cycle % 1024) < valid_per_1024[b];
+        SOURCE_CLEAN, SOURCE_TIMED: begin
+          if (source[b] == SOURCE_TIMED) begin
+            send = timed_send(b, cycle + 1);
+          end else begin
+            send = (cycle % 1024) < valid_per_1024[b];
+          end
           if (send) begin
             state = xorshift(random_state[b]);
             random_state[b] = state;
             index_i = source_qam16[b] ? int'(state[1:0]) : int'(state[2:0]);
             index_q = source_qam16[b] ? int'(state[9:8]) : int'(state[10:8]);
             bits = {gray_bits(index_q, source_qam16[b]), gray_bits(index_i, source_qam16[b])};
-            value_i = level(index_i, source_qam16[b]);
+            value_i = level(index_i, source_qam16[b]) + clean_offset[b];
             value_q = level(index_q, source_qam16[b]);
             for (int turn = 0; turn < source_turn[b]; turn++) begin
               swap = value_i;
@@ -351,6 +400,11 @@ module tabla_eq_tb;
         if (unknown_llr[b] <= 3) begin
           fail($sformatf("band %0d: unknown bits in llr_valid %b or llr_data %h", b, llr_valid[b], llr_data[b]));
         end
+      end
+      if (llr_valid[b] === 1'b1) begin
+        if (llr_seen[b] == 0) llr_first[b] = cycle;
+        llr_last[b] = cycle;
+        llr_seen[b]++;
       end
       if (outputs_known && llr_valid[b] === 1'b1) begin
         if (pending_head[b] == pending_tail[b]) begin
@@ -867,10 +921,10 @@ module tabla_eq_tb;
 
   `include "tabla_eq_tb_tests.svh"
 
-  // test selection
-  initial begin
+  task automatic clear_lanes();
     for (int b = 0; b < NUM_BANDS; b++) begin
       reset_checks(b);
+      source[b] = SOURCE_IDLE;
       live[b] = 1'b0;
       exact_clean[b] = 1'b0;
       exact_file[b] = 1'b0;
@@ -880,13 +934,12 @@ module tabla_eq_tb;
       file_stop[b] = 0;
       send_count[b] = 0;
       capture_symbols[b] = 0;
+      clean_offset[b] = 0;
     end
-    if (!$value$plusargs("test=%s", test_name)) test_name = "sustained";
-    verbose = $test$plusargs("verbose");
-    $timeformat(-9, 1, " ns", 10);
-    $display("tabla_eq_tb: test %s, clk period %0.4f ns, %0d taps", test_name, period_ns, NUM_TAPS);
-    power_on();
-    case (test_name)
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "sustained": test_sustained();
       "virus": test_virus();
       "acq16": test_acq16();
@@ -898,8 +951,42 @@ module tabla_eq_tb;
       "bist": test_bist();
       "quadrant": test_quadrant();
       "lockreplay": test_lockreplay();
-      default: fail($sformatf("unknown test %s", test_name));
+      "windows": test_windows();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests named together, as in +test=quadrant,windows, share one run. Each
+  // after the first starts from a core reset, with the register port and the
+  // TAP as the last one left them.
+  task automatic run_tests(string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (from > 0) begin
+          stray_llr_allowed = 1'b1;
+          clear_lanes();
+          core_reset_pulse(12);
+          wait_cycles(CORE_DRAIN_CYCLES + 2 * NUM_BANDS);
+          clear_lanes();
+          stray_llr_allowed = 1'b0;
+        end
+        run_test(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endtask
+
+  // test selection
+  initial begin
+    clear_lanes();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "sustained";
+    verbose = $test$plusargs("verbose");
+    $timeformat(-9, 1, " ns", 10);
+    $display("tabla_eq_tb: test %s, clk period %0.4f ns, %0d taps", test_name, period_ns, NUM_TAPS);
+    power_on();
+    run_tests(test_name);
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (latency_errors[b] > 3) fail($sformatf("band %0d: %0d LLRs at the wrong latency", b, latency_errors[b]));
       if (llr_mismatches[b] > 3) fail($sformatf("band %0d: %0d LLRs differ from the model", b, llr_mismatches[b]));

@@ -27,6 +27,7 @@ package tabla_eq_tb_pkg;
   localparam int SOURCE_FILE = 1;
   localparam int SOURCE_CLEAN = 2;
   localparam int SOURCE_VIRUS = 3;
+  localparam int SOURCE_TIMED = 4;
 
   // case file layout
   localparam int STREAM_WORDS = 4096;

@@ -811,3 +811,101 @@
     if (start < released + CORE_DRAIN_CYCLES) fail("access acknowledged during the core reset or its drain");
     reg_expect(ADDR_UNLOCK_THRESH, 32'h0000_7000, "UNLOCK_THRESH written during the core reset");
   endtask
+
+  // Live window sums against the step command and the loss message that meet
+  // them in the band, in every band at once. Clean symbols with the I rail 3
+  // above its level keep the blind error at zero and give each window a sum
+  // well above zero.
+  task automatic test_windows();
+    // A symbol's error power closes its window 10 cycles after the band has
+    // counted the symbol for loss of input.
+    localparam int WINDOW_LAG = 10;
+    // The port raises its request level two register clock edges after
+    // reg_req. Band 0 takes the step command 8 core cycles after the core
+    // edge that follows, each band further east 2 cycles later, and its
+    // demapper drops the symbols that entered fewer than 8 cycles before.
+    localparam int REQUEST_EDGES = 2;
+    localparam int COMMAND_LAG = 8;
+    localparam int DEMAP_LAG = 8;
+    localparam int FIRST_PART = 768;
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
+    logic [31:0] value;
+    logic [31:0] window;
+    logic [31:0] status;
+    longint start;
+    longint command [NUM_BANDS];
+    longint resumed;
+    longint last_end;
+    int waiting;
+    watchdog_cycles = cycle + 20000;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      ignore_llr[b] = 1'b1;
+      clean_offset[b] = 3;
+    end
+    acquire(ALL_BANDS, 0, 20000);
+
+    // A step command in the cycle that closes the first live window cuts the
+    // window off, so no live sum is sent.
+    start = cycle + 8;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      count_llr_from_now(b);
+      timed_from[b] = start;
+      timed_until[b] = NEVER;
+      timed_gap_from[b] = start + WINDOW_SYMBOLS - 1;
+      timed_gap_to[b] = NEVER;
+      file_stop[b] = 0;
+      source[b] = SOURCE_TIMED;
+    end
+    wait_cycles(WINDOW_SYMBOLS + 20);
+    fork
+      reg_write(ADDR_ACQ_START, ALL_BANDS);
+      begin
+        @(posedge reg_req);
+        for (int b = 0; b < NUM_BANDS; b++) begin
+          command[b] = cycle_at($realtime + REQUEST_EDGES * REG_PERIOD_NS) + COMMAND_LAG + 2 * b;
+          timed_gap_to[b] = command[b] - 1 - WINDOW_LAG;
+        end
+      end
+    join
+    wait_cycles(40);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (llr_last[b] - LLR_LATENCY + DEMAP_LAG != command[b]) begin
+        fail($sformatf("band %0d: step command %0d cycles off the close of its first live window",
+                       b, llr_last[b] - LLR_LATENCY + DEMAP_LAG - command[b]));
+      end
+      reg_read(ADDR_MSE + 12'(b), value);
+      check_equal($sformatf("band %0d MSE after a step command cut its first live window", b), value, 0);
+      count_llr_from_now(b);
+    end
+
+    // The band resumes into the running stream. Its first live window takes
+    // 768 symbols from its first loss window and 256 from the second, which
+    // ends with a loss message in the cycle that the window closes.
+    waiting = ALL_BANDS;
+    last_end = 0;
+    fork
+      wait_acquired(ALL_BANDS, 20000, status);
+      while (waiting != 0) begin
+        @(posedge clk);
+        for (int b = 0; b < NUM_BANDS; b++) begin
+          if (waiting[b] && llr_seen[b] > 0) begin
+            waiting[b] = 1'b0;
+            resumed = llr_first[b] - LLR_LATENCY;
+            timed_until[b] = resumed + 2 * LOI_WINDOW_CYCLES - WINDOW_LAG;
+            timed_gap_from[b] = resumed + FIRST_PART;
+            timed_gap_to[b] = timed_until[b] - (WINDOW_SYMBOLS - FIRST_PART);
+            if (timed_until[b] > last_end) last_end = timed_until[b];
+          end
+        end
+      end
+    join
+    while (cycle < last_end + WINDOW_LAG + 40) @(posedge clk);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(band_addr(b, BAND_WINDOW), window);
+      if (window == 0) fail($sformatf("band %0d: first live window sums to zero", b));
+      reg_read(ADDR_MSE + 12'(b), value);
+      check_equal($sformatf("band %0d MSE after a live window that closed with a loss message", b), value, window);
+    end
+    reg_read(ADDR_ACQ_STATUS, status);
+    check_equal("ACQ_STATUS loss of input after 256 symbols in 1,024 cycles", status[21:16], ALL_BANDS);
+  endtask
