@@ -76,7 +76,14 @@ foreach inst [$block getInsts] {
 puts "clock pins held off the tree: [llength $late_clock_pins]"
 
 # tree
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+if {[info exists clock_trunk_y]} {
+  source flow/clock_trunk.tcl
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
+    -clk_nets $clock_tree_nets
+  spread_clock_buffers $block $strap_pitch_m9 $strap_pitch_m8 1.0 $clock_spread_reach $build/clock_spread.rpt
+} else {
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+}
 
 # macro clock pins onto the nearest register leaf
 set register_clock_pins {}

@@ -3,7 +3,11 @@ source flow/read_design.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # global placement
-global_placement -timing_driven -density $place_density
+if {$place_timing_driven} {
+  global_placement -timing_driven -density $place_density
+} else {
+  global_placement -density $place_density
+}
 write_def $build/global_place.def
 
 # scan chains
@@ -16,6 +20,15 @@ repair_design -case_ports
 # detailed placement
 detailed_placement
 check_placement -verbose
+
+# Regions guide placement only: cells that later steps add go wherever the
+# legalizer finds room, port buffers by their pins among them.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 write_db $build/placed.odb
 write_def $build/placed.def
 write_verilog -remove_cells {TAPCELL*} $build/placed.v

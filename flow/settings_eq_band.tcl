@@ -35,6 +35,7 @@ set blocked_layers {}
 
 # placement
 set place_density 0.70
+set place_timing_driven 1
 
 # scan
 set scan_enable_port scan_en

@@ -18,12 +18,16 @@ set channel_height 10.0
 set partition_gap 2.0
 set row_halo_x 1.0
 set row_halo_y 0.54
-# Rows over the partitions for the sample ports' buffers, 22 rows tall, the
+# Rows over the partitions for the sample ports' buffers. 22 rows are the
 # fewest that hold an M8 pair of their own: two 1.2 um straps 1 um apart, as
 # the deck wants long M8 wires (M8.S.8), within the core. At 6 rows the
 # strip's M6 pair had no M8 over it and read 22.6% of drop, fed only along
-# M6.
-set port_strip 5.94
+# M6. The 23rd row keeps the outline fixed at RTL freeze, 123.660 um tall,
+# with the channel at 9.984 um.
+set port_strip 6.21
+set west_block_modules {u_reg_port u_tap u_bridge u_lock u_sequencer u_bist u_arbiter u_drain
+  u_core_reset_sync u_port_reset_sync}
+set group_max_fanout 24
 
 # pins
 set pins_west {clk rst_n reg_* tck tms tdi tdo trst_n scan_* test_mode}
@@ -51,6 +55,10 @@ set global_route_adjustment 0.15
 
 # placement
 set place_density 0.55
+# The timing-driven placer adds buffers that join no region, and places them
+# outside every region, in the port strip. Repair after placement keeps them
+# with their group.
+set place_timing_driven 0
 
 # scan
 set scan_enable_port scan_en
@@ -61,6 +69,15 @@ set abutting_inputs {}
 set abutting_input_cells {}
 
 # clock tree
-# The partitions stay on the tree, which balances each against the insertion
-# delay that its timing view gives.
+# A balanced trunk along the channel, fed from a root by the clock pin, with
+# a tap beside each band's clock pin (flow/clock_trunk.tcl).
+set clock_root_x 1.5
+set clock_trunk_y 3.0
+set clock_tap_y 7.0
+set clock_feeder_step 120.0
+# half buffers one M9 pitch aside from the middle band's tap
+set clock_node_offset 5.4
+# clock buffers spread at most this many M9 pitches from where the tree
+# builder put them
+set clock_spread_reach 2
 set late_clock_masters {}

@@ -174,7 +174,8 @@ if {$level eq "eq_band"} {
   check "west block" [expr {$west >= 45.0 && $west <= 50.0}] [format "%.3f um" $west]
   set channel [um [expr {[[[lindex $macros 0] getBBox] yMin] - [$die yMin]}]]
   set tracks [expr {int($channel / 0.048) + int($channel / 0.064)}]
-  check "channel width" [expr {$channel >= 10.0 && $tracks >= 360}] [format "%.3f um, %d tracks on M4 and M6" $channel $tracks]
+  # a plain channel of at most 10 um, with room for the spine's tracks
+  check "channel width" [expr {$channel <= 10.0 && $tracks >= 360}] [format "%.3f um, %d tracks on M4 and M6" $channel $tracks]
   set ratio [expr {double([$die dx]) / [$die dy]}]
   check "strip" [expr {$ratio >= 5.5 && $ratio <= 6.5}] [format "%.2f : 1" $ratio]
 }
