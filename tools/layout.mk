@@ -42,7 +42,7 @@ build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tc
     build/%/synth.v constraints/%.func.sdc constraints/%.common.sdc layout-force
 	$(layout_stamp)
 
-build/tabla_eq/floorplan.stamp: $(layout_views)
+build/tabla_eq/floorplan.stamp: $(layout_views) flow/groups.tcl
 
 build/%/floorplan.def: build/%/floorplan.stamp
 	$(call layout_run,$*,flow/floorplan_$*.tcl,floorplan)
@@ -127,6 +127,8 @@ layout_stage_common = flow/read_stage.tcl flow/report_stage.tcl flow/settings_co
 # clock tree and repair at both corners
 build/%/cts.stamp: flow/cts.tcl flow/settings_%.tcl $(layout_stage_common) build/%/placed.def layout-force
 	$(layout_stamp)
+
+build/tabla_eq/cts.stamp: flow/clock_trunk.tcl
 
 build/%/cts.def: build/%/cts.stamp
 	$(call layout_run,$*,flow/cts.tcl,cts)
