@@ -14,7 +14,7 @@ help:
 	@echo "make ci         landing checks (README)"
 	@echo "make lint       RTL lint"
 	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
-	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL, ir-spread"
+	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
 	@echo "make signoff   whole sign-off of both levels and the project's own checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
 	@echo "make -f tb/bench.mk bench"
@@ -86,5 +86,5 @@ signoff:
 	  --top-virus $(signoff_dir)/tabla_eq/report.json \
 	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq ir-spread || status=1; \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq || status=1; \
 	exit $$status

@@ -3,7 +3,11 @@ source flow/settings_common.tcl
 # design
 set top_module tabla_eq
 set partition_master eq_band
-set partition_lef build/eq_band/views/eq_band.lef
+# The partition's supply pins come in pieces along each M6 row, and the grid
+# generator lands its vias on one shape of a row only: this copy of the
+# abstract also has each row whole, over the same metal. Sign-off and the
+# hand-off read the pieces.
+set partition_lef build/eq_band/views/eq_band_grid.lef
 proc macro_liberty {corner} {
   return [list build/eq_band/views/eq_band_$corner.lib]
 }
