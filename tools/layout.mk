@@ -42,7 +42,7 @@ build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tc
     build/%/synth.v constraints/%.func.sdc constraints/%.common.sdc layout-force
 	$(layout_stamp)
 
-build/tabla_eq/floorplan.stamp: $(layout_views) flow/groups.tcl
+build/tabla_eq/floorplan.stamp: $(layout_views) build/eq_band/views/eq_band_grid.lef flow/groups.tcl
 
 build/%/floorplan.def: build/%/floorplan.stamp
 	$(call layout_run,$*,flow/floorplan_$*.tcl,floorplan)
@@ -73,7 +73,14 @@ $(layout_views) &: build/eq_band/views.stamp
 	mkdir -p build/eq_band/views
 	$(foreach corner,SS FF TT,CORNER=$(corner) $(call layout_run,eq_band,flow/views.tcl,views_$(corner)) &&) true
 
-views-eq_band: $(layout_views)
+# the partition's abstract with each row of supply pin pieces also whole,
+# for the top's own database (scripts/pin_rows.py)
+build/eq_band/views/eq_band_grid.lef: build/eq_band/views/eq_band.lef scripts/pin_rows.py
+	$(PYTHON) scripts/pin_rows.py $< $@.new > build/eq_band/pin_rows.log 2>&1 \
+	  || { cat build/eq_band/pin_rows.log; exit 1; }
+	mv $@.new $@
+
+views-eq_band: $(layout_views) build/eq_band/views/eq_band_grid.lef
 
 # hand-off views of the top, the same way
 top_views = build/tabla_eq/views/tabla_eq.lef $(foreach corner,SS FF TT,build/tabla_eq/views/tabla_eq_$(corner).lib) \

@@ -183,31 +183,3 @@ build/%/clock.rpt: build/%/clock_report.stamp
 	@cat build/$*/clock/SS.rpt build/$*/clock/FF.rpt > $@.new
 	@mv $@.new $@
 
-# Static drop of the top with each partition's current entering along its
-# supply pins, which stands in for sign-off's figure at the top
-# (scripts/ir_spread.py; signoff/pending). It reads the top's and the
-# partition's sign-off power runs, so it runs after them.
-IR_SPREAD_DIR := build/tabla_eq/ir_spread
-IR_SPREAD_POWER ?= build/signoff/tabla_eq/power/instances.tsv
-IR_SPREAD_PARTITION ?= build/signoff/eq_band/report.json
-
-.PHONY: ir-spread
-ir-spread:
-	@rm -rf $(IR_SPREAD_DIR) && mkdir -p $(IR_SPREAD_DIR)
-	$(PYTHON) scripts/ir_spread.py prep --lef build/eq_band/views/eq_band.lef \
-	  --out $(IR_SPREAD_DIR)/eq_band_pieces.lef --bumps signoff/tabla_eq.bumps.toml \
-	  --sources $(IR_SPREAD_DIR)/sources.txt --partition-report $(IR_SPREAD_PARTITION) \
-	  --partition-mw $(IR_SPREAD_DIR)/partition_mw.txt
-	@for net in VDD VSS; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_LEF=$(IR_SPREAD_DIR)/eq_band_pieces.lef \
-	  DEF=build/tabla_eq/final.def POWER=$(IR_SPREAD_POWER) PARTITION_MW=$$(cat $(IR_SPREAD_DIR)/partition_mw.txt) \
-	  SOURCES=$(IR_SPREAD_DIR)/sources.txt NET=$$net OUT=$(IR_SPREAD_DIR)/$$net.voltage.csv \
-	  timeout 1800 $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/ir_spread.tcl \
-	    > $(IR_SPREAD_DIR)/$$net.log 2>&1 & done; \
-	  failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	  if [ $$failed -ne 0 ] || ! grep -q "Percentage drop" $(IR_SPREAD_DIR)/VDD.log \
-	    || ! grep -q "Percentage drop" $(IR_SPREAD_DIR)/VSS.log; then \
-	    tail -n 5 $(IR_SPREAD_DIR)/VDD.log $(IR_SPREAD_DIR)/VSS.log; echo "ir-spread: a solve failed"; exit 1; fi
-	$(PYTHON) scripts/ir_spread.py judge --limits signoff/tabla_eq.limits.toml \
-	  --voltages $(IR_SPREAD_DIR)/VDD.voltage.csv $(IR_SPREAD_DIR)/VSS.voltage.csv \
-	  --report $(IR_SPREAD_DIR)/report.txt
