@@ -45,6 +45,15 @@ foreach pattern $abutting_inputs {
 }
 detailed_placement
 
+# Each port keeps its buffer alone on its net: timing repair once hung the
+# TAP's reset registers straight on trst_n.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+    $net setDoNotTouch 1
+  }
+}
+
 # macro clock pins off the tree
 set late_clock_pins {}
 foreach inst [$block getInsts] {
