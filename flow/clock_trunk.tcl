@@ -16,7 +16,8 @@
 #
 # Reads: block, micron, clock_buffer, partition_master, clock_root_x,
 #   clock_trunk_y, clock_tap_y, clock_feeder_step, clock_node_offset
-# Sets: clock_tree_nets, the nets that the tree builder is to build on
+# Sets: gated_nets and clock_tree_nets, the nets that the tree builder is to
+#   build on, in that order
 
 proc trunk_point {x y} {
   return [list [format %.3f $x] [format %.3f $y]]
@@ -124,12 +125,20 @@ assign_ndr -ndr clock_trunk -net $root_net
 set_dont_touch $root_net
 
 # Trees below the taps, and the other clocks' own trees in the west block.
+# The nets behind clock gates get theirs first, so that the trees above
+# take the gates' own insertion into their balance.
 set clock_tree_nets {}
+set gated_nets {}
 foreach net $tap_nets {
   lappend clock_tree_nets [$net getName]
 }
 foreach port {reg_clk tck} {
   lappend clock_tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
 }
 
 # The tree builder meets each band's insertion delay with a chain of

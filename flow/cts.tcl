@@ -88,6 +88,8 @@ puts "clock pins held off the tree: [llength $late_clock_pins]"
 if {[info exists clock_trunk_y]} {
   source flow/clock_trunk.tcl
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
+    -clk_nets $gated_nets
+  clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew \
     -clk_nets $clock_tree_nets
   spread_clock_buffers $block $strap_pitch_m9 $strap_pitch_m8 1.0 $clock_spread_reach $build/clock_spread.rpt
 } else {
