@@ -102,6 +102,13 @@ build/%/vt_mix.rpt: build/%/placed.def scripts/vt_mix.tcl
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# the same for the final routed level, fill and taps left out
+build/%/vt_mix_final.rpt: build/%/final.def scripts/vt_mix.tcl
+	CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/vt_mix.tcl > build/$*/vt_mix_final.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
 build/%/check_floorplan.rpt: build/%/placed.def scripts/check_floorplan.tcl flow/settings_%.tcl \
     signoff/%.limits.toml
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
@@ -196,8 +203,10 @@ build/%/final.gds: build/%/gds.stamp
 route-eq_band route-tabla_eq: route-%: build/%/route.def
 	@cat build/$*/route_timing.rpt
 
-final-eq_band: build/eq_band/final.gds $(layout_views) report-eq_band
-final-tabla_eq: build/tabla_eq/final.gds report-tabla_eq
+final-eq_band: build/eq_band/final.gds $(layout_views) build/eq_band/views/eq_band_grid.lef report-eq_band \
+  build/eq_band/vt_mix_final.rpt
+final-tabla_eq: build/tabla_eq/final.gds report-tabla_eq build/tabla_eq/vt_mix_final.rpt
+	@cat build/tabla_eq/vt_mix_final.rpt
 
 # figures of a level: routed slack at both corners, overflow, router
 # markers, area
