@@ -59,17 +59,24 @@ Supply comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
 alternating, landing on M9: 14 columns from x = 22.328 um and 3 rows at
 y = 11.83, 61.83 and 111.83 um on the 694.656 x 123.660 um outline, VDD at
 the south-west bump, with 16 um pads. The block's own grid is M9 vertical and M8
-horizontal straps. The static drop bound at 1.25 times the virus power is 3%
-of 0.7 V, which we share as 0.7% inside each partition and 1.7% from the
-bumps to the partition pins and in the top's logic.
+horizontal straps. The static drop bound is 3% of 0.7 V at 1.25 times the
+virus power. Static drop is linear in current, so that is 2.4% at the virus
+power itself, which we share as 0.7% inside each partition (from its M6
+pins) and 1.7% from the bumps to the partition pins and in the top's logic,
+both at the virus power. The partitions' supply pins are M6 rows cut into
+5.4 um pieces, one for each of the partition's M5 straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.35 GHz), ``reg_clk`` (250 MHz) and ``tck`` (100 MHz) are
-asynchronous to each other. The sample and LLR budgets (300 ps in, 330 ps
-out) are counted from the mean arrival of ``clk`` at the port registers,
-which are the partitions' boundary registers. ``rst_n`` and ``reg_rst_n``
+asynchronous to each other. ``clk`` enters on the west edge and runs along
+the channel on a balanced trunk with a tap at each band, which clocks the
+partitions' registers and the top's within about 35 ps of each other at SS
+(insertion about 520 ps at SS and 325 ps at FF). The sample and LLR budgets
+(300 ps in, 330 ps out) are counted from the mean arrival of ``clk`` at the
+top's registers, which the trunk keeps with the partitions' boundary
+registers. ``rst_n`` and ``reg_rst_n``
 may be asserted at any time but must be held for at least two cycles of
 their own running clock. ``trst_n`` works with ``tck`` stopped.
 

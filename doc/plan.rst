@@ -551,7 +551,7 @@ has eight chains of about 762 flops, stitched by location after global
 placement. At the top, chain i of the eight ``clk`` chains runs from
 ``scan_in[i]`` through chain i of every band from west to east, with a lockup
 latch in the channel at each band boundary, then returns west through its
-share of the top's own ``clk`` flops, which all sit in the channel, to
+share of the top's own ``clk`` flops in the channel and the west block, to
 ``scan_out[i]`` (about 4,800 flops a chain). Chain 8 holds the 88 ``reg_clk``
 registers. Outside the chains stay the four reset synchronizer stages, the 46
 TAP registers with an asynchronous reset and the 30 synchronizer flops on
@@ -651,19 +651,63 @@ Sizing
 the partition nearest 50,000 cells. The count and the choice are recorded in
 ``runs/``.
 
+Seven taps, the largest setting, give the partition 34,257 cells, and the
+plan's estimate of 50,000 is not reached: the estimate assumed wider
+multipliers than the number formats above need (``runs/r01_sizing.rst``).
+The top's own logic is 6,034 cells against 30,000: its units are control
+and a narrow spine, and all of the arithmetic is in the partitions. What
+sets the size is the datapath of one band at seven taps, six times over.
+We neither pad the design nor cut its function to meet the estimate, so the
+planned size is corrected to what the layouts hold.
+
+.. list-table:: Planned size against the final layouts (commit a8be150)
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized cells
+     - Placed cells, routed layout
+   * - ``eq_band``, each
+     - 50,000
+     - 34,257
+     - 38,053
+   * - ``tabla_eq``, own logic
+     - 30,000
+     - 6,034
+     - 10,144
+   * - whole block (six partitions and the top)
+     - 330,000
+     - 211,576
+     - 238,462
+
+Placed cells are the routed layout's logic cells, without fill and well
+taps: scan flops, buffers from repair and the clock trees, and hold buffers
+(1,016 at the top) come on top of synthesis. Twelve SRAMs come in addition.
+
 Floorplan
 ---------
 
 The die is a strip of about 6:1. The top's own logic sits at the west end
 beside the west-edge pins (clocks, resets, register port, TAP and scan). The
-six partitions follow in a row, all in R0, 2 um apart. A plain 10 um channel
-runs along the south side of the row from the west block to the east end. It
+six partitions follow in a row, all in R0, 2 um apart. A plain channel of
+9.984 um, the 10 um rounded down to the 0.048 um track grid, runs along
+the south side of the row from the west block to the east end. It
 carries every east-west net of the top on M4 and M6, with the spine
 registers, lockup latches, repeaters, clock buffers and well taps in its
 rows. ASAP7's M7 is vertical and the partitions own M1 to M6, so nothing of
-the top runs east over a partition. Ten microns give about 360 tracks on M4
+the top runs east over a partition. The channel gives 364 tracks on M4
 and M6 together, so the spine is one eastbound bus and one westbound bus of
 about 60 bits each.
+
+Regions hold the top's own logic in the west block and each spine stage in
+the channel under its own band, where its clock tap is. They name the
+registers by module; the logic cells between them, which synthesis leaves
+without a module name, join the region of the nearest register through the
+netlist (``flow/groups.tcl``). The regions guide global placement only and
+are dropped once the cells are legal, so buffers that later steps add go
+wherever there is room. Left free, the placer had spread the top's logic
+and the spine stages over the first half of the channel, the last stage
+from 243 to 628 um, and left the west block empty.
 
 Inside the partition the data flow runs north to south. The sample pins and
 capture logic sit along the north edge. The two SRAMs are stacked on the
@@ -675,11 +719,12 @@ share the south edge, which faces the channel. The outline is derived from
 the synthesized cell area at 63% utilization and is recorded here at RTL
 freeze.
 
-A strip of 22 rows (5.94 um) runs along the north edge of the top, over the
-partitions, to hold a buffer for each sample port. It is as tall as an M8
-pair of its own needs (see the power grid below); at 6 rows its supply was
-fed only along M6 and dropped 22.6% (``runs/r08_top_grid.rst``). Each top port sits
-straight over or under the partition pin that it feeds, so its net crosses
+A strip of 23 rows (6.21 um) runs along the north edge of the top, over the
+partitions, to hold a buffer for each sample port. 22 rows are what an M8
+pair of its own needs (see the power grid below), and the 23rd keeps the
+outline at its frozen height with the channel at 9.984 um. At 6 rows its
+supply was fed only along M6 and dropped 22.6% (``runs/r08_top_grid.rst``).
+Each top port sits straight over or under the partition pin that it feeds, so its net crosses
 the strip or the channel without running sideways. Without that, the sample
 nets ran along the 1 um margin above the partitions and global routing
 overflowed by 3,259. The band's sample data inputs get three delay cells
@@ -698,7 +743,7 @@ boundary registers are clocked up to 50 ps after the top's port clock.
    * - west block
      - 47.088 um wide
    * - channel
-     - 10.032 um, 365 tracks on M4 and M6
+     - 9.984 um, 364 tracks on M4 and M6 (10.032 um before r10)
    * - top die
      - 694.656 x 123.660 um, 5.62 to 1 (694.656 x 119.340 um at freeze, with a
        6-row port strip)
@@ -707,6 +752,43 @@ The partition's area is synthesized cells plus the growth of the scan flops
 plus both SRAMs, over 63%. The top's width is the west block, six partitions
 and five 2 um gaps. Its height is the partition, the channel and the port
 strip, with the margins that the rows need.
+
+Clock tree
+----------
+
+The partition's tree is the tool's own, balanced to 17 ps at SS over its
+6,095 registers and two SRAMs, which join the register tree after it is
+built. At the top, ``flow/clock_trunk.tcl`` lays out the trunk and finds its
+sinks by query:
+
+- a root buffer by the ``clk`` pin on the west edge, and a feeder of buffers
+  every 120 um along the channel to its middle (354 um);
+- a balanced tree from there: one buffer for each half of the row, by the
+  clock pin of the half's middle band and one M9 pitch aside from its tap,
+  and a tap beside each band's ``clk`` pin, 108 um (one partition pitch)
+  apart. Every tap is the same number of buffers from the middle, and the
+  same length of trunk but for the short leg to each half's middle band;
+- each tap drives its band's ``clk`` pin and every top clock pin in the
+  channel under that band, and the first tap also the west block's. The tree
+  builder builds a tree below each tap only, and balances the band's pin by
+  the insertion delay that the partition's timing view gives (about 205 ps
+  at SS), so the spine stage and the partition's boundary registers are
+  clocked together. The nets behind the top's clock gates get their trees
+  first, so that the taps' trees take the gates' insertion into account;
+- ``reg_clk`` and ``tck`` get small trees of their own in the west block.
+
+The trunk's nets take twice the width and spacing and are left alone by
+timing repair: slew repair had once split one branch with two buffers,
+60 ps late against the other. The tree builder meets the partition's
+insertion delay with a chain of buffers at the root of each tap's tree, all
+within a few microns, so each chain is laid out along the channel one M9
+pitch a buffer, and a strap-pair cell (one M9 pitch by one M8 pitch) that
+still holds several clock buffers keeps one and moves the others up to two
+cells along the row. That leaves some cells with more than one
+(``runs/r10_closure.rst``). The project's clock report
+(``make clock-report-tabla_eq``) gives insertion and skew by level at SS and
+FF. The ports' budgets count from the mean arrival at the top's registers,
+so the bands' own registers are kept within a few picoseconds of it.
 
 Power grid and IR drop
 ----------------------
@@ -738,14 +820,23 @@ a VSS and a VDD pin lie 0.384 um apart, and the kit's deck wants long M8
 wires 1 um apart (M8.S.8). Narrower M8 over every pin and M7 straps across
 them were both tried and both break the deck (``runs/r08_top_grid.rst``).
 
-Sign-off's solver ties a hardened partition's current to the centre of each
-of its supply pin shapes, so each partition's 46 mW enters the top's grid
-along one line across its middle, and the top reads about 2.8% at the
-partitions. The partition draws its current into those pins through its
-M5 straps every 5.4 um along them; with the pins cut into pieces of that
-length the same solve reads 0.3% at the partitions and 0.65% at worst in
-the channel. ``make ir-spread`` makes that solve and stands in for sign-off's
-figure at the top, which stays in ``signoff/pending``.
+Each M6 supply pin of the partition is defined as the abutting pieces
+through which its own M5 straps draw current: one M5 strap pitch (5.4 um)
+each, centred on an M5 strap of the same net, the first and last running on
+to the pin's ends (``flow/pin_pieces.tcl``, in the partition's grid stage,
+which finds the straps by query). The metal is unchanged; only the pin
+shapes are cut, and the partition's DEF and the abstract written from it
+agree. The pieces of one pin meet at the partition's one node in sign-off's
+solve, which stands for the partition's own grid: the partition's drop
+from its pins is judged in its own run against 0.7%, the top's from the
+bumps to the pin pieces against 1.7%, and the two add to at most 2.4% at
+the virus power (3% at 1.25 times). With whole pins, the solve took each
+partition's current in along one line across its middle and read 2.8% at
+the top (``runs/r08_top_grid.rst``); with the pieces it reads under 0.8%.
+The top's grid generator lands its vias on one shape of a pin row only, so
+the top's own flow reads a copy of the abstract in which each row of pieces
+is also whole, over the same metal (``scripts/pin_rows.py``); sign-off and
+the hand-off read the pieces.
 
 The requirement bounds static drop at 3% of 0.7 V per rail at 1.25 times the
 virus power. Drop scales with current, so the bound is 2.4% at the virus
