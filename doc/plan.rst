@@ -844,6 +844,40 @@ power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
 
+.. list-table:: Static drop by level and rail, sign-off at virus power (r11, commit a8be150)
+   :header-rows: 1
+
+   * - Level, rail
+     - At virus power
+     - At 1.25 times, scaled
+     - Share, at virus power
+   * - ``eq_band``, VDD
+     - 0.511%
+     - 0.639%
+     - 0.7%
+   * - ``eq_band``, VSS
+     - 0.488%
+     - 0.610%
+     - 0.7%
+   * - ``tabla_eq``, VDD
+     - 0.587%
+     - 0.734%
+     - 1.7%
+   * - ``tabla_eq``, VSS
+     - 0.718%
+     - 0.898%
+     - 1.7%
+   * - worst partition plus worst top
+     - 1.229%
+     - 1.536%, against 3%
+     - 2.4%
+
+Static drop is linear in current, so the figures at 1.25 times the virus
+power are the measured ones scaled by 1.25. The partition's drop is taken
+from its pins, the top's from the bumps to the partition pins' pieces and
+in its own logic. The top's worst spots are clock buffers in the channel
+and the sample ports' buffers in the strip (``runs/r11_signoff.rst``).
+
 Two bench runs give the activity for power. The sustained run carries
 64-QAM traffic on all six bands once they are locked, and its window is the
 one over which it measures ``lane_gbps``. The virus keeps every band adapting

@@ -141,8 +141,38 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 1 / 0 / 1
      - 0
      - 1,486 (own)
+   * - r10
+     - 0d832dd to a8be150
+     - both
+     - pin pieces, clock trunk, channel (attempts)
+     - see record
+     -
+     -
+     -
+     -
+     - see record
+   * - r11
+     - a8be150
+     - eq_band
+     - make signoff, empty build
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,897
+   * - r11
+     - a8be150
+     - tabla_eq
+     - make signoff, empty build
+     - +12.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,452 (own)
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
-``r09_whole_signoff.rst``.
+``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``.

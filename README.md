@@ -12,16 +12,16 @@ strip.
 
 ![Routed top level: west block, six partitions, channel](doc/images/tabla_eq.png)
 
-**The design is not signed off.** Both levels reach GDS with timing closed
-and DRC and LVS clean, and each has a whole sign-off run (r09). The
-partition `eq_band` gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every
-check passes but static IR drop, which sign-off reads at 2.8% against 1.7%
-at the partitions' pins. That figure comes from the solver's model of a
-hardened partition, which draws each partition's current from one line
-across its middle; with the current spread along the pins, where the
-partition draws it, our own check (`make ir-spread`) reads 0.64% at worst.
-The item stands in `signoff/pending` as a 'tool:' row, and below.
-`doc/plan.rst` is the specification.
+**Status.** Both levels reach GDS from a clean build with `make signoff`
+(r11, commit a8be150). The partition `eq_band` gives SIGNOFF PASS. The top
+`tabla_eq` passes 29 checks, including static IR drop (0.72% at worst
+against 1.7%), and failed one: `record`, whose cell area was recorded in
+r09, before the designed clock tree took 408 hold buffers out (1,452 um2
+against 1,486 um2, 2% allowed). A whole run of the top at the same commit
+with `--record` writes the new figures (r11, `runs/signoff.csv`). The
+static drop at the top is now sign-off's own figure: the partition's supply
+pins are cut into the pieces through which its straps draw current, and the
+'tool:' rows are gone. `doc/plan.rst` is the specification.
 
 RTL freeze: commit 935836c. Later RTL changes need a reason from a report, a
 review or a failing test. Since the freeze: f21f0cc and ebaf349 qualify the
@@ -32,32 +32,36 @@ netlists did not change.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
-r09 is the whole sign-off of both levels at commit da7c8af.
+Figures come from r11, `make signoff` from an empty build folder on a clean
+checkout of commit a8be150 (`runs/r11_signoff.rst`), unless the last column
+names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0 | band +23.8 ps, top +8.9 ps | r09 |
-| hold slack, every mode, FF and SS | >= 0 | band +10.0 ps, top +5.4 ps | r09 |
-| flat timing across the hierarchy | >= 0 | setup +19.6 ps, hold +5.2 ps | `make flat-timing`, r09 layout |
-| lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | bench `sustained` |
+| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0 | band +23.8 ps, top +12.3 ps | r11 |
+| hold slack, every mode, FF and SS | >= 0 | band +10.0 ps, top +11.2 ps | r11 |
+| flat timing across the hierarchy | >= 0 | setup +19.6 ps, hold +10.6 ps | r11, `make flat-timing` |
+| lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | r11, bench `sustained` |
 | adaptation loop latency | <= 15 cycles | 14 (RTL assertion) | every bench run |
 | carrier loop latency | <= 11 cycles | 9 (RTL assertion) | every bench run |
 | tap accumulate with saturation | one cycle | one cycle | plan, RTL assertion |
-| static IR drop, partition, virus power | <= 0.7% | 0.51% | r09 |
-| static IR drop, top, virus power | <= 1.7% | **2.81% VDD, 2.85% VSS from sign-off (open, 'tool:')**; 0.58% and 0.64% with the partitions' current spread along their pins | r09, `make ir-spread` |
-| virus to sustained switching power | >= 1.3 | 1.355 | r09 |
-| SLVT share of cells | <= 35% | band 19.3%, top 1.8% | r02, r08 |
-| partition utilization | 63% at the outline | 63.0%, 66% placed with scan, repair and clock tree | r04 |
-| channel | <= 10 um, plain | 10.03 um, 365 tracks on M4 and M6 | r02 |
-| coverage, lines and branches | >= 90% | top 99.6% and 99.6%, band 99.2% and 99.2% | r09, CI |
-| mutants caught | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20, band 29 of 30 and 16 of 20 | r09, CI |
-| DRC and LVS, partition | clean | clean | r09 |
-| DRC and LVS, top | clean | clean (the deck on 182 of 910 windows) | r09 |
-| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 | r09 |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r09 |
-| whole sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 29 checks pass, IR drop open ('tool:') | r09 |
-| partition cells | about 50,000 | 34,257 at seven taps, the largest setting | r09 |
+| static IR drop, partition, virus power | <= 0.7% | 0.511% VDD, 0.488% VSS | r11 |
+| static IR drop, top, virus power | <= 1.7% | 0.587% VDD, 0.718% VSS, at clock buffers in the channel | r11 |
+| partition and top together at 1.25 times virus power | <= 3% | 1.54% (0.511% + 0.718%, scaled) | r11 |
+| virus to sustained switching power | >= 1.3 | 1.355 | r11 |
+| SLVT share of cells, final layouts | <= 35% | band 18.1%, top 7.8% | r11 |
+| partition utilization | 63% at the outline | 63.0% at the outline, 66.1% routed | r11 |
+| outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | r11 |
+| channel | <= 10 um, plain | 9.984 um, 364 tracks on M4 and M6 | r11 |
+| clock skew, all registers at SS | small | 34.9 ps (505 to 540 ps) | r11, clock report |
+| coverage, lines and branches | >= 90% | top 99.6% and 99.6%, band 99.2% and 99.2% | r11 |
+| mutants caught | 85% of all, 70% of control | top 27 of 30 and 19 of 20, band 29 of 30 and 18 of 20 | r11 |
+| DRC and LVS, partition and top | clean | clean (the deck on 36 of 121 and 182 of 910 windows) | r11 |
+| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 | r11 |
+| equivalence of the routed netlists, scan flush, four-state reset | pass | pass (equivalence and scan at both levels, the reset run at the top) | r11 |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r11 |
+| whole sign-off, top | SIGNOFF PASS | 29 checks pass; `record` failed on the r09 cell area, rewritten by `--record` | r11 |
+| partition cells | about 50,000 | 34,257 at seven taps, the largest setting (238,462 placed in all) | r11, plan Sizing |
 
 The virus figures come from the strengthened virus of commit 2cb441a.
 
@@ -67,41 +71,37 @@ Closed: the specification, interface and review tables; the reference model
 and a self-checking bench of twelve runs checked against it; the RTL of both
 levels; synthesis with equivalence proved at both levels, for the
 synthesized and the routed netlists; scan chains stitched and flushed at both
-levels; placement, clock trees, routing and GDS at both levels with no
-router violation; a whole sign-off run at each level with its figures in
-`runs/signoff.csv`; flat timing; the power ratio; the IR maps; the hand-off
-views and pin orders.
+levels; placement, the designed clock trunk at the top, routing and GDS at
+both levels with no router violation and no global-route overflow; static
+IR drop at both levels from sign-off; flat timing; the power ratio; the IR
+maps; the hand-off views and pin orders; the channel within 10 um.
 
 Open:
 
-- Static IR drop at the top as sign-off measures it: 2.81% (VDD) and 2.85%
-  (VSS) at `u_band0`, against 1.7%. The solver ties each partition's
-  current to the centre of each of its M6 pin shapes, which run the
-  partition's whole width. Three grids were tried against that figure
-  (r05, r08): denser M9, narrow M8 over every partition pin (2.33%, breaks
-  the deck's M8 spacing) and M7 straps across the pins (breaks the deck's
-  via rules). `make ir-spread` stands in: the same solve with the pins cut
-  into the 5.4 um pieces through which the partition draws its current,
-  0.58% and 0.64% at worst, in the channel. It ties the pieces to one node,
-  as the partition's own grid joins them; the partition's drop from its pins
-  is judged in its own run (0.51%).
-- The top's clock tree is the tool's own, with up to 13 levels and about
-  1,400 hold buffers. The planned trunk along the channel, balanced against
-  each partition's insertion delay, is not built.
+- The top's `record` check in r11 failed on a figure recorded before the
+  clock trunk; the whole run with `--record` at the same commit rewrote
+  `runs/signoff.csv`, and the next `make signoff` compares against it.
+- Clock buffers under one strap pair: the trunk's chains are laid out one
+  M9 pitch a buffer, but 38 of 105 strap-pair cells still hold two or more
+  clock buffers, at most nine at the foot of the west block where the MSE
+  registers' gated trees sit. Spreading them further cost skew and setup
+  (five settings in `runs/r10_closure.rst`). The top's worst drop is at such
+  buffers, 0.72% against 1.7%.
+- The top's sustained IR solve counts each partition at its virus power
+  (46.45 mW), since sign-off takes the partition's own whole run, so its
+  figure (0.72%) is an upper bound; the partition's own sustained solve
+  reads 0.42%.
 - Weaknesses found on the way: the scan flush runs in zero delay, so a
   lockup latch of the wrong polarity would pass it (shift-mode hold timing
   covers it); the carrier loop acquires a phase offset of about 8 degrees at
   most, because the 64-QAM decision-directed detector has a false zero near
-  9 degrees; three mutants survive (an early step-done message that the
-  sequencer ignores, an unused data bit of acquisition messages, and the
-  coefficient reset at a restart that always follows a drain), and one in
-  control logic (a loss-of-input message dropped during the drain after a
-  reset); the top's global route leaves an overflow of 1 that detailed
-  routing clears; the twelve bench runs take 43 s together, against the 40 s
-  that sign-off asks for (41 s at the partition).
+  9 degrees; seven mutants survive that change nothing at a port or defined
+  register (four at the top, three in the partition; the argument and the
+  sequences tried are in `doc/plan.rst`, Mutants that no port shows); the
+  top's twelve bench runs take 42 s together, against the 40 s that
+  sign-off asks for.
 
-Every miss of a check that CI or `make signoff` runs stands in
-`signoff/pending` with its figure.
+Every miss of a check that CI or `make signoff` runs is listed here.
 
 ## Building and testing
 
@@ -112,7 +112,6 @@ and the synthesis, place-and-route, simulation and equivalence tools that
 
     make ci          # the landing checks (.ci/run calls this)
     make signoff     # every level from the sources to GDS, whole sign-off, own checks
-    make ir-spread   # the top's drop with the partitions' current along their pins
     make handoff     # GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders
     make -f tb/bench.mk bench   # the twelve bench runs
 
