@@ -166,4 +166,11 @@ Record run
 
   signoff run signoff/tabla_eq.toml -j 6 --record --out /var/cache/tabla/rel/record_top
 
-in the same checkout, after ``make signoff``: @@RECORD@@
+in the same checkout, after ``make signoff``, took 64 minutes on 6 threads
+and wrote the top's figures to ``runs/signoff.csv``::
+
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS tabla_eq: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+Its figures equal those of the ``make signoff`` run (setup +12.3 ps, hold
++11.2 ps, 0.587% and 0.718% of drop, 283.96 mW).

@@ -17,16 +17,16 @@ eq_band,wire_length_um,180613
 tabla_eq,bench_lane_gbps,48.6
 tabla_eq,bench_power_from_ns,7941.31
 tabla_eq,bench_power_to_ns,10038
-tabla_eq,cell_area_um2,1485.79
+tabla_eq,cell_area_um2,1452.26
 tabla_eq,core_area_um2,85018.5
 tabla_eq,die_area_um2,85901.2
 tabla_eq,excepted_endpoints,876
 tabla_eq,exceptions,18
-tabla_eq,hold_slack_ns,0.00538
+tabla_eq,hold_slack_ns,0.011186
 tabla_eq,max_delays_ns,19.7407
 tabla_eq,period_ns,0.7407
-tabla_eq,power_mw,283.747
-tabla_eq,setup_slack_ns,0.008904
+tabla_eq,power_mw,283.962
+tabla_eq,setup_slack_ns,0.012286
 tabla_eq,synth_cells,6028
-tabla_eq,timed_endpoints,14205
-tabla_eq,wire_length_um,113154
+tabla_eq,timed_endpoints,14229
+tabla_eq,wire_length_um,114804

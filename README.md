@@ -18,7 +18,8 @@ strip.
 against 1.7%), and failed one: `record`, whose cell area was recorded in
 r09, before the designed clock tree took 408 hold buffers out (1,452 um2
 against 1,486 um2, 2% allowed). A whole run of the top at the same commit
-with `--record` writes the new figures (r11, `runs/signoff.csv`). The
+with `--record` gives SIGNOFF PASS (29 checks) and wrote the new figures to
+`runs/signoff.csv` (r11). The
 static drop at the top is now sign-off's own figure: the partition's supply
 pins are cut into the pieces through which its straps draw current, and the
 'tool:' rows are gone. `doc/plan.rst` is the specification.
@@ -60,7 +61,7 @@ names another run.
 | gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 | r11 |
 | equivalence of the routed netlists, scan flush, four-state reset | pass | pass (equivalence and scan at both levels, the reset run at the top) | r11 |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r11 |
-| whole sign-off, top | SIGNOFF PASS | 29 checks pass; `record` failed on the r09 cell area, rewritten by `--record` | r11 |
+| whole sign-off, top | SIGNOFF PASS | 29 checks pass in `make signoff`, `record` failed on the r09 cell area; SIGNOFF PASS in the `--record` run at the same commit | r11 |
 | partition cells | about 50,000 | 34,257 at seven taps, the largest setting (238,462 placed in all) | r11, plan Sizing |
 
 The virus figures come from the strengthened virus of commit 2cb441a.
@@ -78,9 +79,10 @@ maps; the hand-off views and pin orders; the channel within 10 um.
 
 Open:
 
-- The top's `record` check in r11 failed on a figure recorded before the
-  clock trunk; the whole run with `--record` at the same commit rewrote
-  `runs/signoff.csv`, and the next `make signoff` compares against it.
+- The top's `record` check in r11's `make signoff` failed on a figure
+  recorded before the clock trunk; the whole run with `--record` at the same
+  commit passed and rewrote `runs/signoff.csv`. No `make signoff` from an
+  empty build has yet compared against the new record.
 - Clock buffers under one strap pair: the trunk's chains are laid out one
   M9 pitch a buffer, but 38 of 105 strap-pair cells still hold two or more
   clock buffers, at most nine at the foot of the west block where the MSE
