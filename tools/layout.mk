@@ -121,6 +121,12 @@ build/%/placed.png: build/%/placed.def scripts/picture.tcl
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_splash -threads 1 -exit scripts/picture.tcl \
 	  > build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
 
+# the same for the routed level
+build/%/final.png: build/%/final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(layout_lefs_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_splash -threads 1 -exit scripts/picture.tcl \
+	  > build/$*/picture_final.log 2>&1 || { tail -n 20 build/$*/picture_final.log; exit 1; }
+
 .PHONY: views-eq_band views-tabla_eq floorplan-eq_band floorplan-tabla_eq place-eq_band place-tabla_eq early-eq_band early-tabla_eq
 
 floorplan-eq_band floorplan-tabla_eq: floorplan-%: build/%/pdn.def
