@@ -16,6 +16,7 @@ help:
 	@echo "make synth-LEVEL, place-LEVEL, route-LEVEL, final-LEVEL, early-LEVEL, equiv-LEVEL"
 	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
 	@echo "make signoff   whole sign-off of both levels and the project's own checks"
+	@echo "make pictures  routed layout pictures and IR maps (after make signoff)"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
 	@echo "make -f tb/bench.mk bench"
 
@@ -70,15 +71,21 @@ handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
 # checks. Every step runs; the target fails if any of them failed.
 signoff_dir := build/signoff
 
+# The top's sustained run counts each copy of the partition with the
+# partition's sustained run (band_report in signoff/tabla_eq.toml). Sign-off
+# took that run's power only when the run held lvs as well: with power
+# alone, the top counted the partition at its Liberty power.
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final-eq_band final-tabla_eq handoff
 	status=0; \
 	signoff run signoff/eq_band.toml -j 8 || status=1; \
-	signoff run signoff/eq_band.toml -j 8 --only power -D workload=test=sustained \
+	signoff run signoff/eq_band.toml -j 8 --only power,ir,lvs -D workload=test=sustained \
 	  --out $(signoff_dir)/eq_band_sustained || status=1; \
 	signoff run signoff/tabla_eq.toml -j 8 || status=1; \
 	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
+	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json \
 	  --out $(signoff_dir)/tabla_eq_sustained || status=1; \
 	$(PYTHON) scripts/power_ratio.py \
 	  --band-virus $(signoff_dir)/eq_band/report.json \
@@ -86,5 +93,27 @@ signoff:
 	  --top-virus $(signoff_dir)/tabla_eq/report.json \
 	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq || status=1; \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures || status=1; \
 	exit $$status
+
+# IR maps of each level under the virus and the sustained workload, drawn from
+# the pin voltages of the sign-off runs above; the colour scale runs from 0 to
+# the level's share of the drop at virus power (0.7% partition, 1.7% top)
+maps_dir := build/maps
+ir_share_eq_band := 0.7
+ir_share_tabla_eq := 1.7
+
+.PHONY: ir-maps pictures
+ir-maps:
+	mkdir -p $(maps_dir)
+	set -eo pipefail; for level in $(LEVELS); do for load in virus sustained; do \
+	  case $$load in virus) run=$$level;; *) run=$${level}_sustained;; esac; \
+	  share=$$( [ $$level = eq_band ] && echo $(ir_share_eq_band) || echo $(ir_share_tabla_eq) ); \
+	  echo "ir_$${level}_$$load:"; \
+	  $(PYTHON) scripts/ir_map.py --vdd $(signoff_dir)/$$run/ir/VDD.voltage.csv \
+	    --vss $(signoff_dir)/$$run/ir/VSS.voltage.csv --limit-pct $$share \
+	    --png $(maps_dir)/ir_$${level}_$$load.png | tee $(maps_dir)/ir_$${level}_$$load.txt; \
+	done; done
+
+# the routed layout pictures and the IR maps, for doc/images
+pictures: build/eq_band/final.png build/tabla_eq/final.png ir-maps

@@ -12,14 +12,28 @@ import numpy
 
 def read_drop(path, supply, ground):
     points = []
+    names = []
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             voltage = float(row["Voltage"])
             drop = voltage if ground else supply - voltage
             points.append((float(row["X location"]), float(row["Y location"]), drop))
+            names.append(row["Instance"])
     if not points:
         sys.exit(f"{path}: no pin voltages")
-    return numpy.array(points)
+    return numpy.array(points), names
+
+
+# the worst pins, each at least `apart` um from every worse one listed
+def hot_spots(points, names, count, apart):
+    spots = []
+    for index in numpy.argsort(-points[:, 2]):
+        x, y, drop = points[index]
+        if all(numpy.hypot(x - sx, y - sy) >= apart for _, sx, sy, _ in spots):
+            spots.append((names[index], x, y, drop))
+            if len(spots) == count:
+                break
+    return spots
 
 
 def grid_worst(points, width, height, bin_um):
@@ -67,9 +81,12 @@ def main():
     parser.add_argument("--bin-um", type=float, default=1.0)
     parser.add_argument("--scale", type=int, default=4, help="pixels per bin")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--spots", type=int, default=5, help="hot spots to list for each rail")
+    parser.add_argument("--apart-um", type=float, default=20.0, help="least distance between listed hot spots")
     arguments = parser.parse_args()
 
-    rails = [read_drop(arguments.vdd, arguments.supply, False), read_drop(arguments.vss, arguments.supply, True)]
+    read = [read_drop(arguments.vdd, arguments.supply, False), read_drop(arguments.vss, arguments.supply, True)]
+    rails = [points for points, _ in read]
     width = max(points[:, 0].max() for points in rails) + arguments.bin_um
     height = max(points[:, 1].max() for points in rails) + arguments.bin_um
     full_scale = arguments.limit_pct / 100 * arguments.supply
@@ -83,10 +100,12 @@ def main():
     image = image.repeat(arguments.scale, axis=0).repeat(arguments.scale, axis=1)
     write_png(arguments.png, image)
 
-    for name, points in zip(("VDD", "VSS"), rails):
+    for name, (points, names) in zip(("VDD", "VSS"), read):
         worst = points[numpy.argmax(points[:, 2])]
         print(f"{name}: worst drop {1000 * worst[2]:.2f} mV ({100 * worst[2] / arguments.supply:.3f}%)"
               f" at ({worst[0]:.1f}, {worst[1]:.1f}) um; colour scale 0 to {1000 * full_scale:.1f} mV")
+        for instance, x, y, drop in hot_spots(points, names, arguments.spots, arguments.apart_um):
+            print(f"  {100 * drop / arguments.supply:.3f}% at ({x:.1f}, {y:.1f}) um, {instance}")
 
 
 if __name__ == "__main__":

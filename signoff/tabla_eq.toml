@@ -1,6 +1,11 @@
 include = ["signoff/tabla_eq.limits.toml", "signoff/tabla_eq.bumps.toml"]
 design = "designs/tabla_eq.json"
 
+[vars]
+# the partition's run whose power each copy counts with; make signoff
+# points it at the partition's sustained run for the sustained workload
+band_report = "build/signoff/eq_band/report.json"
+
 [files]
 synth = "build/tabla_eq/synth.v"
 def = "build/tabla_eq/final.def"
@@ -24,6 +29,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "eq_band"
+report = "$band_report"
 lef = "build/eq_band/views/eq_band.lef"
 gds = "build/eq_band/final.gds"
 lib = { slow = "build/eq_band/views/eq_band_SS.lib", fast = "build/eq_band/views/eq_band_FF.lib", typical = "build/eq_band/views/eq_band_TT.lib" }
