@@ -3,11 +3,13 @@ Integration notes
 
 Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
 ``eq_band`` partitions already placed inside it. This note covers what chip
-integration needs to place, connect and time it. Ports and registers are in
-``interface.rst``.
+integration needs to place, connect, feed, time and test it. Ports and
+registers are in ``interface.rst``; the design itself is in ``plan.rst``.
+Figures come from the sign-off run r11 (``runs/r11_signoff.rst``) unless
+they name another.
 
-Views
------
+Views and corners
+-----------------
 
 ``make handoff`` builds every hand-off view from a clean checkout into
 ``build/handoff/``.
@@ -20,51 +22,99 @@ Views
    * - layout
      - ``tabla_eq.gds`` (the partition's GDS merged in)
    * - abstract
-     - ``tabla_eq.lef``
+     - ``tabla_eq.lef``: pins, and an obstruction over the whole outline on
+       M1 to M9, so nothing of the chip routes over the block
    * - timing
-     - ``tabla_eq_SS.lib``, ``tabla_eq_FF.lib``, ``tabla_eq_TT.lib``
+     - ``tabla_eq_SS.lib`` (0.63 V, 100 C), ``tabla_eq_TT.lib`` (0.70 V,
+       25 C), ``tabla_eq_FF.lib`` (0.77 V, 0 C)
    * - netlist
      - ``tabla_eq.v`` and ``eq_band.v``
    * - parasitics
      - ``tabla_eq.spef`` and ``eq_band.spef`` (each copy of the band reads
-       the same file under its instance path)
+       the same file under its instance path), extracted with the kit's one
+       set of RC rules, which serves every corner
    * - constraints
      - ``tabla_eq.func.sdc``, ``tabla_eq.shift.sdc``, ``tabla_eq.mbist.sdc``
        and the shared ``tabla_eq.common.sdc`` that they source
+   * - pin orders
+     - ``pins_north.csv``, ``pins_south.csv``, ``pins_west.csv``
 
 The timing views are written in one session per corner, from constraints
 without a driving cell, so the fast view keeps the fast clock-to-output.
+They time the block as a whole, its partitions included. Setup is signed
+at SS and FF and hold at FF and SS, with 5% OCV on cells and nets and 10%
+on the SRAM, whose only model is typical. A flat run over the hierarchy
+(``make flat-timing``), with each partition's own netlist and parasitics,
+finds no negative slack either.
 
 Placement and pins
 ------------------
 
-The block is a strip of about 6:1. Its west edge carries the clocks, the
-resets, the register port, the TAP and the scan pins. Each band's sample
-pins sit on the north edge over that band, facing the band-split front end,
-and its LLR pins on the south edge under it, facing the FEC decoder. The pin
-orders for both neighbours are written from the routed layout by
-``scripts/pin_order.tcl`` into ``build/handoff/``, and the current ones are
-kept in ``doc/pins/``: ``pins_north.csv`` for the band-split front end and
-``pins_south.csv`` for the FEC decoder, each pin with its centre and layer,
-west to east, and ``pins_west.csv`` for the clock, reset, register, TAP and
-scan pins, south to north. Sign-off's ``rebuilt`` check holds the kept copies to the
-layout.
+The block is a strip of 694.656 x 123.660 um, about 6:1. Its west edge
+carries the clocks, the resets, the register port, the TAP and the scan
+pins. Each band's sample pins sit on the north edge over that band, facing
+the band-split front end, and its LLR pins on the south edge under it,
+facing the FEC decoder. The pin orders for both neighbours are written from
+the routed layout by ``scripts/pin_order.tcl`` into ``build/handoff/``, and
+the current ones are kept in ``doc/pins/``: ``pins_north.csv`` for the
+band-split front end and ``pins_south.csv`` for the FEC decoder, each pin
+with its centre and layer, west to east, and ``pins_west.csv`` for the
+clock, reset, register, TAP and scan pins, south to north. Sign-off's
+``rebuilt`` check holds the kept copies to the layout.
 
-Signals use M1 to M7. M8 and M9 carry power only.
+Signals use M1 to M7. M8 and M9 carry power only. The sample and LLR
+budgets assume the neighbours abut: 300 ps of input delay on ``smp_*`` and
+330 ps of output delay on ``llr_*``, each with a 5 fF load, counted from the
+mean arrival of ``clk`` at the block's registers (about 520 ps after the
+``clk`` pin at SS, 325 ps at FF). The register port takes 2.0 ns each way in
+``reg_clk``.
 
 Power
 -----
 
-Supply comes from bumps on a 50 um pitch over the whole outline, VDD and VSS
-alternating, landing on M9: 14 columns from x = 22.328 um and 3 rows at
-y = 11.83, 61.83 and 111.83 um on the 694.656 x 123.660 um outline, VDD at
-the south-west bump, with 16 um pads. The block's own grid is M9 vertical and M8
-horizontal straps. The static drop bound is 3% of 0.7 V at 1.25 times the
-virus power. Static drop is linear in current, so that is 2.4% at the virus
-power itself, which we share as 0.7% inside each partition (from its M6
-pins) and 1.7% from the bumps to the partition pins and in the top's logic,
-both at the virus power. The partitions' supply pins are M6 rows cut into
-5.4 um pieces, one for each of the partition's M5 straps.
+Bump feed
+~~~~~~~~~
+
+Supply comes from bumps on a 50 um pitch over the whole outline, VDD and
+VSS alternating, landing on the block's M9 supply pins: 14 columns from
+x = 22.328 um and 3 rows at y = 11.83, 61.83 and 111.83 um, VDD at the
+south-west bump, 21 bumps on each rail, with 16 um pads. The block's M9
+straps repeat every 5.4 um for each net, 1.7 um wide, so a 16 um pad covers
+at least two whole straps of its own net wherever the array falls; the drop
+figures below hold for these positions, and an array registered elsewhere
+on the same pitch needs the sign-off IR run again with its positions
+(``signoff/tabla_eq.bumps.toml``, written by ``scripts/bumps.tcl``).
+
+What the chip's grid must give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 0.7 V at every bump pad of the block at the typical corner: sign-off
+  takes each bump as an ideal supply, so the drop in the package, the bumps
+  and the chip's grid above them is not in the block's budget.
+- The block's current: 284.0 mW at the virus workload, 406 mA on each rail
+  and about 19 mA for each bump on average (507 mA and 24 mA at 1.25 times
+  the virus power); 234 mW and 334 mA in sustained traffic (r09). The six
+  partitions take 98% of it.
+- Nothing over the block: the abstract obstructs M1 to M9.
+
+Shares of the drop
+~~~~~~~~~~~~~~~~~~
+
+The requirement bounds static drop at 3% of 0.7 V per rail at 1.25 times
+the virus power. Static drop is linear in current, so that is 2.4% at the
+virus power itself, which sign-off measures, and it is shared at the virus
+power as 0.7% inside each partition (from its M6 pins) and 1.7% from the
+bumps to the partition pins and in the top's logic. At virus power the
+partition reads 0.511% (VDD) and 0.488% (VSS) and the top 0.587% and
+0.718%, so partition and top together read 1.229%, or 1.536% at 1.25 times
+the virus power, against 3%. The partitions' supply pins are M6 rows cut
+into 5.4 um pieces, one for each of the partition's M5 straps. The top's
+worst spots are clock buffers in the channel and sample-port buffers in the
+port strip (``plan.rst``, Power grid and IR drop).
+
+The SRAMs count at 4 mW each, an estimate at one access per cycle, and
+their model is typical only, so every power and drop figure rests on an
+estimate for 8 mW of each partition's 46.45 mW.
 
 Clocks and resets
 -----------------
@@ -72,19 +122,80 @@ Clocks and resets
 ``clk`` (1.35 GHz), ``reg_clk`` (250 MHz) and ``tck`` (100 MHz) are
 asynchronous to each other. ``clk`` enters on the west edge and runs along
 the channel on a balanced trunk with a tap at each band, which clocks the
-partitions' registers and the top's within about 35 ps of each other at SS
-(insertion about 520 ps at SS and 325 ps at FF). The sample and LLR budgets
-(300 ps in, 330 ps out) are counted from the mean arrival of ``clk`` at the
-top's registers, which the trunk keeps with the partitions' boundary
-registers. ``rst_n`` and ``reg_rst_n``
-may be asserted at any time but must be held for at least two cycles of
-their own running clock. ``trst_n`` works with ``tck`` stopped.
+partitions' registers and the top's within 35 ps of each other at SS
+(insertion 505 to 540 ps at SS, 311 to 339 ps at FF). Setup uncertainty is
+22 ps and hold uncertainty 8 ps on every clock; the jitter of the chip's
+clocks at the block's pins must fit within them. ``reg_clk`` and ``tck`` have small trees of
+their own in the west block.
 
-Test
-----
+``rst_n`` (core) and ``reg_rst_n`` (register port) are asserted
+asynchronously and released through two stages of their own clock; hold
+each low for at least two cycles of its running clock. The core's logic
+leaves reset at least 16 cycles after the partitions', once the spine has
+drained, and the register port waits for it. ``trst_n`` resets the TAP at
+once, also with ``tck`` stopped; release it with ``tck`` stopped or ``tms``
+high.
 
-Scan shift runs ``clk`` and ``reg_clk`` at 100 MHz with ``scan_en`` and
-``test_mode`` high. There are nine chains: 0 to 7 on ``clk`` (about 4,800
-flops each) and 8 on ``reg_clk`` (88 flops). Scan flops in ASAP7 have only
-an inverted output, so each flop inverts the chain data. Memory BIST is
-started and read through the TAP (instruction 1000) or the register port.
+Test modes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Clocks
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` low
+     - ``clk`` 1.35 GHz, ``reg_clk`` 250 MHz, ``tck`` 100 MHz
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` high
+     - ``clk`` and ``reg_clk`` at 100 MHz
+   * - ``mbist``
+     - as ``func``; the BIST controller drives every SRAM
+     - as ``func``
+
+There are nine scan chains, from ``scan_in[i]`` to ``scan_out[i]``: 0 to 7
+on ``clk`` (about 4,800 flops each, through chain i of each band from west
+to east, with a lockup latch at each band boundary and on the way back),
+and 8 on ``reg_clk`` (88 flops). Scan flops in ASAP7 have only an inverted
+output, so each flop inverts the chain data. The reset synchronizers' own
+stages and the TAP's registers, which need an asynchronous reset, are the
+only flops outside the chains. Every clock gate is an ICG cell whose test
+enable is driven by ``test_mode`` or ``scan_en``.
+
+BIST and TAP
+------------
+
+Memory BIST runs March C- on all twelve SRAMs at the core clock, broadcast
+along the spine, and reports done only after the last band's fail flags
+have come back. It is started and read through the TAP or the register
+port:
+
+- TAP: IEEE 1149.1, 4-bit instruction register. ``IDCODE`` (0001, selected
+  after reset) reads 0x07AB10AF; ``BIST`` (1000) selects a 14-bit register
+  that captures {fail[11:0], done, busy}, and an update with bit 0 high
+  starts BIST; every other code is ``BYPASS``.
+- Register port: ``BIST_CTRL`` and ``BIST_FAIL`` in the top's register map
+  (``interface.rst``, Register map).
+
+Known limits
+------------
+
+- DRC: the kit's deck ran on a sample of windows (36 of 121 in the
+  partition, 182 of 910 at the top), and 14 rules that stock blocks also
+  break are not judged. ASAP7 has no LVS deck: the metal and vias of the
+  GDS were traced to the cells' pins, and no device was extracted. The kit
+  has no antenna rules.
+- The SRAM's power is an estimate (4 mW each) and its timing model is
+  typical only (10% OCV instead).
+- Static drop only: no dynamic drop or electromigration run was made.
+- Several clock buffers share one M9 strap pair at the foot of the west
+  block (up to nine); the worst drop of the top is at such buffers (0.718%
+  against 1.7%).
+- The carrier loop acquires a phase offset of up to about 8 degrees, because
+  the 64-QAM decision-directed detector has a false zero near 9 degrees.
+- The scan flush runs in zero delay; the lockup latches' polarity is
+  covered by shift-mode hold timing.
+- Seven mutants of the RTL survive that change nothing at a port or a
+  defined register (``plan.rst``, Mutants that no port shows).
