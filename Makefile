@@ -74,16 +74,17 @@ signoff_dir := build/signoff
 # The top's sustained run counts each copy of the partition with the
 # partition's sustained run (band_report in signoff/tabla_eq.toml). Sign-off
 # took that run's power only when the run held lvs as well: with power
-# alone, the top counted the partition at its Liberty power.
+# alone, the top counted the partition at its Liberty power. The whole runs
+# take sign-off's release bars: every check, and nothing may stand open.
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final-eq_band final-tabla_eq handoff
 	status=0; \
-	signoff run signoff/eq_band.toml -j 8 || status=1; \
+	signoff run signoff/eq_band.toml -j 8 --release || status=1; \
 	signoff run signoff/eq_band.toml -j 8 --only power,ir,lvs -D workload=test=sustained \
 	  --out $(signoff_dir)/eq_band_sustained || status=1; \
-	signoff run signoff/tabla_eq.toml -j 8 || status=1; \
+	signoff run signoff/tabla_eq.toml -j 8 --release || status=1; \
 	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
 	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json \
 	  --out $(signoff_dir)/tabla_eq_sustained || status=1; \
