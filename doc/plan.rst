@@ -660,7 +660,7 @@ sets the size is the datapath of one band at seven taps, six times over.
 We neither pad the design nor cut its function to meet the estimate, so the
 planned size is corrected to what the layouts hold.
 
-.. list-table:: Planned size against the final layouts (commit a8be150)
+.. list-table:: Planned size against the final layouts (r12, commit 2c3540d)
    :header-rows: 1
 
    * - Level
@@ -844,7 +844,7 @@ power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
 
-.. list-table:: Static drop by level and rail, sign-off at virus power (r11, commit a8be150)
+.. list-table:: Static drop by level and rail, sign-off at virus power (r12, commit 2c3540d)
    :header-rows: 1
 
    * - Level, rail
@@ -875,8 +875,131 @@ bumps to the partition pins and in its own logic).
 Static drop is linear in current, so the figures at 1.25 times the virus
 power are the measured ones scaled by 1.25. The partition's drop is taken
 from its pins, the top's from the bumps to the partition pins' pieces and
-in its own logic. The top's worst spots are clock buffers in the channel
-and the sample ports' buffers in the strip (``runs/r11_signoff.rst``).
+in its own logic. The sustained workload reads lower at both levels: 0.389%
+(VDD) and 0.424% (VSS) in the partition, 0.536% and 0.656% at the top, where
+each partition counts with its own sustained run (``runs/r12_release.rst``). Every power and drop figure rests on the SRAMs'
+estimate of 4 mW each, 8 mW of the partition's 46.45 mW at virus power, and
+on the SRAM's typical-only model, so each is an estimate in that part.
+
+Hot spots
+~~~~~~~~~
+
+``make ir-maps`` draws each level's map from sign-off's pin voltages
+(``doc/images/ir_LEVEL_WORKLOAD.png``, VDD above VSS, the colour scale from
+0 to the level's share: 4.9 mV in the partition, 11.9 mV at the top) and
+lists each rail's worst pins at least 20 um apart. The spots on the final
+maps at virus power (r12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, place
+     - Drop, VDD / VSS
+     - Cause
+     - What the grid or the clock-buffer placement does
+   * - top, channel under band 1, x = 203 to 226 um: the tap tree of
+       band 1 (``clkbuf_7_1__f_clk_tap_1``, ``clkbuf_leaf_3_clk_tap_1``)
+     - 0.54% / 0.72%
+     - clock buffers: the root chain of a tap tree, which meets the band's
+       insertion delay with up to eight buffers
+     - the chain is laid out one M9 pitch a buffer along the channel, and a
+       strap-pair cell with several buffers keeps one and moves the rest up
+       to two cells along the row
+   * - top, channel, the trunk's buffers ``clk_half_0`` (192.6, 3.0),
+       ``clk_middle`` (354.6, 3.0), ``clk_half_1`` (516.6, 3.2)
+     - 0.59% / 0.62%
+     - channel and clock buffers: the trunk's strongest buffers sit in the
+       channel, whose VDD is one M6 strap under a 0.6 um M8 strap
+     - the channel has a VDD strap of its own on M6 and M8, and each half
+       buffer stands one M9 pitch aside from its tap
+   * - top, channel under bands 0, 3, 4 and 5 (``clkbuf_leaf_13_clk_tap_0``
+       at 122.4 um, ``clkbuf_7_0__f_clk_tap_4`` at 538.2 um, and the like)
+     - 0.56% / 0.67%
+     - clock buffers of the other taps' trees, as under band 1
+     - as under band 1
+   * - top, foot of the west block (63.0, 8.9), ``clkbuf_4_0__f_clk_tap_0``
+     - 0.54% / 0.36%
+     - clock buffers: the MSE registers' clock gates and their trees, up to
+       nine buffers under one strap pair
+     - the same spreading; moving them further cost skew and setup
+       (``runs/r10_closure.rst``)
+   * - top, port strip, y = 122.8 um (``input846``, ``input880``)
+     - 0.54% / 0.30%
+     - port strip: the sample ports' input buffers, a row of strong cells
+       along the north edge
+     - the strip has 22 rows and an M8 pair of its own, 1.2 um straps 1 um
+       apart (``runs/r08_top_grid.rst``: 22.6% before)
+   * - partition, (63.4, 80.7), ``rebuffer3119``, just north of the dense
+       band
+     - 0.51% / 0.49%
+     - grid: a repeater just north of the multiplier band, where the M6
+       pitch is the regular 5.4 um
+     - the multiplier and tap-update band (30% to 72% of the height) has an
+       extra M6 pair halfway between the regular ones
+   * - partition, (13.3, 90.5), ``clkbuf_leaf_9_clk``
+     - 0.43% / 0.48%
+     - clock buffers at the west end of the capture logic
+     - the partition's tree is the tool's; the spot is under its share
+
+No spot was cleared by lowering the clock or by weakening the virus. Each
+fix was followed by timing at SS and FF in every mode:
+
+.. list-table:: Timing after each fix of the grid or of the clock buffers
+   :header-rows: 1
+
+   * - Fix
+     - First run with it
+     - Setup / hold
+   * - the strip's own M8 pair and 22 rows
+     - r08, then r09's sign-off
+     - flow after routing: SS +18.3 / +24.5 ps, FF +193.7 / +5.2 ps;
+       sign-off, every mode, SS and FF: +8.9 / +5.4 ps
+   * - the partition's pins in pieces (the metal unchanged)
+     - r10, then r11
+     - the partition's sign-off in r11: +23.8 / +10.0 ps
+   * - the clock trunk, its chains one M9 pitch a buffer, the rest spread
+       up to two cells
+     - r10, then r11
+     - sign-off, every mode, SS and FF: +12.3 / +11.2 ps
+   * - all of them, the release
+     - r12
+     - below
+
+.. list-table:: Sign-off slack by mode and corner at the release (r12, ps, setup / hold)
+   :header-rows: 1
+
+   * - Level, corner
+     - ``func``
+     - ``shift``
+     - ``mbist``
+   * - ``eq_band``, SS
+     - +23.8 / +23.6
+     - +4,782.0 / +23.6
+     - +23.8 / +23.6
+   * - ``eq_band``, FF
+     - +253.1 / +10.0
+     - +4,883.2 / +10.0
+     - +253.1 / +10.0
+   * - ``tabla_eq``, SS
+     - +12.3 / +32.0
+     - +4,650.9 / +32.0
+     - +12.3 / +32.0
+   * - ``tabla_eq``, FF
+     - +187.9 / +11.2
+     - +4,809.8 / +11.2
+     - +187.9 / +11.2
+
+Virus margin
+~~~~~~~~~~~~
+
+``scripts/power_ratio.py`` takes each level's switching power from
+sign-off's runs of both workloads and counts the top as six partitions plus
+its own logic. At the release (r12), the virus gives 6 x 16.028 + 1.263 = 97.43 mW of switching power and the sustained run 6 x 11.782 + 1.238 = 71.93 mW, a ratio of 1.355 against at least 1.3. The bench's virus run checks,
+over the whole span that power is taken from, that each band's window sums
+stay at their acquisition level and equal the model's, that at least 75% of
+the sample bits toggle in every cycle, and that every band is still in a
+replay trial at the span's end. Each band captures its block before the
+span and replays it from its SRAMs throughout.
 
 Two bench runs give the activity for power. The sustained run carries
 64-QAM traffic on all six bands once they are locked, and its window is the
