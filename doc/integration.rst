@@ -5,8 +5,8 @@ Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
 ``eq_band`` partitions already placed inside it. This note covers what chip
 integration needs to place, connect, feed, time and test it. Ports and
 registers are in ``interface.rst``; the design itself is in ``plan.rst``.
-Figures come from the sign-off run r11 (``runs/r11_signoff.rst``) unless
-they name another.
+Figures come from the release run r12 (``runs/r12_release.rst``, commit
+2c3540d) unless they name another.
 
 Views and corners
 -----------------
@@ -93,7 +93,7 @@ What the chip's grid must give
   and the chip's grid above them is not in the block's budget.
 - The block's current: 284.0 mW at the virus workload, 406 mA on each rail
   and about 19 mA for each bump on average (507 mA and 24 mA at 1.25 times
-  the virus power); 234 mW and 334 mA in sustained traffic (r09). The six
+  the virus power); 234.2 mW and 335 mA in sustained traffic. The six
   partitions take 98% of it.
 - Nothing over the block: the abstract obstructs M1 to M9.
 

@@ -171,8 +171,28 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0
      - 0
      - 1,452 (own)
+   * - r12
+     - 2c3540d
+     - eq_band
+     - release: make signoff, empty build
+     - +23.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,897
+   * - r12
+     - 2c3540d
+     - tabla_eq
+     - release: make signoff, empty build
+     - +12.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 1,452
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
-``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``.
+``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``.
