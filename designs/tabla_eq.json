@@ -95,7 +95,8 @@
       "+test=bist",
       "+test=bist +sram_fault=3.0,5.1",
       "+test=quadrant,windows",
-      "+test=lockreplay"
+      "+test=lockreplay",
+      "+test=pullin"
     ],
     "timescale": "1ns/1ps"
   },

@@ -23,7 +23,8 @@ BENCH_RUNS := \
   +test=bist \
   +test=bist@+sram_fault=3.0,5.1 \
   +test=quadrant,windows \
-  +test=lockreplay
+  +test=lockreplay \
+  +test=pullin
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vtabla_eq_tb
 

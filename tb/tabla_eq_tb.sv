@@ -206,6 +206,17 @@ module tabla_eq_tb;
   longint timed_gap_from [NUM_BANDS];
   longint timed_gap_to [NUM_BANDS];
 
+  // Impaired clean symbols: scaled, turned by the source's phase in turns,
+  // with noise on each rail. The phase advances by the frequency after every
+  // symbol.
+  localparam real IMPAIRED_GAIN = 0.75;
+  localparam int IMPAIRED_NOISE = 2;
+  localparam real RADIANS_PER_TURN = 2.0 * 3.141592653589793;
+  bit impaired [NUM_BANDS];
+  real source_phase [NUM_BANDS];
+  real source_frequency [NUM_BANDS];
+  logic [31:0] noise_state [NUM_BANDS];
+
   // every llr_valid, checked or not
   longint llr_seen [NUM_BANDS];
   longint llr_first [NUM_BANDS];
@@ -239,6 +250,8 @@ module tabla_eq_tb;
   int llr_exact_checked [NUM_BANDS];
   int bit_checked [NUM_BANDS];
   int bit_errors [NUM_BANDS][4];
+  int turn_checked [NUM_BANDS];
+  int turn_errors [NUM_BANDS][4][4];
   int latency_errors [NUM_BANDS];
   int unknown_llr [NUM_BANDS];
   bit outputs_known = 1'b0;
@@ -249,6 +262,20 @@ module tabla_eq_tb;
   int line_i [NUM_BANDS][NUM_TAPS];
   int line_q [NUM_BANDS][NUM_TAPS];
 
+  // decoded symbols against the transmitted ones turned by 0 to 3 quarter turns
+  function automatic void clear_turn_counts(int band);
+    turn_checked[band] = 0;
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int lag = 0; lag < 4; lag++) turn_errors[band][turn][lag] = 0;
+    end
+  endfunction
+
+  // Bits of a symbol turned by a quarter turn, (I, Q) to (-Q, I). Negation
+  // inverts only b0 of a rail, since b1 and b2 depend on the magnitude.
+  function automatic logic [5:0] turn_bits(logic [5:0] bits);
+    return {bits[2:0], bits[5:4], !bits[3]};
+  endfunction
+
   task automatic reset_checks(int band);
     pending_head[band] = 0;
     pending_tail[band] = 0;
@@ -257,6 +284,7 @@ module tabla_eq_tb;
     llr_exact_checked[band] = 0;
     bit_checked[band] = 0;
     for (int lag = 0; lag < 4; lag++) bit_errors[band][lag] = 0;
+    clear_turn_counts(band);
     for (int k = 0; k < NUM_TAPS; k++) begin
       line_i[band][k] = 0;
       line_q[band][k] = 0;
@@ -283,6 +311,10 @@ module tabla_eq_tb;
       demap_qam16[b] = 1'b0;
       demap_quadrant[b] = 0;
       clean_offset[b] = 0;
+      impaired[b] = 1'b0;
+      source_phase[b] = 0.0;
+      source_frequency[b] = 0.0;
+      noise_state[b] = 32'h9E37_79B9 + 32'(b) * 32'h0101_0101;
       timed_from[b] = 0;
       timed_until[b] = 0;
       timed_gap_from[b] = 0;
@@ -306,6 +338,9 @@ module tabla_eq_tb;
       int swap;
       int rails [4];
       bit send;
+      real angle;
+      real turned_i;
+      real turned_q;
 
       send = 1'b0;
       bits = '0;
@@ -337,6 +372,17 @@ module tabla_eq_tb;
               swap = value_i;
               value_i = -value_q;
               value_q = swap;
+            end
+            if (impaired[b]) begin
+              angle = RADIANS_PER_TURN * source_phase[b];
+              turned_i = IMPAIRED_GAIN * (real'(value_i) * $cos(angle) - real'(value_q) * $sin(angle));
+              turned_q = IMPAIRED_GAIN * (real'(value_i) * $sin(angle) + real'(value_q) * $cos(angle));
+              source_phase[b] += source_frequency[b];
+              source_phase[b] -= $floor(source_phase[b]);
+              noise_state[b] = xorshift(noise_state[b]);
+              value_i = sat(int'(turned_i) + int'(noise_state[b] % 32'(2 * IMPAIRED_NOISE + 1)) - IMPAIRED_NOISE, 8);
+              noise_state[b] = xorshift(noise_state[b]);
+              value_q = sat(int'(turned_q) + int'(noise_state[b] % 32'(2 * IMPAIRED_NOISE + 1)) - IMPAIRED_NOISE, 8);
             end
             // the centre tap sees the later sample when its position is even
             if (CENTRE % 2 == 0) begin
@@ -395,6 +441,7 @@ module tabla_eq_tb;
     always @(posedge clk) begin
       pending_t entry;
       logic [5:0] decoded;
+      logic [5:0] sent;
       if (outputs_known && ($isunknown(llr_valid[b]) || (llr_valid[b] === 1'b1 && $isunknown(llr_data[b])))) begin
         unknown_llr[b]++;
         if (unknown_llr[b] <= 3) begin
@@ -434,8 +481,14 @@ module tabla_eq_tb;
           decoded = llr_bits(llr_data[b]);
           if (entry.ordinal >= 64) begin
             bit_checked[b]++;
+            turn_checked[b]++;
             for (int lag = 0; lag < 4; lag++) begin
-              if (decoded != sent_bits[b][(entry.ordinal - lag) % HISTORY]) bit_errors[b][lag]++;
+              sent = sent_bits[b][(entry.ordinal - lag) % HISTORY];
+              if (decoded != sent) bit_errors[b][lag]++;
+              for (int turn = 0; turn < 4; turn++) begin
+                if (decoded != sent) turn_errors[b][turn][lag]++;
+                sent = turn_bits(sent);
+              end
             end
           end
         end
@@ -935,6 +988,9 @@ module tabla_eq_tb;
       send_count[b] = 0;
       capture_symbols[b] = 0;
       clean_offset[b] = 0;
+      impaired[b] = 1'b0;
+      source_phase[b] = 0.0;
+      source_frequency[b] = 0.0;
     end
   endtask
 
@@ -952,6 +1008,7 @@ module tabla_eq_tb;
       "quadrant": test_quadrant();
       "lockreplay": test_lockreplay();
       "windows": test_windows();
+      "pullin": test_pullin();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

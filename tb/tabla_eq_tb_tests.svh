@@ -909,3 +909,237 @@
     reg_read(ADDR_ACQ_STATUS, status);
     check_equal("ACQ_STATUS loss of input after 256 symbols in 1,024 cycles", status[21:16], ALL_BANDS);
   endtask
+
+  // Carrier pull-in on impaired symbols, acquired at a carrier phase of up to
+  // 40 degrees. Each change of the source is judged
+  // 4,096 cycles on by lock and the last window sum, then over 2,048 cycles
+  // by lock and the decoded bits at the quarter turn and lag found after the
+  // first lock.
+  localparam int PULLIN_FIRST_LOCK_CYCLES = 16384;
+  localparam int PULLIN_SEARCH_CYCLES = 1024;
+  localparam int PULLIN_SETTLE_CYCLES = 4096;
+  localparam int PULLIN_HOLD_CYCLES = 2048;
+  localparam int PULLIN_CHANGE_CYCLES = PULLIN_SETTLE_CYCLES + PULLIN_HOLD_CYCLES;
+  localparam int PULLIN_HOLD_SYMBOLS = 1900;
+  localparam logic [31:0] PULLIN_LOCK_THRESH = 32'h0000_4000;
+  localparam logic [31:0] PULLIN_UNLOCK_THRESH = 32'h0000_8000;
+  localparam real PULLIN_OFFSET_TURNS = 0.001;
+
+  // the start sets make up for the source's gain of 0.75
+  localparam int PULLIN_TAP = 5461;
+
+  // carrier phase of each band's source from capture on, in degrees;
+  // +capture=N sets every band's
+  localparam int PULLIN_CAPTURE_DEGREES [NUM_BANDS] = '{0, 40, -40, 30, 35, -20};
+
+  function automatic string band_label(int band);
+    return $sformatf("band %0d %s", band, source_qam16[band] ? "16-QAM" : "64-QAM");
+  endfunction
+
+  // the falling edge after the counter reaches target
+  task automatic wait_for_cycle(longint target);
+    while (cycle < target) @(posedge clk);
+    @(negedge clk);
+  endtask
+
+  // +steps=10,20 or another list of step sizes in degrees
+  task automatic pullin_steps(output int steps[$], output bit valid);
+    string text;
+    int value;
+    bit digits;
+    steps = {};
+    valid = 1'b1;
+    if (!$value$plusargs("steps=%s", text)) begin
+      steps = '{10, 20, 30, 40};
+      return;
+    end
+    value = 0;
+    digits = 1'b0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        valid &= digits;
+        steps.push_back(value);
+        value = 0;
+        digits = 1'b0;
+      end else if (text[i] >= "0" && text[i] <= "9" && value < 1000) begin
+        value = 10 * value + int'(text[i] - "0");
+        digits = 1'b1;
+      end else begin
+        valid = 1'b0;
+      end
+    end
+    if (!valid) fail($sformatf("+steps=%s is no list of step sizes in degrees", text));
+  endtask
+
+  // the turn and lag of the fewest wrong symbols since the counts were cleared
+  function automatic void best_turn(int band, output int turn, output int lag);
+    turn = 0;
+    lag = 0;
+    for (int t = 0; t < 4; t++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (turn_errors[band][t][l] < turn_errors[band][turn][lag]) begin
+          turn = t;
+          lag = l;
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_pullin();
+    int steps[$];
+    bit valid;
+    string change_name[$];
+    real change_step[$];
+    real change_frequency[$];
+    int turn [NUM_BANDS];
+    int lag [NUM_BANDS];
+    int wrong [NUM_BANDS];
+    int checked [NUM_BANDS];
+    logic [31:0] mse;
+    logic [31:0] value;
+    longint first;
+    string missed;
+    bit capture_all;
+    int capture_degrees;
+
+    pullin_steps(steps, valid);
+    if (!valid) return;
+    capture_all = $value$plusargs("capture=%d", capture_degrees);
+    foreach (steps[i]) begin
+      change_name.push_back($sformatf("+%0d deg", steps[i]));
+      change_step.push_back(real'(steps[i]) / 360.0);
+      change_frequency.push_back(0.0);
+      change_name.push_back($sformatf("-%0d deg", steps[i]));
+      change_step.push_back(-real'(steps[i]) / 360.0);
+      change_frequency.push_back(0.0);
+    end
+    change_name.push_back($sformatf("offset +%0.3f turn", PULLIN_OFFSET_TURNS));
+    change_name.push_back("offset 0 turn");
+    change_name.push_back($sformatf("offset -%0.3f turn", PULLIN_OFFSET_TURNS));
+    change_frequency.push_back(PULLIN_OFFSET_TURNS);
+    change_frequency.push_back(0.0);
+    change_frequency.push_back(-PULLIN_OFFSET_TURNS);
+    for (int i = 0; i < 3; i++) change_step.push_back(0.0);
+    watchdog_cycles = 30000 + longint'(change_name.size()) * PULLIN_CHANGE_CYCLES;
+
+    // bands and thresholds
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      source_qam16[b] = b[0];
+      source_turn[b] = 0;
+      demap_qam16[b] = b[0];
+      demap_quadrant[b] = 0;
+      impaired[b] = 1'b1;
+      source_phase[b] = real'(capture_all ? capture_degrees : PULLIN_CAPTURE_DEGREES[b]) / 360.0;
+      source_phase[b] -= $floor(source_phase[b]);
+      reg_write(band_addr(b, BAND_MODE), mode_word(b[0], 1, 1'b0, 0));
+      for (int set = 0; set < 3; set++) begin
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          if (default_set_tap(set, k) != 0) write_set(b, set, k, 32'(PULLIN_TAP));
+        end
+      end
+    end
+    reg_write(ADDR_LOCK_THRESH, PULLIN_LOCK_THRESH);
+    reg_write(ADDR_UNLOCK_THRESH, PULLIN_UNLOCK_THRESH);
+
+    // first lock, then the quarter turn and lag as the decoder finds them
+    acquire(ALL_BANDS, 0, 20000);
+    go_live(ALL_BANDS);
+    first = cycle;
+    wait_lock(ALL_BANDS, PULLIN_FIRST_LOCK_CYCLES);
+    reg_read(ADDR_LOCK_STATUS, value);
+    $display("PULLIN LOCK_STATUS %08h %0d cycles after resume", value, cycle - first);
+    for (int b = 0; b < NUM_BANDS; b++) clear_turn_counts(b);
+    wait_cycles(PULLIN_SEARCH_CYCLES);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      best_turn(b, turn[b], lag[b]);
+      wrong[b] = turn_errors[b][turn[b]][lag[b]];
+      checked[b] = turn_checked[b];
+    end
+    missed = "";
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(ADDR_MSE + 12'(b), mse);
+      $display("PULLIN %s first lock: turn %0d, lag %0d, MSE %0d, %0d of %0d wrong", band_label(b), turn[b], lag[b],
+               mse, wrong[b], checked[b]);
+      if (checked[b] < 1000 || 1000 * wrong[b] > checked[b]) missed = {missed, $sformatf(" %0d", b)};
+    end
+    if (missed != "") fail($sformatf("pullin first lock: decoded bits of bands%s differ from the transmitted ones", missed));
+
+    // The source changes on a fixed schedule, beside the register reads of the checks.
+    first = cycle + 8;
+    fork
+      for (int n = 0; n < change_name.size(); n++) begin
+        wait_for_cycle(first + n * PULLIN_CHANGE_CYCLES);
+        for (int b = 0; b < NUM_BANDS; b++) begin
+          source_phase[b] += change_step[n];
+          source_phase[b] -= $floor(source_phase[b]);
+          source_frequency[b] = change_frequency[n];
+        end
+      end
+      for (int n = 0; n < change_name.size(); n++) begin
+        pullin_change(change_name[n], first + n * PULLIN_CHANGE_CYCLES, turn, lag);
+      end
+    join
+  endtask
+
+  task automatic pullin_change(string name, longint change_at, int turn [NUM_BANDS], int lag [NUM_BANDS]);
+    logic [31:0] value;
+    logic [31:0] lock;
+    logic [31:0] mse [NUM_BANDS];
+    bit settled [NUM_BANDS];
+    bit held [NUM_BANDS];
+    int wrong [NUM_BANDS][4];
+    int checked [NUM_BANDS];
+    int other;
+    string text;
+    string missed;
+
+    // locked and settled
+    wait_for_cycle(change_at + PULLIN_SETTLE_CYCLES);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      clear_turn_counts(b);
+      held[b] = 1'b1;
+    end
+    reg_read(ADDR_LOCK_STATUS, lock);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(ADDR_MSE + 12'(b), mse[b]);
+      settled[b] = lock[b] && lock[8 + b];
+    end
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(band_addr(b, BAND_STATUS), value);
+      settled[b] &= value[7:6] == 2'b11 && value[2:0] == STEP_LIVE;
+    end
+
+    // held, with a last read just after the hold
+    while (cycle + 100 < change_at + PULLIN_CHANGE_CYCLES) begin
+      reg_read(ADDR_LOCK_STATUS, lock);
+      for (int b = 0; b < NUM_BANDS; b++) held[b] &= lock[b] && lock[8 + b];
+    end
+    wait_for_cycle(change_at + PULLIN_CHANGE_CYCLES);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      checked[b] = turn_checked[b];
+      for (int t = 0; t < 4; t++) wrong[b][t] = turn_errors[b][t][lag[b]];
+    end
+    reg_read(ADDR_LOCK_STATUS, lock);
+    for (int b = 0; b < NUM_BANDS; b++) held[b] &= lock[b] && lock[8 + b];
+
+    missed = "";
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      text = settled[b] ? "locked" : "not locked in decision-directed mode";
+      text = {text, $sformatf(", MSE %0d", mse[b])};
+      if (mse[b] >= PULLIN_LOCK_THRESH) text = {text, " above the lock threshold"};
+      if (!held[b]) text = {text, settled[b] ? ", lost lock" : ", unlocked in the hold"};
+      text = {text, $sformatf(", %0d of %0d wrong", wrong[b][turn[b]], checked[b])};
+      other = turn[b];
+      for (int t = 0; t < 4; t++) if (wrong[b][t] < wrong[b][other]) other = t;
+      if (other != turn[b] && 1000 * wrong[b][other] <= checked[b]) begin
+        text = {text, $sformatf(", slipped to turn %0d (%0d wrong there)", other, wrong[b][other])};
+      end
+      if (checked[b] < PULLIN_HOLD_SYMBOLS) text = {text, ", too few symbols"};
+      $display("PULLIN %s %s: %s", band_label(b), name, text);
+      if (!settled[b] || mse[b] >= PULLIN_LOCK_THRESH || !held[b] || checked[b] < PULLIN_HOLD_SYMBOLS
+          || 1000 * wrong[b][turn[b]] > checked[b]) begin
+        missed = {missed, $sformatf(" %0d", b)};
+      end
+    end
+    if (missed != "") fail($sformatf("pullin %s: bands%s missed", name, missed));
+  endtask
