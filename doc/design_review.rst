@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, each
 reviewer working concrete cases through it. A second review of the plan
-followed (rows S1 to S5). Every finding below was fixed in the plan, and the
-last column names the test or run that covers it.
+followed (rows S1 to S5), and a third one covered release 1.1's change of
+the carrier loop's phase detector (rows T1 to T4). Every finding below was
+fixed in the plan or, where the fix column says so, kept as a stated limit,
+and the last column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +142,39 @@ last column names the test or run that covers it.
      - Windows count 1,024 valid symbols. A separate cycle window keeps the
        loss-of-input rule.
      - bench run ``noinput``
+   * - T1
+     - With the outer ring at a fixed radius, a 64-QAM block captured at a
+       carrier phase of 40 degrees left blind acquisition at a gain of
+       about 0.83, no token reached the ring, the detector gave 0 and the
+       loop stood still at a window sum near 175,000.
+     - high
+     - The ring is taken against the running mean of the squared radius,
+       so it holds at any gain.
+     - bench run ``pullin`` (capture at up to 40 degrees), capture sweep of
+       ``model/pull_in.py``
+   * - T2
+     - With one threshold of 192, 16-QAM at 16 dB had ``h`` at or above it
+       for most symbols and tracked on the pull-in detector, with a symbol
+       error rate about 30% over release 1.0's.
+     - medium
+     - ``PULL_IN_T`` follows the decision spacing: 192 at 64-QAM, 384 at
+       16-QAM.
+     - ``model/pull_in.py --tracking`` (``plan.rst``, Phase detector and
+       pull-in)
+   * - T3
+     - A 64-QAM step of 10 to 12 degrees, just past the tracking detector's
+       range, can raise one window over the unlock threshold, since the
+       pull-in detector is about seven times slower, so the band runs one
+       window in blind mode where release 1.0 sometimes stayed locked.
+     - low
+     - None in the loop gain: a faster pull-in detector failed larger
+       steps. Kept as a stated limit; the band returns to lock within the
+       4,096 cycles that the bench allows.
+     - bench run ``pullin`` (10 and 20 degree steps)
+   * - T4
+     - The bench started every band at phase 0 at one SNR, so it could not
+       see T1.
+     - low
+     - The ``pullin`` run captures at 0, 40, -40, 30, 35 and -20 degrees;
+       low SNR is covered in the model.
+     - bench run ``pullin``

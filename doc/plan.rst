@@ -302,6 +302,10 @@ rounded half away from zero.
      - 1536, 768, 384
    * - ``LOOP_KP``, ``LOOP_KI``
      - 4, 10
+   * - ``PULL_IN_T`` at 64-QAM and 16-QAM
+     - 192, 384
+   * - ``RADIUS_SHIFT``
+     - 6
 
 Loop budgets
 ~~~~~~~~~~~~
@@ -359,7 +363,7 @@ The carrier-phase loop runs from the rotator's coefficient register (cycle
    * - decision
      - 1
      - ``c + 3``
-   * - phase detector ``zQ dI - zI dQ``
+   * - phase detector, tracking or pull-in
      - 2
      - ``c + 5``
    * - loop filter
@@ -382,6 +386,126 @@ NCO only move on valid tokens.
 The two loop latencies are checked by assertions in the RTL, which follow a
 token from the delay-line input register to the tap register and from the
 coefficient register back to itself.
+
+Phase detector and pull-in
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase detector has a tracking form and a pull-in form, and the smoother
+chooses between them for each token. While ``h`` is below ``PULL_IN_T`` the
+detector is decision-directed on the slicer's decisions,
+``pd = zQ dI - zI dQ``. Past a phase error of some degrees this detector
+decides many inner points into a neighbouring level, and its mean falls to
+zero and turns round. On noiseless points the first such false zero lies at
+11 degrees at 64-QAM and 18.5 degrees at 16-QAM, and noise brings it closer,
+so a loop that starts beyond it settles off the true phase or slips a quarter
+turn (``runs/r13_pull_in_miss.rst``).
+
+While ``h >= PULL_IN_T`` the detector takes only the outermost points. A
+token counts when ``r = zI^2 + zQ^2`` reaches ``2 R + (R >> 5)`` at 64-QAM or
+``R + (R >> 2) + (R >> 3)`` at 16-QAM, where ``R`` is the running mean of
+``r``. These are the squares of the radii halfway between the corner points
+and the next ring (158.4 and 137.6 at 64-QAM, 135.8 and 101.2 at 16-QAM)
+over the mean square radius, 2.03 and 1.375 times. Its decision is the
+corner of its quadrant, ``cI = 112`` when ``zI >= 0`` and ``-112`` otherwise
+(``96`` at 16-QAM), ``cQ`` likewise, and ``pd = zQ cI - zI cQ``. Every other
+token gives ``pd = 0``. A rotation changes no magnitude, and the threshold
+follows the mean, so the choice of tokens holds at any phase and at any gain
+that blind acquisition leaves. The corner of the quadrant is the right
+decision for any phase error inside +-45 degrees, so this detector has no
+false zero within a quarter turn. Only one token in 16 at 64-QAM and one in
+4 at 16-QAM counts, so the loop pulls in more slowly than it tracks, in about
+300 to 500 symbols for 40 degrees.
+
+``R`` moves for every valid token, ``R = R + ((r - R) >> RADIUS_SHIFT)``, in
+20 bits, and a token is compared with ``R`` before its own update. Reset and
+every restart set ``R`` to the mean square radius of the constellation, 10,752
+at 64-QAM and 10,240 at 16-QAM. ``PULL_IN_T`` is three quarters of half the
+decision spacing in units of ``h``: 192 at 64-QAM and 384 at 16-QAM. The
+pull-in flag of a token is read from the smoother after every earlier valid
+token, as its step index is. After a restart ``h`` is 4095, so every trial
+and the live stream start in pull-in. A phase step beyond the tracking
+detector's range lifts ``h`` above the threshold within a few tens of
+symbols. In tracking at the SNRs that lock, ``h`` stays far below it (about
+16 at 36 dB and 110 at 24 dB at 64-QAM), and the tracking detector is that of
+release 1.0.
+
+In the RTL the first detector stage forms ``r`` and the corner cross products
+beside the tracking ones, and the second stage compares ``r`` with the
+threshold from ``R``, updates ``R`` and picks the detector output by the
+comparison and the flag. The loop stays at nine cycles.
+
+.. list-table:: Pull-in in the reference model (``make pull-in-sweep``, ``model/pull_in.py --capture-sweep``)
+   :header-rows: 1
+
+   * - Measure
+     - 64-QAM
+     - 16-QAM
+     - Release 1.0
+   * - single phase steps from lock, every step up to
+     - 40 degrees
+     - 43 degrees
+     - 12 and 19 degrees
+   * - acquisition from a carrier phase of 0 to 85 degrees in steps of 5
+     - all but 45 degrees in one of three seeds
+     - all
+     - fails at most phases from 20 to 70 degrees
+
+The step sweep locks one band on each of three seeds at each order, as the
+bench's ``pullin`` run does (Test), then turns the input by every whole
+number of degrees from 1 to 45 of either sign. A step passes when the band is
+locked in decision-directed mode with its window below the lock threshold
+4,096 symbols later, and then stays locked with at most one wrong decision in
+1,000 over 2,048 symbols. Steps of 41 to 45 degrees at 64-QAM and 44 and 45
+at 16-QAM fail in some seeds, since noise then carries the corner points
+across the quadrant's edge. The capture sweep turns the input from the first
+captured symbol on and asks for lock within 16,384 symbols. Release 1.0's
+figures come from the same model with ``PULL_IN_T`` above the range of
+``h``. The carrier offset that the loop must hold is +-0.001 turn per symbol
+(+-1.35 MHz at 1.35 GBd), entered as a step from lock.
+
+Tracking stays that of release 1.0 wherever ``h`` stays below the threshold.
+Below the SNRs that lock, noise lifts ``h`` to it now and then, and the
+pull-in detector then takes some symbols (``model/pull_in.py --tracking``,
+2 seeds of 20,000 symbols, the same symbols and noise for both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order, SNR
+     - Error power per symbol
+     - Release 1.0
+     - Symbol error rate
+     - Release 1.0
+   * - 64-QAM, 24 dB
+     - 45.5
+     - 45.5
+     - 0.00165
+     - 0.00172
+   * - 64-QAM, 22 dB
+     - 70.1
+     - 70.1
+     - 0.0139
+     - 0.0134
+   * - 64-QAM, 20 dB
+     - 102.9
+     - 102.9
+     - 0.0619
+     - 0.0618
+   * - 16-QAM, 18 dB
+     - 167.8
+     - 167.8
+     - 0.00090
+     - 0.00090
+   * - 16-QAM, 16 dB
+     - 259.0
+     - 258.9
+     - 0.00923
+     - 0.00907
+   * - 16-QAM, 14 dB
+     - 382.5
+     - 380.5
+     - 0.0483
+     - 0.0471
 
 Soft demapper
 ~~~~~~~~~~~~~
@@ -559,6 +683,31 @@ TAP registers with an asynchronous reset and the 30 synchronizer flops on
 synchronizer's first stage. The flush simulation runs in zero delay, so it
 does not show a lockup latch of the wrong polarity; shift-mode hold timing
 covers that.
+
+Carrier pull-in run
+~~~~~~~~~~~~~~~~~~~
+
+The bench's ``pullin`` run checks the pull-in of every band after lock. Bands
+0, 2 and 4 run 64-QAM and bands 1, 3 and 5 16-QAM, on random symbols at three
+quarters of the nominal levels, so that a turned corner point stays inside
+the 8-bit sample, with uniform noise of -2 to 2 on each rail (an SNR of about
+32 dB). From capture on the carrier phases of bands 0 to 5 are 0, 40, -40,
+30, 35 and -20 degrees (``+capture=`` sets one phase for every band). Every
+starting set has its tap at 5,461 (4,096 / 0.75), and the lock and unlock
+thresholds are 0x4000 and 0x8000. After acquisition every band must lock in decision-directed mode within 16,384 cycles, and 1,024 cycles
+later the bench finds each band's quarter turn and LLR lag from the bits, as
+the FEC decoder would. Both then stay fixed.
+
+The input of every band then changes eleven times, every 6,144 cycles: phase
+steps of +10, -10, +20, -20, +30, -30, +40 and -40 degrees, then a carrier
+offset of +0.001 turn per symbol, none, and -0.001. Each change must leave
+the band locked in decision-directed mode with its last MSE window below the
+lock threshold 4,096 cycles later. Over the next 2,048 cycles it must stay
+locked, and at most one decoded symbol in 1,000 may differ from the sent
+bits at the turn and lag found at first lock, so a quarter-turn slip fails.
+``+steps=`` runs a chosen list of step sizes alone. ``model/pull_in.py`` runs
+the same schedule in the reference model, and ``--sweep`` measures the
+pull-in range (Phase detector and pull-in).
 
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

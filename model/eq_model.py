@@ -114,6 +114,7 @@ class Band:
         self.line = [(0, 0)] * self.num_taps
         self.phase = 0
         self.integrator = 0
+        self.radius_mean = self.k["RADIUS_QAM16"] if self.qam16 else self.k["RADIUS_QAM64"]
         self.smoother = self.k["SMOOTH_RESTART"]
         self.tap_pending = {}
         self.phase_pending = {}
@@ -177,6 +178,7 @@ class Band:
 
         # error
         m = self.step_index()
+        pull_in = self.smoother >= (k["PULL_IN_T_QAM16"] if qam16 else k["PULL_IN_T_QAM64"])
         shift = k["SHIFT_BLIND"] + m
         error = []
         for z, d in ((z_i, d_i), (z_q, d_q)):
@@ -209,7 +211,20 @@ class Band:
             self.tap_pending.setdefault(t + TAP_LATENCY, []).append(delta)
 
         # carrier loop
-        pd = z_q * d_i - z_i * d_q
+        radius_square = z_i * z_i + z_q * z_q
+        mean = self.radius_mean
+        if qam16:
+            outer = radius_square >= mean + (mean >> 2) + (mean >> 3)
+        else:
+            outer = radius_square >= (mean << 1) + (mean >> 5)
+        self.radius_mean = mean + ((radius_square - mean) >> k["RADIUS_SHIFT"])
+        if not pull_in:
+            pd = z_q * d_i - z_i * d_q
+        elif outer:
+            corner = 96 if qam16 else 112
+            pd = z_q * (corner if z_i >= 0 else -corner) - z_i * (corner if z_q >= 0 else -corner)
+        else:
+            pd = 0
         old_integrator = self.integrator
         self.integrator = sat(self.integrator + ((pd + (1 << (k["LOOP_KI"] - 1))) >> k["LOOP_KI"]), k["INTEG_W"])
         integrator = self.integrator if self.filter_uses_new_integrator else old_integrator

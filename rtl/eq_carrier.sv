@@ -1,13 +1,17 @@
 // Carrier-phase loop from the slicer register to the rotator coefficient: phase detector in two
-// stages, PI loop filter, NCO and a two-stage sine and cosine table. Only the low 16 bits of the
-// filter output reach the phase, so we register just those and pick them among three parallel
-// sums instead of adding after the integrator's saturation.
+// stages, PI loop filter, NCO and a two-stage sine and cosine table. In pull-in the detector takes
+// only the outermost points, chosen by magnitude, and decides them to the corner of their quadrant,
+// which no phase error within a quarter turn can change. Only the low 16 bits of the filter output
+// reach the phase, so we register just those and pick them among three parallel sums instead of
+// adding after the integrator's saturation.
 module eq_carrier
   import eq_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
   input  logic                       restart,
+  input  logic                       qam16,
+  input  logic                       pull_in,
   input  logic                       slice_valid,
   input  logic signed [Y_W-1:0]      slice_z_i,
   input  logic signed [Y_W-1:0]      slice_z_q,
@@ -40,18 +44,64 @@ module eq_carrier
   // phase detector, decisions are 16 times their level
   logic signed [13:0] cross_q;
   logic signed [13:0] cross_i;
+  logic signed [13:0] corner_cross_q;
+  logic signed [13:0] corner_cross_i;
+  logic [19:0] radius_square;
   logic signed [18:0] detector;
+
+  // corner of the quadrant, which no rotation within a quarter turn changes
+  logic signed [3:0] corner_level;
+  logic signed [3:0] corner_level_i;
+  logic signed [3:0] corner_level_q;
+
+  always_comb begin
+    corner_level = qam16 ? 4'sd6 : 4'sd7;
+    corner_level_i = slice_z_i[Y_W-1] ? -corner_level : corner_level;
+    corner_level_q = slice_z_q[Y_W-1] ? -corner_level : corner_level;
+  end
 
   always_ff @(posedge clk) begin
     cross_q <= slice_z_q * slice_level_i;
     cross_i <= slice_z_i * slice_level_q;
+    corner_cross_q <= slice_z_q * corner_level_i;
+    corner_cross_i <= slice_z_i * corner_level_q;
+    radius_square <= 20'(slice_z_i * slice_z_i) + 20'(slice_z_q * slice_z_q);
+  end
+
+  // The outer ring is taken against the running mean of the squared radius, so it holds at any
+  // gain that blind acquisition leaves: twice the mean at 64-QAM, 1.375 times at 16-QAM.
+  logic [19:0] radius_mean;
+  logic [21:0] outer_threshold;
+  logic outer;
+  logic signed [20:0] radius_step;
+
+  always_comb begin
+    if (qam16)
+      outer_threshold = 22'(radius_mean) + 22'(radius_mean >> 2) + 22'(radius_mean >> 3);
+    else
+      outer_threshold = (22'(radius_mean) << 1) + 22'(radius_mean >> 5);
+    outer = 22'(radius_square) >= outer_threshold;
+    radius_step = $signed(21'(radius_square) - 21'(radius_mean)) >>> RADIUS_SHIFT;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart)
+      radius_mean <= qam16 ? 20'(RADIUS_QAM16) : 20'(RADIUS_QAM64);
+    else if (detect_valid)
+      radius_mean <= 20'(21'(radius_mean) + radius_step);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       detector <= '0;
-    else if (detect_valid)
-      detector <= (19'(cross_q) - 19'(cross_i)) <<< 4;
+    else if (detect_valid) begin
+      if (!pull_in)
+        detector <= (19'(cross_q) - 19'(cross_i)) <<< 4;
+      else if (outer)
+        detector <= (19'(corner_cross_q) - 19'(corner_cross_i)) <<< 4;
+      else
+        detector <= '0;
+    end
   end
 
   // loop filter

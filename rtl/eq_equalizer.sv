@@ -44,6 +44,7 @@ module eq_equalizer
   logic signed [Y_W-1:0] z_q;
   logic signed [3:0] slice_level_i;
   logic signed [3:0] slice_level_q;
+  logic pull_in;
   logic signed [ERR_W-1:0] e_i;
   logic signed [ERR_W-1:0] e_q;
   logic signed [ERR_W-1:0] u_i;
@@ -103,6 +104,7 @@ module eq_equalizer
     .slice_z_q     (out_z_q),
     .slice_level_i (slice_level_i),
     .slice_level_q (slice_level_q),
+    .pull_in       (pull_in),
     .stat_valid    (stat_valid),
     .stat_cost     (stat_cost),
     .error_power   (out_error_power),
@@ -115,6 +117,8 @@ module eq_equalizer
     .clk           (clk),
     .rst_n         (rst_n),
     .restart       (restart),
+    .qam16         (qam16),
+    .pull_in       (pull_in),
     .slice_valid   (out_valid),
     .slice_z_i     (out_z_i),
     .slice_z_q     (out_z_q),

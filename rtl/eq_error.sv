@@ -2,7 +2,7 @@
 // g = q*q - r*r. The next two stages form the blind or the decision-directed error and shift it by
 // the step index, and beside them the error power and the cost term, which feed no loop. The smoother takes a token's error
 // magnitude one stage after the slicer and holds the new h one cycle later, just after that token's
-// error has read m and just in time for the next token.
+// error has read m and the carrier loop has read the pull-in flag, and just in time for the next token.
 module eq_error
   import eq_pkg::*;
 (
@@ -21,6 +21,7 @@ module eq_error
   output logic signed [Y_W-1:0]      slice_z_q,
   output logic signed [3:0]          slice_level_i,
   output logic signed [3:0]          slice_level_q,
+  output logic                       pull_in,
   output logic                       stat_valid,
   output logic                       stat_cost,
   output logic [19:0]                error_power,
@@ -195,6 +196,9 @@ module eq_error
     else if (magnitude_valid)
       smooth <= smooth + 13'(pull >>> 5);
   end
+
+  // The carrier loop reads pull_in for a token in the same cycle that its error reads the step.
+  assign pull_in = smooth >= (qam16 ? 13'(PULL_IN_T_QAM16) : 13'(PULL_IN_T_QAM64));
 
   always_comb begin
     if (step_hold || smooth >= 13'(STEP_T0))

@@ -24,6 +24,11 @@ package eq_pkg;
   localparam int LOOP_KP = 4;
   localparam int LOOP_KI = 10;
   localparam int INTEG_W = 20;
+  localparam int PULL_IN_T_QAM64 = 192;
+  localparam int PULL_IN_T_QAM16 = 384;
+  localparam int RADIUS_SHIFT = 6;
+  localparam int RADIUS_QAM64 = 10752;
+  localparam int RADIUS_QAM16 = 10240;
 
   // trial cost moduli, 16 times the level moment ratio
   localparam int COST_RF_QAM64 = 592;
