@@ -44,6 +44,8 @@ build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tc
 
 build/tabla_eq/floorplan.stamp: $(layout_views) build/eq_band/views/eq_band_grid.lef flow/groups.tcl
 
+build/eq_band/floorplan.stamp: signoff/eq_band_1.0_abstract.def
+
 build/%/floorplan.def: build/%/floorplan.stamp
 	$(call layout_run,$*,flow/floorplan_$*.tcl,floorplan)
 
