@@ -18,8 +18,6 @@ set partition_die_grid 0.432
 # pins
 set pins_north {smp_*}
 set pins_south {llr_* cfg_* acq_* sts_* bist_* clk rst_n scan_* test_mode}
-set pin_layers_vertical {M5}
-set pin_layers_horizontal {M4 M6}
 
 # power grid
 set pdn_pin_layer M6
@@ -47,9 +45,11 @@ set scan_exclude {}
 
 # port buffers
 # Sample data pins have little hold in hand behind them, and the top's
-# sample ports abut them with nothing but a port buffer between.
+# sample ports abut them with nothing but a port buffer between. Release 1.1's
+# tree clocks the sample registers earlier, so three delay cells left the
+# top's sample setup 24 ps short at SS with 59 ps of hold at FF; two balance it.
 set abutting_inputs {smp_data*}
-set abutting_input_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set abutting_input_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # clock tree
 # The SRAMs' clock pins join the register tree after it is built: on a
@@ -59,3 +59,7 @@ set late_clock_masters {fakeram_*}
 # outline at RTL freeze, commit 935836c: 63% of (5,108.8 um2 of cells +
 # 444.3 um2 for scan + 1,404.5 um2 of SRAM)
 set frozen_die {106.000 106.380}
+
+# Since release 1.0 the pins keep the places, layers and shapes of its
+# abstract, so the top's floorplan and both neighbours see the same partition.
+set frozen_abstract signoff/eq_band_1.0_abstract.def

@@ -1,6 +1,11 @@
 include = "signoff/eq_band.limits.toml"
 design = "designs/eq_band.json"
 
+[vars]
+# the partition's abstract at release 1.0; a full routed DEF of 1.0 in its
+# place gives the cells added, removed and moved since
+frozen_start = "signoff/eq_band_1.0_abstract.def"
+
 [files]
 synth = "build/eq_band/synth.v"
 def = "build/eq_band/final.def"
@@ -49,6 +54,13 @@ load_ff = 10.0
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# Since release 1.0 the partition changes under its released abstract, so
+# the top's floorplan, grid and bump feed and the neighbours' pin orders stay.
+[frozen]
+start = "$frozen_start"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 changes the carrier loop's logic under the abstract handed off with release 1.0"
 
 # our own model writes words as given, and plants a fault on request
 [[macro]]
