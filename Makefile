@@ -17,6 +17,7 @@ help:
 	@echo "make equiv-final-LEVEL, scan-LEVEL, xprop, flat-timing, clock-report-LEVEL"
 	@echo "make signoff   whole sign-off of both levels and the project's own checks"
 	@echo "make pictures  routed layout pictures and IR maps (after make signoff)"
+	@echo "make pull-in   carrier pull-in in the reference model (pull-in-sweep for its range)"
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
 	@echo "make -f tb/bench.mk bench"
 
@@ -33,7 +34,7 @@ lint:
 # layout checks on each routed level, and equivalence of the last netlists
 ci: ci-bench ci-flow
 
-ci-bench:
+ci-bench: pull-in
 	signoff run signoff/eq_band.toml --only lock,design,bench --out build/signoff/ci_eq_band
 	signoff run signoff/tabla_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq
 
@@ -47,6 +48,15 @@ ci-flow:
 	signoff run signoff/tabla_eq.toml --only $(routed_checks) --out build/signoff/ci_tabla_eq_routed
 	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
 	$(MAKE) scan-eq_band scan-tabla_eq xprop
+
+# Carrier pull-in in the reference model: the bench's pullin schedule on
+# three seeds at each order, and the range of single phase steps
+.PHONY: pull-in pull-in-sweep
+pull-in:
+	$(PYTHON) model/pull_in.py --seeds 3
+
+pull-in-sweep:
+	$(PYTHON) model/pull_in.py --sweep --seeds 3 --workers 8
 
 # Hand-off views of the block for chip integration
 handoff_dir := build/handoff
@@ -116,5 +126,11 @@ ir-maps:
 	    --png $(maps_dir)/ir_$${level}_$$load.png | tee $(maps_dir)/ir_$${level}_$$load.txt; \
 	done; done
 
+# the routed partition with each unit's cells in a colour of its own
+build/eq_band/units.png: build/eq_band/final.def scripts/unit_picture.py scripts/ir_map.py
+	$(PYTHON) scripts/unit_picture.py --def $< --lefs "$(layout_lefs_eq_band)" --width 700 --png $@ \
+	  > build/eq_band/units.txt
+	cat build/eq_band/units.txt
+
 # the routed layout pictures and the IR maps, for doc/images
-pictures: build/eq_band/final.png build/tabla_eq/final.png ir-maps
+pictures: build/eq_band/final.png build/tabla_eq/final.png build/eq_band/units.png ir-maps
