@@ -54,7 +54,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# register clock pins, on their nets before the tree
+set register_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend register_clock_pins [$inst findITerm [get_name [$pin port]]]
+}
+
 # macro clock pins off the tree
+# Each keeps the registers that shared its net, so that it joins a leaf of
+# its own clock and never one behind a clock gate.
 set late_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -77,7 +89,16 @@ foreach inst [$block getInsts] {
     }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     if {[sta::is_clock $pin]} {
-      lappend late_clock_pins $iterm
+      set peers {}
+      foreach leaf $register_clock_pins {
+        if {[$leaf getNet] eq $net} {
+          lappend peers $leaf
+        }
+      }
+      if {[llength $peers] == 0} {
+        error "[$inst getName]/[[$iterm getMTerm] getName]: no register shares its clock net [$net getName]"
+      }
+      lappend late_clock_pins [list $iterm $peers]
       $iterm disconnect
     }
   }
@@ -96,20 +117,13 @@ if {[info exists clock_trunk_y]} {
   clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
 }
 
-# macro clock pins onto the nearest register leaf
-set register_clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set inst [$block findInst [get_full_name [$pin instance]]]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  lappend register_clock_pins [$inst findITerm [get_name [$pin port]]]
-}
-foreach iterm $late_clock_pins {
+# macro clock pins onto the nearest leaf of their own registers
+foreach late $late_clock_pins {
+  lassign $late iterm peers
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $register_clock_pins {
+  foreach leaf $peers {
     lassign [$leaf getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
