@@ -95,8 +95,7 @@
       "+test=bist",
       "+test=bist +sram_fault=3.0,5.1",
       "+test=quadrant,windows",
-      "+test=lockreplay",
-      "+test=pullin"
+      "+test=lockreplay,pullin"
     ],
     "timescale": "1ns/1ps"
   },

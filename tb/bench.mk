@@ -23,8 +23,7 @@ BENCH_RUNS := \
   +test=bist \
   +test=bist@+sram_fault=3.0,5.1 \
   +test=quadrant,windows \
-  +test=lockreplay \
-  +test=pullin
+  +test=lockreplay,pullin
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vtabla_eq_tb
 

@@ -1020,7 +1020,7 @@
     change_frequency.push_back(0.0);
     change_frequency.push_back(-PULLIN_OFFSET_TURNS);
     for (int i = 0; i < 3; i++) change_step.push_back(0.0);
-    watchdog_cycles = 30000 + longint'(change_name.size()) * PULLIN_CHANGE_CYCLES;
+    watchdog_cycles = cycle + 30000 + longint'(change_name.size()) * PULLIN_CHANGE_CYCLES;
 
     // bands and thresholds
     for (int b = 0; b < NUM_BANDS; b++) begin
