@@ -930,7 +930,7 @@
 
   // carrier phase of each band's source from capture on, in degrees;
   // +capture=N sets every band's
-  localparam int PULLIN_CAPTURE_DEGREES [NUM_BANDS] = '{0, 40, -40, 30, 35, -20};
+  localparam int PULLIN_CAPTURE_DEGREES [NUM_BANDS] = '{0, 40, -20, -40, 20, 30};
 
   function automatic string band_label(int band);
     return $sformatf("band %0d %s", band, source_qam16[band] ? "16-QAM" : "64-QAM");
@@ -942,7 +942,8 @@
     @(negedge clk);
   endtask
 
-  // +steps=10,20 or another list of step sizes in degrees
+  // +steps=10,20 or another list of step sizes in degrees; the default holds
+  // the stated pull-in of 30 degrees
   task automatic pullin_steps(output int steps[$], output bit valid);
     string text;
     int value;
@@ -950,7 +951,7 @@
     steps = {};
     valid = 1'b1;
     if (!$value$plusargs("steps=%s", text)) begin
-      steps = '{10, 20, 30, 40};
+      steps = '{10, 20, 30};
       return;
     end
     value = 0;
