@@ -104,8 +104,26 @@ signoff:
 	  --top-virus $(signoff_dir)/tabla_eq/report.json \
 	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures || status=1; \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures since-1.0 || status=1; \
 	exit $$status
+
+# The partition's cells added, removed and moved since release 1.0, by
+# sign-off's frozen check against 1.0's routed partition, which is built
+# again from its commit in a folder of its own
+release_1_0 := 2c3540d
+release_1_0_dir := $(abspath build)/release_1.0
+
+$(release_1_0_dir)/build/eq_band/final.def:
+	rm -rf $(release_1_0_dir)
+	mkdir -p $(release_1_0_dir)/src $(release_1_0_dir)/build
+	git archive $(release_1_0) | tar -x -C $(release_1_0_dir)/src
+	ln -s $(release_1_0_dir)/build $(release_1_0_dir)/src/build
+	$(MAKE) -C $(release_1_0_dir)/src final-eq_band > $(release_1_0_dir)/build.log 2>&1 \
+	  || { tail -n 20 $(release_1_0_dir)/build.log; exit 1; }
+
+.PHONY: since-1.0
+since-1.0: $(release_1_0_dir)/build/eq_band/final.def
+	signoff run signoff/eq_band.toml --only frozen -v -D frozen_start=$< --out $(signoff_dir)/eq_band_since_1.0
 
 # IR maps of each level under the virus and the sustained workload, drawn from
 # the pin voltages of the sign-off runs above; the colour scale runs from 0 to
