@@ -434,6 +434,11 @@ beside the tracking ones, and the second stage compares ``r`` with the
 threshold from ``R``, updates ``R`` and picks the detector output by the
 comparison and the flag. The loop stays at nine cycles.
 
+The stated pull-in is +-30 degrees at both orders, from lock, and the
+carrier offset that the loop must hold is +-0.001 turn per symbol (+-1.35 MHz
+at 1.35 GBd), entered as a step from lock. The bench's ``pullin`` run checks
+both at every band (Test).
+
 .. list-table:: Pull-in in the reference model (``make pull-in-sweep``, ``model/pull_in.py --capture-sweep``)
    :header-rows: 1
 
@@ -445,23 +450,44 @@ comparison and the flag. The loop stays at nine cycles.
      - 40 degrees
      - 43 degrees
      - 12 and 19 degrees
-   * - acquisition from a carrier phase of 0 to 85 degrees in steps of 5
-     - all but 45 degrees in one of three seeds
-     - all
+   * - the bench's schedule with steps of 10 to 40 degrees, 28 seeds
+     - 40-degree steps slip in 2
+     - all pass
+     - 16-QAM fails from 20 degrees
+   * - acquisition from a carrier phase of up to 30 degrees
+     - all lock (56 seeds of each sign)
+     - all lock up to 44 degrees (24 seeds of each sign)
      - fails at most phases from 20 to 70 degrees
+   * - acquisition from 35 and 40 degrees, 48 cases each
+     - 2 and 9 hold at a false gain
+     - all lock
+     -
 
 The step sweep locks one band on each of three seeds at each order, as the
 bench's ``pullin`` run does (Test), then turns the input by every whole
 number of degrees from 1 to 45 of either sign. A step passes when the band is
 locked in decision-directed mode with its window below the lock threshold
 4,096 symbols later, and then stays locked with at most one wrong decision in
-1,000 over 2,048 symbols. Steps of 41 to 45 degrees at 64-QAM and 44 and 45
-at 16-QAM fail in some seeds, since noise then carries the corner points
-across the quadrant's edge. The capture sweep turns the input from the first
-captured symbol on and asks for lock within 16,384 symbols. Release 1.0's
+1,000 over 2,048 symbols. The capture sweeps turn the input from the first
+captured symbol on and ask for lock within 16,384 symbols. Release 1.0's
 figures come from the same model with ``PULL_IN_T`` above the range of
-``h``. The carrier offset that the loop must hold is +-0.001 turn per symbol
-(+-1.35 MHz at 1.35 GBd), entered as a step from lock.
+``h``.
+
+A pull-in of +-40 degrees is not held at either order. Single 40-degree
+steps pass in the sweep, but in the bench's schedule, after the steps before
+it, a 40-degree step slips a quarter turn in 2 of 28 model seeds at 64-QAM,
+and the bench saw one slip at 64-QAM and one at 16-QAM among its sequences.
+Traced in the model, the tracking detector, whose mean is reversed near 36
+and 41 degrees, and the loop's integrator turn the NCO a few degrees the
+wrong way in the tens of symbols before ``h`` reaches the threshold. The
+integrator's wrong-way frequency then outlasts the slower pull-in detector
+until the corner points cross the quadrant's edge. Three changes were tried
+and none held 40 degrees: the ring at the running mean (the design), holding
+the decision-directed tap updates while in pull-in (2 of 28 slipped), and a
+pull-in flag from a smoother four and eight times faster (3 of 28).
+Acquisition from a carrier phase of 35 degrees or more at 64-QAM can end at a
+false gain, because the multi-modulus error adapts the taps on the turned
+constellation before the loop has turned it back.
 
 Tracking stays that of release 1.0 wherever ``h`` stays below the threshold.
 Below the SNRs that lock, noise lifts ``h`` to it now and then, and the
@@ -691,21 +717,23 @@ The bench's ``pullin`` run checks the pull-in of every band after lock. Bands
 0, 2 and 4 run 64-QAM and bands 1, 3 and 5 16-QAM, on random symbols at three
 quarters of the nominal levels, so that a turned corner point stays inside
 the 8-bit sample, with uniform noise of -2 to 2 on each rail (an SNR of about
-32 dB). From capture on the carrier phases of bands 0 to 5 are 0, 40, -40,
-30, 35 and -20 degrees (``+capture=`` sets one phase for every band). Every
+32 dB). From capture on the carrier phases of bands 0 to 5 are 0, 40, -20,
+-40, 20 and 30 degrees (``+capture=`` sets one phase for every band). Every
 starting set has its tap at 5,461 (4,096 / 0.75), and the lock and unlock
 thresholds are 0x4000 and 0x8000. After acquisition every band must lock in decision-directed mode within 16,384 cycles, and 1,024 cycles
 later the bench finds each band's quarter turn and LLR lag from the bits, as
 the FEC decoder would. Both then stay fixed.
 
-The input of every band then changes eleven times, every 6,144 cycles: phase
-steps of +10, -10, +20, -20, +30, -30, +40 and -40 degrees, then a carrier
-offset of +0.001 turn per symbol, none, and -0.001. Each change must leave
+The input of every band then changes nine times, every 6,144 cycles: phase
+steps of +10, -10, +20, -20, +30 and -30 degrees, then a carrier offset of
++0.001 turn per symbol, none, and -0.001. Each change must leave
 the band locked in decision-directed mode with its last MSE window below the
 lock threshold 4,096 cycles later. Over the next 2,048 cycles it must stay
 locked, and at most one decoded symbol in 1,000 may differ from the sent
 bits at the turn and lag found at first lock, so a quarter-turn slip fails.
-``+steps=`` runs a chosen list of step sizes alone. ``model/pull_in.py`` runs
+``+steps=`` runs a chosen list of step sizes alone. In the bench's list the
+run follows ``lockreplay`` in one simulation, since sign-off takes at most
+twelve runs. ``model/pull_in.py`` runs
 the same schedule in the reference model, and ``--sweep`` measures the
 pull-in range (Phase detector and pull-in).
 

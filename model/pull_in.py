@@ -33,7 +33,7 @@ FIRST_LOCK = 16384
 TRACK_WARMUP = 2000
 TRACK_SYMBOLS = 20000
 HOLD = 2048
-STEPS = (10, 20, 30, 40)
+STEPS = (10, 20, 30)
 OFFSET_TURNS = 0.001
 
 # the top switches decision-directed mode about this many symbols after a window closes

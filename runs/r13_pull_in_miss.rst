@@ -6,8 +6,11 @@ offset of only about 8 degrees, because the decision-directed phase detector
 has a false zero. The bench's new ``pullin`` run (``doc/plan.rst``, Carrier
 pull-in run) and ``model/pull_in.py`` test the loop after lock, and this
 record runs them on release 1.0 (commit 2c3540d) to show the miss before the
-change. The bench is the one of release 1.1, built against 1.0's RTL with the
-same simulator options as ``tb/bench.mk``. Each band runs its own random
+change. The bench is that of commit 083e58a, built against 1.0's RTL with
+the same simulator options as ``tb/bench.mk``; its ``pullin`` run then
+captured at 0, 40, -40, 30, 35 and -20 degrees and stepped by 10 to 40
+degrees (the release's run keeps the stated 30 degrees, ``doc/plan.rst``,
+Phase detector and pull-in). Each band runs its own random
 symbols at three quarters of the nominal levels with noise of -2 to 2 on each
 rail (about 32 dB).
 
