@@ -83,12 +83,14 @@ def main():
     parser.add_argument("--out", default="build/mutants_pull_in")
     parser.add_argument("--workers", type=int, default=2)
     parser.add_argument("--runs", nargs="*", help="bench runs, as in tb/bench.mk; default all")
+    parser.add_argument("--first", type=int, help="only the first N mutants")
     args = parser.parse_args()
     out = ROOT / args.out
     shutil.rmtree(out, ignore_errors=True)
 
     jobs = []
-    for number, (name, file_name, before, after) in enumerate([("none", None, None, None)] + MUTANTS):
+    mutants = MUTANTS[: args.first] if args.first else MUTANTS
+    for number, (name, file_name, before, after) in enumerate([("none", None, None, None)] + mutants):
         rtl = out / ("m%02d" % number) / "rtl"
         shutil.copytree(ROOT / "rtl", rtl)
         if file_name:
@@ -119,7 +121,7 @@ def main():
         else:
             print("SURVIVED  %-42s" % name)
             status = 1
-    print("%d of %d mutants of the pull-in logic caught" % (caught, len(MUTANTS)))
+    print("%d of %d mutants of the pull-in logic caught" % (caught, len(mutants)))
     return status
 
 
