@@ -5,8 +5,9 @@ Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
 ``eq_band`` partitions already placed inside it. This note covers what chip
 integration needs to place, connect, feed, time and test it. Ports and
 registers are in ``interface.rst``; the design itself is in ``plan.rst``.
-Figures come from the release run r12 (``runs/r12_release.rst``, commit
-2c3540d) unless they name another.
+Figures come from release 1.1's run r14 (``runs/r14_release.rst``, commit
+ce0b403) unless they name another. ``releases.rst`` lists what changed
+from release to release and which views to take again.
 
 Views and corners
 -----------------
@@ -65,8 +66,8 @@ clock, reset, register, TAP and scan pins, south to north. Sign-off's
 Signals use M1 to M7. M8 and M9 carry power only. The sample and LLR
 budgets assume the neighbours abut: 300 ps of input delay on ``smp_*`` and
 330 ps of output delay on ``llr_*``, each with a 5 fF load, counted from the
-mean arrival of ``clk`` at the block's registers (about 520 ps after the
-``clk`` pin at SS, 325 ps at FF). The register port takes 2.0 ns each way in
+mean arrival of ``clk`` at the block's registers (about 564 ps after the
+``clk`` pin at SS, 356 ps at FF). The register port takes 2.0 ns each way in
 ``reg_clk``.
 
 Power
@@ -91,9 +92,9 @@ What the chip's grid must give
 - 0.7 V at every bump pad of the block at the typical corner: sign-off
   takes each bump as an ideal supply, so the drop in the package, the bumps
   and the chip's grid above them is not in the block's budget.
-- The block's current: 284.0 mW at the virus workload, 406 mA on each rail
-  and about 19 mA for each bump on average (507 mA and 24 mA at 1.25 times
-  the virus power); 234.2 mW and 335 mA in sustained traffic. The six
+- The block's current: 289.6 mW at the virus workload, 414 mA on each rail
+  and about 20 mA for each bump on average (517 mA and 25 mA at 1.25 times
+  the virus power); 238.3 mW and 340 mA in sustained traffic. The six
   partitions take 98% of it.
 - Nothing over the block: the abstract obstructs M1 to M9.
 
@@ -105,8 +106,8 @@ the virus power. Static drop is linear in current, so that is 2.4% at the
 virus power itself, which sign-off measures, and it is shared at the virus
 power as 0.7% inside each partition (from its M6 pins) and 1.7% from the
 bumps to the partition pins and in the top's logic. At virus power the
-partition reads 0.511% (VDD) and 0.488% (VSS) and the top 0.587% and
-0.718%, so partition and top together read 1.229%, or 1.536% at 1.25 times
+partition reads 0.471% (VDD) and 0.505% (VSS) and the top 0.690% and
+0.649%, so partition and top together read 1.195%, or 1.494% at 1.25 times
 the virus power, against 3%. The partitions' supply pins are M6 rows cut
 into 5.4 um pieces, one for each of the partition's M5 straps. The top's
 worst spots are clock buffers in the channel and sample-port buffers in the
@@ -114,7 +115,7 @@ port strip (``plan.rst``, Power grid and IR drop).
 
 The SRAMs count at 4 mW each, an estimate at one access per cycle, and
 their model is typical only, so every power and drop figure rests on an
-estimate for 8 mW of each partition's 46.45 mW.
+estimate for 8 mW of each partition's 47.39 mW.
 
 Clocks and resets
 -----------------
@@ -191,11 +192,23 @@ Known limits
   typical only (10% OCV instead).
 - Static drop only: no dynamic drop or electromigration run was made.
 - Several clock buffers share one M9 strap pair at the foot of the west
-  block (up to nine); the worst drop of the top is at such buffers (0.718%
+  block (up to nine); the top's worst drops are at clock buffers (0.690%
   against 1.7%).
-- The carrier loop acquires a phase offset of up to about 8 degrees, because
-  the 64-QAM decision-directed detector has a false zero near 9 degrees.
+- The carrier loop pulls in from a phase step of up to +-30 degrees after
+  lock at both orders, and holds a carrier offset of +-0.001 turn per
+  symbol (+-1.35 MHz), with no quarter-turn slip; release 1.0 held 12
+  degrees at 64-QAM and 19 at 16-QAM. Steps of 40 degrees slip a quarter
+  turn in a few sequences at either order, and such a slip leaves the band
+  locked with a good MSE, so the quadrant must be checked again by the FEC
+  decoder's frame synchronization after a large phase event
+  (``plan.rst``, Phase detector and pull-in).
+- At 64-QAM, acquisition from a carrier phase of 35 degrees or more can end
+  at a false gain and never lock (2 and 9 of 48 model cases at 35 and 40
+  degrees). Up to 30 degrees every model case locked, and at 16-QAM up to
+  44 degrees.
+- A 64-QAM step of 10 to 12 degrees can unlock the band for one MSE window
+  before it relocks.
 - The scan flush runs in zero delay; the lockup latches' polarity is
   covered by shift-mode hold timing.
-- Seven mutants of the RTL survive that change nothing at a port or a
+- Six mutants of the RTL survive that change nothing at a port or a
   defined register (``plan.rst``, Mutants that no port shows).

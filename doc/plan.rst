@@ -740,12 +740,16 @@ pull-in range (Phase detector and pull-in).
 Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's mutation check leaves seven changes alive in its current draws,
-four at the top and three in the partition. None of them changes a value at
-a port or in a register that the register map defines while ``scan_en`` and
-``test_mode`` are low, so we answer them here and not with a bench test. The
-bench tried each one with all twelve runs and with the sequences below, and
-the RTL with the change passed them all.
+Sign-off's mutation check leaves six changes alive in its current draws
+(release 1.1, r14), three at the top and three in the partition. None of them
+changes a value at a port or in a register that the register map defines
+while ``scan_en`` and ``test_mode`` are low, so we answer them here and not
+with a bench test. Each passes the bench's twelve runs in sign-off's check,
+and each passed the sequences below when release 1.0's draw left it alive.
+That draw also left the rotator's cosine kept for one cycle through a
+restart (``rtl/eq_carrier.sv``), which the current draw does not hold: a
+restart follows at least 16 cycles without a token, and the first replayed
+token uses the coefficient of the sixth cycle after it or later.
 
 Top, ``rtl/eq_band_ctrl.sv`` line 290, the step-done event held high in a
 trial's tail (``u_band2``)
@@ -766,19 +770,6 @@ Top, ``rtl/eq_spine_arbiter.sv`` line 61, bit 27 of the data of sequencer messag
    other bits reach its ``cfg_wdata`` pins and boundary register, but
    ``MODE`` and the starting sets load that register only on a register
    write, and a write brings its own data in the same message.
-
-Top, ``rtl/eq_carrier.sv`` line 132, the rotator cosine kept through a restart (``u_band5``)
-   The coefficient register then holds the old cosine for one cycle after
-   the restart, and the restarted table stage sets it to 256 in the next.
-   A restart follows at least 16 cycles without a token, and the first
-   replayed token uses the coefficient of the sixth cycle after the restart
-   or later (Order of updates). The error power, the cost, the loop and the
-   taps move only for valid tokens. The one port that shows the change is
-   ``llr_bN_data`` in a cycle with ``llr_bN_valid`` low, where
-   ``interface.rst`` defines no value. The carrier-loop assertion in
-   ``eq_equalizer`` sees it, but the mutation check simulates without
-   assertions. The runs include the restarts of the trials and of the best
-   taps, and the virus restarts its trial after each 128 symbols.
 
 Top, ``rtl/eq_band_ctrl.sv`` line 444, no reset of the loss-of-input slot (``u_band0``)
    In reset the slot takes its next value from the logic that sends it.
@@ -1021,7 +1012,7 @@ power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
 
-.. list-table:: Static drop by level and rail, sign-off at virus power (r12, commit 2c3540d)
+.. list-table:: Static drop by level and rail, sign-off at virus power (r14, release 1.1, commit ce0b403)
    :header-rows: 1
 
    * - Level, rail
@@ -1029,33 +1020,35 @@ bumps to the partition pins and in its own logic).
      - At 1.25 times, scaled
      - Share, at virus power
    * - ``eq_band``, VDD
-     - 0.511%
-     - 0.639%
+     - 0.471%
+     - 0.589%
      - 0.7%
    * - ``eq_band``, VSS
-     - 0.488%
-     - 0.610%
+     - 0.505%
+     - 0.632%
      - 0.7%
    * - ``tabla_eq``, VDD
-     - 0.587%
-     - 0.734%
+     - 0.690%
+     - 0.862%
      - 1.7%
    * - ``tabla_eq``, VSS
-     - 0.718%
-     - 0.898%
+     - 0.649%
+     - 0.812%
      - 1.7%
    * - worst partition plus worst top
-     - 1.229%
-     - 1.536%, against 3%
+     - 1.195%
+     - 1.494%, against 3%
      - 2.4%
 
 Static drop is linear in current, so the figures at 1.25 times the virus
 power are the measured ones scaled by 1.25. The partition's drop is taken
 from its pins, the top's from the bumps to the partition pins' pieces and
-in its own logic. The sustained workload reads lower at both levels: 0.389%
-(VDD) and 0.424% (VSS) in the partition, 0.536% and 0.656% at the top, where
-each partition counts with its own sustained run (``runs/r12_release.rst``). Every power and drop figure rests on the SRAMs'
-estimate of 4 mW each, 8 mW of the partition's 46.45 mW at virus power, and
+in its own logic. The sustained workload reads lower at both levels: 0.431%
+(VDD) and 0.452% (VSS) in the partition, 0.633% and 0.588% at the top, where
+each partition counts with its own sustained run (``runs/r14_release.rst``).
+Release 1.0 read 0.511% and 0.488% in the partition and 0.587% and 0.718% at
+the top (r12). Every power and drop figure rests on the SRAMs'
+estimate of 4 mW each, 8 mW of the partition's 47.39 mW at virus power, and
 on the SRAM's typical-only model, so each is an estimate in that part.
 
 Hot spots
@@ -1064,8 +1057,13 @@ Hot spots
 ``make ir-maps`` draws each level's map from sign-off's pin voltages
 (``doc/images/ir_LEVEL_WORKLOAD.png``, VDD above VSS, the colour scale from
 0 to the level's share: 4.9 mV in the partition, 11.9 mV at the top) and
-lists each rail's worst pins at least 20 um apart. The spots on the final
-maps at virus power (r12):
+lists each rail's worst pins at least 20 um apart. The spots below are
+those of release 1.0's maps at virus power (r12). Release 1.1's maps (r14)
+show the same kinds of spot: at the top the clock buffers of band 1's tap
+tree in the channel (0.690% VDD at ``clkbuf_2_0_0_clk_tap_11081``, 181.9 um;
+0.649% VSS at ``clkbuf_leaf_3_clk_tap_11081``, 230.5 um) and the trunk's
+``clk_middle`` (0.592%), in the partition clock buffers along its north edge
+(0.505% VSS at ``clkbuf_leaf_114_clk``, (84.4, 96.7) um).
 
 .. list-table::
    :header-rows: 1
@@ -1138,11 +1136,11 @@ fix was followed by timing at SS and FF in every mode:
        up to two cells
      - r10, then r11
      - sign-off, every mode, SS and FF: +12.3 / +11.2 ps
-   * - all of them, the release
-     - r12
-     - below
+   * - all of them, the releases
+     - r12, r14
+     - below (r14)
 
-.. list-table:: Sign-off slack by mode and corner at the release (r12, ps, setup / hold)
+.. list-table:: Sign-off's slack by mode and corner at release 1.1 (r14, ps, setup / hold, port paths included; ``scripts/slack_table.py``)
    :header-rows: 1
 
    * - Level, corner
@@ -1150,28 +1148,40 @@ fix was followed by timing at SS and FF in every mode:
      - ``shift``
      - ``mbist``
    * - ``eq_band``, SS
-     - +23.8 / +23.6
-     - +4,782.0 / +23.6
-     - +23.8 / +23.6
+     - +29.1 / +26.4
+     - +4,784.8 / +26.4
+     - +29.1 / +26.4
+   * - ``eq_band``, TT
+     - +213.4 / +18.5
+     - +4,847.4 / +18.5
+     - +213.4 / +18.5
    * - ``eq_band``, FF
-     - +253.1 / +10.0
-     - +4,883.2 / +10.0
-     - +253.1 / +10.0
+     - +249.3 / +9.2
+     - +4,879.0 / +9.2
+     - +249.3 / +9.2
    * - ``tabla_eq``, SS
-     - +12.3 / +32.0
-     - +4,650.9 / +32.0
-     - +12.3 / +32.0
+     - +36.3 / +33.0
+     - +2,302.4 / +33.0
+     - +36.3 / +33.0
+   * - ``tabla_eq``, TT
+     - +135.7 / +18.9
+     - +2,364.0 / +18.9
+     - +135.7 / +18.9
    * - ``tabla_eq``, FF
-     - +187.9 / +11.2
-     - +4,809.8 / +11.2
-     - +187.9 / +11.2
+     - +192.1 / +11.7
+     - +2,397.7 / +11.7
+     - +192.1 / +11.7
+
+The top's shift setup is set by ``tdo``, launched on the falling edge
+against its 2.5 ns output delay. Release 1.0's table (r12) held only the
+register-to-register setup items, not these figures.
 
 Virus margin
 ~~~~~~~~~~~~
 
 ``scripts/power_ratio.py`` takes each level's switching power from
 sign-off's runs of both workloads and counts the top as six partitions plus
-its own logic. At the release (r12), the virus gives 6 x 16.028 + 1.263 = 97.43 mW of switching power and the sustained run 6 x 11.782 + 1.238 = 71.93 mW, a ratio of 1.355 against at least 1.3. The bench's virus run checks,
+its own logic. At release 1.1 (r14), the virus gives 6 x 16.383 + 1.291 = 99.59 mW of switching power and the sustained run 6 x 12.054 + 1.267 = 73.59 mW, a ratio of 1.353 against at least 1.3 (1.355 at release 1.0, r12). The bench's virus run checks,
 over the whole span that power is taken from, that each band's window sums
 stay at their acquisition level and equal the model's, that at least 75% of
 the sample bits toggle in every cycle, and that every band is still in a

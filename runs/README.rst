@@ -192,7 +192,39 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0
      - 1,452
 
+   * - r13
+     - 083e58a
+     - eq_band
+     - bench and model on release 1.0's RTL: the carrier pull-in miss
+     - see record
+     -
+     -
+     -
+     -
+     -
+   * - r14
+     - ce0b403
+     - eq_band
+     - release 1.1: make signoff, empty build
+     - +29.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,991
+   * - r14
+     - ce0b403
+     - tabla_eq
+     - release 1.1: make signoff, empty build
+     - +36.3
+     - 0
+     - +11.7
+     - 4 edges, 1 track each
+     - 0
+     - 1,467
+
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
-``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``.
+``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
+``r13_pull_in_miss.rst``, ``r14_release.rst``.

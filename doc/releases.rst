@@ -1,0 +1,46 @@
+Releases
+========
+
+A release is one commit of this repository on ``main``. Its sign-off run,
+``make signoff`` from an empty build folder on a clean checkout of that
+commit, is recorded in ``runs/``, and ``make handoff`` at the same commit
+gives its views. The README names the current release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 30 28
+
+   * - Release
+     - Commit
+     - Date
+     - Sign-off run
+     - Change
+     - To take again
+   * - 1.0
+     - 2c3540d
+     - 2026-12-22
+     - r12 (``runs/r12_release.rst``)
+     - The first release: both levels signed off with sign-off's release
+       bars.
+     - Every view.
+   * - 1.1
+     - ce0b403
+     - 2026-12-22
+     - r14 (``runs/r14_release.rst``)
+     - The carrier loop gains a pull-in form of its phase detector, which
+       takes only the outer ring and decides it to the quadrant's corner
+       (``plan.rst``, Phase detector and pull-in). The stated pull-in is
+       +-30 degrees at both orders, where release 1.0 held steps of 12
+       degrees at 64-QAM and 19 at 16-QAM (``runs/r13_pull_in_miss.rst``);
+       40 degrees is not held. The partition is
+       built again on 1.0's floorplan under 1.0's abstract (sign-off's
+       ``frozen`` check), and the top on the partition's new views.
+     - ``tabla_eq.gds``, the netlists ``tabla_eq.v`` and ``eq_band.v``, the
+       parasitics ``tabla_eq.spef`` and ``eq_band.spef``, and the timing
+       views ``tabla_eq_SS.lib``, ``tabla_eq_TT.lib`` and
+       ``tabla_eq_FF.lib``. ``tabla_eq.lef``, the three pin orders and the
+       four SDC files are the same files as in 1.0.
+
+Release 1.0 has no tag on ``main``; its commit above is the reference.
+What to take again was found by comparing every file of ``make handoff`` at
+2c3540d and at ce0b403 by its SHA-256 hash.
