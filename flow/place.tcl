@@ -13,6 +13,9 @@ write_def $build/global_place.def
 # scan chains
 source flow/scan_stitch.tcl
 
+# spare cells
+source flow/spares.tcl
+
 # repair
 estimate_parasitics -placement
 repair_design -case_ports

@@ -33,6 +33,7 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / ($micron * $micron)}]
 puts $report [format "cells %d, cell area %.1f um2, macros %.1f um2, utilization %.1f%% (cells and macros over the core)" \
   $cells $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+source flow/spare_count.tcl
 close $report
 
 report_clock_skew -digits 1 >> $build/${stage_name}_timing.rpt

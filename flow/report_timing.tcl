@@ -49,6 +49,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoi
 # scan enable tree
 puts $report ""
 puts $report "scan enable fanout at the pin: [llength [get_pins -of_objects [get_nets -of_objects [get_ports $scan_enable_port]] -filter direction==input]]"
+source flow/spare_count.tcl
 close $report
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/placed_paths.rpt

@@ -42,6 +42,24 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # in one session; partition views are written one corner a session.
 set timing_corners {SS FF}
 
+# spare cells
+# One group: two flops, control gates, a sign gate, inverters and a
+# repeater, and a tie-high as a spare constant, all LVT like the registers.
+# The tie-low holds the group's inputs. doc/plan.rst (Spare cells) derives it.
+set spare_group {
+  flop SDFHx1_ASAP7_75t_L 2
+  nand NAND2x1_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
+  aoi AOI22x1_ASAP7_75t_L 1
+  oai OAI22x1_ASAP7_75t_L 1
+  xor XOR2x2_ASAP7_75t_L 1
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx4_ASAP7_75t_L 1
+  tiehi TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_clock_port clk
+
 # port buffers
 set port_buffer BUFx4_ASAP7_75t_L
 

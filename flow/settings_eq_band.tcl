@@ -43,6 +43,20 @@ set place_timing_driven 1
 set scan_enable_port scan_en
 set scan_exclude {}
 
+# spare groups: a grid over the logic west of the SRAMs, one by the capture
+# logic between them, and more by the carrier loop, the error unit and the
+# band's control
+set spare_grid {6 5}
+set spare_units {
+  carrier {u_equalizer.u_carrier.* u_equalizer.u_rotator.*} 4
+  error {u_equalizer.u_error.*} 3
+  control {u_ctrl.*} 3
+  capture {u_capture.* g_sram*} 1
+}
+set spare_reach 20.0
+set spare_channel 0
+set spare_avoid_y {}
+
 # port buffers
 # Sample data pins have little hold in hand behind them, and the top's
 # sample ports abut them with nothing but a port buffer between. Release 1.1's

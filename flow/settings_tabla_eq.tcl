@@ -68,6 +68,19 @@ set place_timing_driven 0
 set scan_enable_port scan_en
 set scan_exclude {u_tap.* *reset_sync.*}
 
+# spare groups: one by each unit of the west block, two by the MSE and lock
+# unit, and two in the channel under each partition, off the trunk's rows
+set spare_grid {}
+set spare_units {
+  sequencer {u_sequencer.*} 1
+  lock {u_lock.*} 2
+  reg_port {u_reg_port.*} 1
+  bist {u_bist.*} 1
+  tap {u_tap.*} 1
+}
+set spare_reach 35.0
+set spare_channel 2
+
 # port buffers
 set abutting_inputs {}
 set abutting_input_cells {}
@@ -85,3 +98,6 @@ set clock_node_offset 5.4
 # builder put them
 set clock_spread_reach 2
 set late_clock_masters {}
+
+# spare groups keep off the trunk's rows
+set spare_avoid_y [list $clock_trunk_y $clock_tap_y]

@@ -30,6 +30,8 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {$type eq "CORE_WELLTAP"} {
     lappend taps $inst
+  } elseif {$type eq "CORE_SPACER"} {
+    continue
   } else {
     lappend cells $inst
   }
@@ -240,6 +242,9 @@ set plain {}
 set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* $master]} {
     incr scan_flops
   } elseif {[regexp {^DFF[HL]Q} $master]} {
@@ -282,6 +287,198 @@ while {[llength $frontier] > 0} {
 }
 check "scan enable tree" [expr {$reached == $scan_flops && $buffers > 0 && $direct <= 32}] \
   "$reached of $scan_flops SE pins through $buffers buffers, $direct loads on the pin net"
+
+# spare groups against the plan in flow/settings_*.tcl
+set planned [dict create]
+foreach {region patterns count} $spare_units {
+  for {set index 0} {$index < $count} {incr index} {
+    dict set planned spare_${region}_$index [list unit $patterns]
+  }
+}
+if {[llength $spare_grid] == 2} {
+  for {set index 0} {$index < [lindex $spare_grid 0] * [lindex $spare_grid 1]} {incr index} {
+    dict set planned spare_grid_$index [list grid {}]
+  }
+}
+foreach macro $macros {
+  for {set index 0} {$spare_channel > 0 && $index < $spare_channel} {incr index} {
+    dict set planned spare_channel[string map {u_band {}} [$macro getName]]_$index [list channel $macro]
+  }
+}
+set group_cells [list tielo $spare_tie]
+foreach {kind master count} $spare_group {
+  for {set index 0} {$index < $count} {incr index} {
+    lappend group_cells $kind$index $master
+  }
+}
+
+set spares [dict create]
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spares [$inst getName] $inst
+  }
+}
+set missing {}
+set wrong {}
+set loose {}
+set untied {}
+set used {}
+set clockless {}
+set astray {}
+set found 0
+set group_centers {}
+set region_counts [dict create]
+dict for {group plan} $planned {
+  set region [regsub {_[0-9]+$} [string range $group 6 end] {}]
+  set tie_net ""
+  set tie [$block findInst ${group}_tielo]
+  if {$tie ne "NULL"} {
+    set tie_net [[$tie findITerm L] getNet]
+  }
+  foreach {kind master} $group_cells {
+    set name ${group}_$kind
+    if {![dict exists $spares $name]} {
+      lappend missing $name
+      continue
+    }
+    set inst [dict get $spares $name]
+    dict unset spares $name
+    incr found
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend wrong "$name [[$inst getMaster] getName]"
+      continue
+    }
+    dict incr region_counts "$region $master"
+    if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} {
+      lappend loose $name
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$kind eq "tielo"} {
+        foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+          if {![string match ${group}_* [[$load getInst] getName]]} {
+            lappend used "$name/$pin"
+          }
+        }
+      } elseif {$pin eq "CLK"} {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [[[$other getInst] getMaster] getName] }
+          }
+        }
+        if {$net eq "NULL" || !([llength [$net getBTerms]] > 0 || $driver eq $clock_buffer)} {
+          lappend clockless "$name/$pin"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$net eq "NULL" || $tie_net eq "" || $tie_net eq "NULL" || [$net getId] != [$tie_net getId]} {
+          lappend untied "$name/$pin"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend used "$name/$pin"
+      }
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+
+  # the group lies in its region
+  set box [$tie getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend group_centers [list $x $y]
+  lassign $plan kind detail
+  set inside 1
+  switch $kind {
+    unit {
+      set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+      foreach inst $cells {
+        foreach pattern $detail {
+          if {[string match $pattern [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            set cell [$inst getBBox]
+            set x0 [expr {min($x0, [$cell xMin])}]
+            set y0 [expr {min($y0, [$cell yMin])}]
+            set x1 [expr {max($x1, [$cell xMax])}]
+            set y1 [expr {max($y1, [$cell yMax])}]
+          }
+        }
+      }
+      set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+      if {$level ne "eq_band" && [llength $macros] > 0} {
+        set inside [expr {$inside && $x < [[[lindex $macros 0] getBBox] xMin]}]
+      }
+    }
+    grid {
+      set inside [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+    }
+    channel {
+      set partition [$detail getBBox]
+      set inside [expr {$x >= [$partition xMin] && $x <= [$partition xMax] && $y < [$partition yMin]}]
+    }
+  }
+  if {!$inside} {
+    lappend astray "$group ([format %.1f [um $x]] [format %.1f [um $y]])"
+  }
+}
+set extra [dict keys $spares]
+set planned_cells [expr {[dict size $planned] * [llength $group_cells] / 2}]
+check "spare cells" [expr {[llength $missing] == 0 && [llength $wrong] == 0 && [llength $extra] == 0 && [llength $loose] == 0}] \
+  "$found of $planned_cells in [dict size $planned] groups, [llength $missing] missing [lrange $missing 0 2], [llength $wrong] of another type [lrange $wrong 0 2], [llength $extra] unplanned [lrange $extra 0 2], [llength $loose] not fixed"
+set groups_by_region [dict create]
+dict for {group plan} $planned {
+  dict incr groups_by_region [regsub {_[0-9]+$} [string range $group 6 end] {}]
+}
+set by_type [dict create]
+dict for {key count} $region_counts {
+  dict incr by_type [lindex $key 1] $count
+}
+set regions {}
+dict for {region count} $groups_by_region {
+  lappend regions "$region $count"
+}
+set types {}
+dict for {type count} $by_type {
+  lappend types "[regsub {_ASAP7_75t_.*} $type {}] $count"
+}
+puts $report "     spare groups by region: [join $regions {, }]"
+puts $report "     spare cells by type: [join $types {, }]"
+check "spare regions" [expr {[llength $astray] == 0}] "[llength $astray] groups outside their region [lrange $astray 0 2]"
+check "spare inputs tied" [expr {[llength $untied] == 0 && [llength $clockless] == 0}] \
+  "[llength $untied] inputs off their group's tie [lrange $untied 0 2], [llength $clockless] flop clocks off the tree [lrange $clockless 0 2]"
+check "spare outputs open" [expr {[llength $used] == 0}] "[llength $used] used [lrange $used 0 2]"
+
+# farthest logic cell from its nearest group, the port strip over the
+# partitions apart
+set farthest 0
+set farthest_strip 0
+set strip_y [expr {[llength $macros] > 0 && $level ne "eq_band" ? [[[lindex $macros 0] getBBox] yMax] : [$die yMax]}]
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 1e12
+  foreach center $group_centers {
+    set nearest [expr {min($nearest, abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]))}]
+  }
+  if {$y > $strip_y} {
+    set farthest_strip [expr {max($farthest_strip, $nearest)}]
+  } else {
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+}
+set reach_detail [format "farthest logic cell %.1f um from a group (Manhattan), at most %.1f" [um $farthest] $spare_reach]
+if {$level ne "eq_band"} {
+  append reach_detail [format "; port strip %.1f um" [um $farthest_strip]]
+}
+check "spare reach" [expr {[um $farthest] <= $spare_reach}] $reach_detail
 
 close $report
 puts [read [open $::env(CHECK_REPORT)]]

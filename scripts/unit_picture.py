@@ -7,6 +7,7 @@ register or SRAM input that its output reaches, found by walking back from
 every register's data pin and every SRAM input. Cells that reach none (clock
 tree, scan enable tree, port buffers) are grey. The SRAMs are drawn light
 grey and the supply straps on the grid layers as thin dark lines over them.
+Spare cell groups are black squares over everything else.
 """
 
 import argparse
@@ -35,6 +36,8 @@ OTHER = (110, 110, 110)
 SRAM = (205, 205, 205)
 STRAP = (40, 40, 40)
 BACKGROUND = (255, 255, 255)
+SPARE = (0, 0, 0)
+SPARE_GROUP = re.compile(r"^(spare_.*_\d+)_[a-z]+\d*$")
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP|FILLERxp)")
 NOT_DATA = {"CLK", "SE", "SI", "clk"}
@@ -176,6 +179,7 @@ def main():
         area[:] = (opacity * numpy.array(colour) + (1.0 - opacity) * area).astype(numpy.uint8)
 
     counts = collections.Counter()
+    groups = {}
     for name, (master, x, y, orientation) in logic.items():
         width, height_um = sizes.get(master, (0.0, 0.0))
         if orientation in ("E", "W", "FE", "FW"):
@@ -184,6 +188,11 @@ def main():
         y2 = y + int(height_um * units)
         if name in macros:
             box(x, y, x2, y2, SRAM)
+            continue
+        group = SPARE_GROUP.match(name)
+        if group:
+            x1_, y1_, x2_, y2_ = groups.get(group.group(1), (x, y, x2, y2))
+            groups[group.group(1)] = (min(x1_, x), min(y1_, y), max(x2_, x2), max(y2_, y2))
             continue
         unit = label.get(name)
         counts[unit] += 1
@@ -198,11 +207,19 @@ def main():
         else:
             box(min(x1, x2), y1 - width // 2, max(x1, x2), y1 + width // 2, STRAP, 0.4)
 
+    # spare groups at least 6 pixels a side, so that they show at any width
+    least = 6 / scale
+    for x1, y1, x2, y2 in groups.values():
+        grow_x = max(0, (least - (x2 - x1)) / 2)
+        grow_y = max(0, (least - (y2 - y1)) / 2)
+        box(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y, SPARE)
+
     write_png(args.png, image)
     total = sum(counts.values())
     for number, (name, _, colour) in enumerate(UNITS):
         print("%-26s rgb%-16s %6d cells" % (name, colour, counts[number]))
     print("%-26s rgb%-16s %6d cells" % ("clock, scan and port trees", OTHER, counts[None]))
+    print("%-26s rgb%-16s %6d groups" % ("spare cells", SPARE, len(groups)))
     print("%d logic cells, %d SRAMs, %d grid straps drawn" % (total, len(macros), sum(s[0] in grid_layers for s in straps)))
 
 
