@@ -59,7 +59,7 @@ build/%/pdn.def: build/%/pdn.stamp
 	$(call layout_run,$*,flow/pdn_$*.tcl,pdn)
 
 # global placement, repair, detailed placement and placed timing
-build/%/place.stamp: flow/place.tcl flow/report_timing.tcl flow/settings_%.tcl $(layout_common) \
+build/%/place.stamp: flow/place.tcl flow/spares.tcl flow/spare_count.tcl flow/report_timing.tcl flow/settings_%.tcl $(layout_common) \
     build/%/pdn.def layout-force
 	$(layout_stamp)
 
@@ -118,6 +118,35 @@ build/%/check_floorplan.rpt: build/%/placed.def scripts/check_floorplan.tcl flow
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 
+# the same checks on the routed level, where the spare groups are held to
+# their plan as built
+build/%/check_final.rpt: build/%/final.def scripts/check_floorplan.tcl flow/settings_%.tcl \
+    signoff/%.limits.toml
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=$< CHECK_REPORT=$@.new \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl > build/$*/check_final.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# The spare checks on two faulty copies of the routed level, one spare
+# removed and one spare input left open: each must fail, on its own line.
+spare_fault_cell_eq_band := spare_grid_0_nand0
+spare_fault_open_eq_band := spare_carrier_1_nor1 B
+spare_fault_cell_tabla_eq := spare_channel0_0_nand0
+spare_fault_open_tabla_eq := spare_lock_1_nor1 B
+
+build/%/spare_faults.rpt: build/%/final.def scripts/spare_faults.py scripts/check_floorplan.tcl flow/settings_%.tcl
+	$(PYTHON) scripts/spare_faults.py --def $< --out build/$*/spare_faults \
+	  --cell $(spare_fault_cell_$*) --open "$(spare_fault_open_$*)"
+	set -o pipefail; for fault in removed:"spare cells" open:"spare inputs tied"; do \
+	  name=$${fault%%:*}; line=$${fault#*:}; \
+	  if LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_$*)" CHECK_DEF=build/$*/spare_faults/$$name.def \
+	    CHECK_REPORT=build/$*/spare_faults/$$name.rpt $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	    > build/$*/spare_faults/$$name.log 2>&1; then echo "$$name: the check passed a faulty layout"; exit 1; fi; \
+	  grep -q "^FAIL $$line " build/$*/spare_faults/$$name.rpt || { echo "$$name: no FAIL on '$$line'"; cat build/$*/spare_faults/$$name.rpt; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL' build/$*/spare_faults/$$name.rpt | tr -s ' ')"; \
+	done | tee $@.new
+	mv $@.new $@
+
 build/%/placed.png: build/%/placed.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(layout_lefs_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=$(PICTURE_WIDTH) $(OPENROAD) -no_splash -threads 1 -exit scripts/picture.tcl \
@@ -142,7 +171,7 @@ early-eq_band early-tabla_eq: early-%: build/%/placed.def signoff/%.toml
 
 # Layout from the clock tree to GDS: cts, global and detailed route, ECO,
 # fill and final, then the partition's views and the GDS of each level.
-layout_stage_common = flow/read_stage.tcl flow/report_stage.tcl flow/settings_common.tcl
+layout_stage_common = flow/read_stage.tcl flow/report_stage.tcl flow/spare_count.tcl flow/settings_common.tcl
 
 .PRECIOUS: build/%/cts.stamp build/%/cts.def build/%/groute.stamp build/%/groute.def \
   build/%/route.stamp build/%/route.def build/%/eco.stamp build/%/eco.def build/%/final.stamp \
@@ -212,9 +241,13 @@ route-eq_band route-tabla_eq: route-%: build/%/route.def
 	@cat build/$*/route_timing.rpt
 
 final-eq_band: build/eq_band/final.gds $(layout_views) build/eq_band/views/eq_band_grid.lef report-eq_band \
-  build/eq_band/vt_mix_final.rpt
-final-tabla_eq: build/tabla_eq/final.gds report-tabla_eq build/tabla_eq/vt_mix_final.rpt
-	@cat build/tabla_eq/vt_mix_final.rpt
+  build/eq_band/vt_mix_final.rpt build/eq_band/check_final.rpt
+	@cat build/eq_band/check_final.rpt
+final-tabla_eq: build/tabla_eq/final.gds report-tabla_eq build/tabla_eq/vt_mix_final.rpt build/tabla_eq/check_final.rpt
+	@cat build/tabla_eq/vt_mix_final.rpt build/tabla_eq/check_final.rpt
+
+.PHONY: spare-faults
+spare-faults: build/eq_band/spare_faults.rpt build/tabla_eq/spare_faults.rpt
 
 # figures of a level: routed slack at both corners, overflow, router
 # markers, area
