@@ -75,6 +75,8 @@ handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
 	cp build/tabla_eq/views/tabla_eq.v build/tabla_eq/views/tabla_eq.spef $(handoff_dir)/
 	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
 	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/spare_list.py --def build/$(level)/final.def \
+	  --csv $(handoff_dir)/$(level)_spares.csv &&) true
 	@ls $(handoff_dir)
 
 # Whole sign-off of every level from the sources, then the project's own
@@ -104,7 +106,7 @@ signoff:
 	  --top-virus $(signoff_dir)/tabla_eq/report.json \
 	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures since-1.0 || status=1; \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures since-1.0 since-1.1 handoff-since-1.1 || status=1; \
 	exit $$status
 
 # The partition's cells added, removed and moved since release 1.0, by
@@ -124,6 +126,52 @@ $(release_1_0_dir)/build/eq_band/final.def:
 .PHONY: since-1.0
 since-1.0: $(release_1_0_dir)/build/eq_band/final.def
 	signoff run signoff/eq_band.toml --only frozen -v -D frozen_start=$< --out $(signoff_dir)/eq_band_since_1.0
+
+# Cells added, removed, resized and moved at both levels since release 1.1, by
+# sign-off's frozen check against 1.1's routed partition and top, which are
+# built again from its commit in a folder of their own
+release_1_1 := ce0b403
+release_1_1_dir := $(abspath build)/release_1.1
+
+$(release_1_1_dir)/build/tabla_eq/final.def:
+	rm -rf $(release_1_1_dir)
+	mkdir -p $(release_1_1_dir)/src $(release_1_1_dir)/build
+	git archive $(release_1_1) | tar -x -C $(release_1_1_dir)/src
+	ln -s $(release_1_1_dir)/build $(release_1_1_dir)/src/build
+	$(MAKE) -C $(release_1_1_dir)/src final-eq_band final-tabla_eq > $(release_1_1_dir)/build.log 2>&1 \
+	  || { tail -n 20 $(release_1_1_dir)/build.log; exit 1; }
+
+.PHONY: since-1.1
+since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
+	status=0; \
+	signoff run signoff/eq_band.toml --only frozen -v -D frozen_start=$(release_1_1_dir)/build/eq_band/final.def \
+	  --out $(signoff_dir)/eq_band_since_1.1 || status=1; \
+	signoff run signoff/tabla_eq.toml --only frozen -v -D frozen_start=$< \
+	  --out $(signoff_dir)/tabla_eq_since_1.1 || status=1; \
+	exit $$status
+
+# Hand-off files against release 1.1's, by sha256. This takes build/handoff as
+# the last make handoff left it, and fails only where a file of 1.1's is
+# missing; logs and stamps are left out.
+release_1_1_handoff := $(release_1_1_dir)/build/handoff
+
+.PHONY: handoff-since-1.1
+handoff-since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
+	$(MAKE) -C $(release_1_1_dir)/src handoff > $(release_1_1_dir)/handoff.log 2>&1 \
+	  || { tail -n 20 $(release_1_1_dir)/handoff.log; exit 1; }
+	for folder in $(release_1_1_handoff) $(handoff_dir); do \
+	  [ -d $$folder ] || { echo "$$folder is missing"; exit 1; }; \
+	done
+	status=0; \
+	for name in $$( { ls $(release_1_1_handoff); ls $(handoff_dir); } | grep -v -e '\.log$$' -e '\.stamp$$' | sort -u ); do \
+	  if [ ! -f $(release_1_1_handoff)/$$name ]; then echo "new             $$name"; \
+	  elif [ ! -f $(handoff_dir)/$$name ]; then echo "missing here    $$name"; status=1; \
+	  elif [ "$$(sha256sum < $(release_1_1_handoff)/$$name)" = "$$(sha256sum < $(handoff_dir)/$$name)" ]; then \
+	    echo "same            $$name"; \
+	  else echo "changed         $$name"; fi; \
+	done > build/handoff_since_1.1.txt; \
+	cat build/handoff_since_1.1.txt; \
+	exit $$status
 
 # IR maps of each level under the virus and the sustained workload, drawn from
 # the pin voltages of the sign-off runs above; the colour scale runs from 0 to

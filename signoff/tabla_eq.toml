@@ -5,6 +5,9 @@ design = "designs/tabla_eq.json"
 # the partition's run whose power each copy counts with; make signoff
 # points it at the partition's sustained run for the sustained workload
 band_report = "build/signoff/eq_band/report.json"
+# the top's abstract at release 1.1; make since-1.1 puts 1.1's routed top in
+# its place for the cells added, removed, resized and moved since
+frozen_start = "signoff/tabla_eq_1.1_abstract.def"
 
 [files]
 synth = "build/tabla_eq/synth.v"
@@ -88,6 +91,13 @@ load_ff = 10.0
 [[rebuilt]]
 committed = "doc/pins/pins_*.csv"
 built = "build/handoff/pins_*.csv"
+
+# Since release 1.1 the top changes only under its released abstract, so the
+# chip's floorplan and the neighbours' pin orders stay.
+[frozen]
+start = "$frozen_start"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 adds spare cells under the abstract handed off with release 1.1"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_band*/scan_in*" = 0 }
