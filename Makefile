@@ -28,26 +28,37 @@ lint:
 	verilator --lint-only -Wall tb/lint.vlt tb/models/asap7_icg.v \
 	  $(call synth_files,tabla_eq) tb/models/fakeram_256x64.sv --top-module tabla_eq
 
-# Landing checks: sign-off's source checks at both levels (coverage and
-# mutants at the top, whose RTL holds the band's), the flow at full
-# size through routing, early sign-off on each placed level, sign-off's
-# layout checks on each routed level, and equivalence of the last netlists
+# Landing checks: sign-off's source checks at both levels with coverage and
+# mutants, the flow at full size through routing, the floorplan and spare
+# checks on each routed level and their two faulty layouts, early sign-off on
+# each placed level, sign-off's layout checks on each routed level, and
+# equivalence of the last netlists. The two levels' sign-off runs go side by
+# side, so that the partition's mutants and routed checks take no time of
+# their own beside the top's.
 ci: ci-bench ci-flow
 
 ci-bench: pull-in
-	signoff run signoff/eq_band.toml --only lock,design,bench --out build/signoff/ci_eq_band
+	$(MAKE) -j 2 --output-sync=target ci-bench-eq_band ci-bench-tabla_eq
+
+ci-bench-eq_band:
+	signoff run signoff/eq_band.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_band
+
+ci-bench-tabla_eq:
 	signoff run signoff/tabla_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq
 
 routed_checks := constrained,sdc,placement,macros,grid,routing,slack
 
 ci-flow:
-	$(MAKE) final-eq_band final-tabla_eq
-	signoff run signoff/eq_band.toml --early build/eq_band/placed.def --out build/signoff/ci_eq_band_early
-	signoff run signoff/tabla_eq.toml --early build/tabla_eq/placed.def --out build/signoff/ci_tabla_eq_early
-	signoff run signoff/eq_band.toml --only $(routed_checks) --out build/signoff/ci_eq_band_routed
-	signoff run signoff/tabla_eq.toml --only $(routed_checks) --out build/signoff/ci_tabla_eq_routed
+	$(MAKE) final-eq_band final-tabla_eq spare-faults
+	$(MAKE) -j 2 --output-sync=target ci-layout-eq_band ci-layout-tabla_eq
 	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
 	$(MAKE) scan-eq_band scan-tabla_eq xprop
+
+ci-layout-eq_band ci-layout-tabla_eq: ci-layout-%:
+	signoff run signoff/$*.toml --early build/$*/placed.def --out build/signoff/ci_$*_early
+	signoff run signoff/$*.toml --only $(routed_checks) --out build/signoff/ci_$*_routed
+
+.PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-layout-eq_band ci-layout-tabla_eq
 
 # Carrier pull-in in the reference model: the bench's pullin schedule on
 # three seeds at each order, and the range of single phase steps
