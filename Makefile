@@ -18,7 +18,9 @@ help:
 	@echo "make signoff   whole sign-off of both levels and the project's own checks"
 	@echo "make pictures  routed layout pictures and IR maps (after make signoff)"
 	@echo "make pull-in   carrier pull-in in the reference model (pull-in-sweep for its range)"
-	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC and pin orders in build/handoff"
+	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists in build/handoff"
+	@echo "make spare-faults   the spare checks on a layout with one spare removed and one input left open"
+	@echo "make since-1.1, handoff-since-1.1   cells and hand-off files against release 1.1"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -117,7 +119,7 @@ signoff:
 	  --top-virus $(signoff_dir)/tabla_eq/report.json \
 	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq pictures since-1.0 since-1.1 handoff-since-1.1 || status=1; \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq spare-faults pictures since-1.0 since-1.1 handoff-since-1.1 || status=1; \
 	exit $$status
 
 # The partition's cells added, removed and moved since release 1.0, by

@@ -39,6 +39,8 @@ Views and corners
        and the shared ``tabla_eq.common.sdc`` that they source
    * - pin orders
      - ``pins_north.csv``, ``pins_south.csv``, ``pins_west.csv``
+   * - spare cells
+     - ``eq_band_spares.csv`` and ``tabla_eq_spares.csv``
 
 The timing views are written in one session per corner, from constraints
 without a driving cell, so the fast view keeps the fast clock-to-output.
@@ -164,6 +166,41 @@ output, so each flop inverts the chain data. The reset synchronizers' own
 stages and the TAP's registers, which need an asynchronous reset, are the
 only flops outside the chains. Every clock gate is an ICG cell whose test
 enable is driven by ``test_mode`` or ``scan_en``.
+
+Spare cells
+-----------
+
+Since release 1.2 both levels carry groups of spare cells, so that a fix
+found after the base layers are made can be made in metal alone: 41 groups
+in each partition and 18 in the top's own area, each with two scan flops,
+two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two inverters, a BUFx4 and
+a tie-high, all LVT, and a tie-low that holds the group's inputs
+(``plan.rst``, Spare cells). ``make handoff`` lists every spare cell of each
+level, one row a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``instance``
+     - ``spare_REGION_N_KIND`` (for example ``spare_carrier_2_flop0``); in
+       the partition the path is ``u_bandB/`` and this name
+   * - ``cell``
+     - the library cell
+   * - ``region``, ``group``
+     - the unit or grid area that the group serves, and the group
+   * - ``status``, ``x_um``, ``y_um``, ``orientation``
+     - ``FIXED``, and the lower-left corner in the level's own coordinates
+       (add the partition's place for a band's spares)
+
+Every input of a spare is on its group's tie net (``spare_REGION_N_tie``)
+and every output is open. Spare flops are clocked by ``clk`` from their
+nearest ungated leaf, hold zero, and are in no scan chain. Spare cells are
+not function logic: equivalence, the bench and the timing views are those of
+the design, and the spares' leakage is in the power figures. A metal-only
+fix keeps every cell where it is, and a later release holds it to the base
+layers with sign-off's ``frozen`` check.
 
 BIST and TAP
 ------------

@@ -828,7 +828,7 @@ sets the size is the datapath of one band at seven taps, six times over.
 We neither pad the design nor cut its function to meet the estimate, so the
 planned size is corrected to what the layouts hold.
 
-.. list-table:: Planned size against the final layouts (r12, commit 2c3540d)
+.. list-table:: Planned size against the final layouts (r16)
    :header-rows: 1
 
    * - Level
@@ -837,20 +837,26 @@ planned size is corrected to what the layouts hold.
      - Placed cells, routed layout
    * - ``eq_band``, each
      - 50,000
-     - 34,257
-     - 38,053
+     - 35,197
+     - 38,692
    * - ``tabla_eq``, own logic
      - 30,000
      - 6,034
-     - 10,144
+     - 10,099
    * - whole block (six partitions and the top)
      - 330,000
-     - 211,576
-     - 238,462
+     - 217,216
+     - 242,251
+   * - spare cells, not counted above
+     - none
+     - none
+     - 574 in each partition, 252 at the top, 3,696 in all
 
-Placed cells are the routed layout's logic cells, without fill and well
-taps: scan flops, buffers from repair and the clock trees, and hold buffers
-(1,016 at the top) come on top of synthesis. Twelve SRAMs come in addition.
+Placed cells are the routed layout's logic cells, without fill, well taps
+and spare cells: scan flops, buffers from repair and the clock trees, and
+hold buffers come on top of synthesis. Twelve SRAMs come in addition. Spare
+cells are no logic of the function, so they count toward neither the
+estimate nor the sizing parameter (see Spare cells).
 
 Floorplan
 ---------
@@ -957,6 +963,137 @@ cells along the row. That leaves some cells with more than one
 (``make clock-report-tabla_eq``) gives insertion and skew by level at SS and
 FF. The ports' budgets count from the mean arrival at the top's registers,
 so the bands' own registers are kept within a few picoseconds of it.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after the base
+layers are made can be made in metal alone. The changes that a block like
+this takes after tapeout set the group. A window that must be seen twice
+before the band unlocks (review row T3) is a flop and a few gates per band:
+a register that remembers the last window, an AND into the unlock term and a
+hold-or-load selection in front of the register. A new reset value or a
+register field at the top is a flop and a tie cell. A threshold, a sign or a
+saturation in the carrier loop or the error unit is a compare bit, an
+exclusive OR and a two-way selection. A slow or long spine net takes an
+inverter pair or a repeater. Each group therefore holds:
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - For
+   * - ``SDFHx1`` (the design's register)
+     - 2
+     - state, reset values, register fields
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - control terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-way selection (with an inverter), hold or load
+   * - ``XOR2x2``
+     - 1
+     - sign, compare bit
+   * - ``INVx2``
+     - 2
+     - polarity, selection
+   * - ``BUFx4``
+     - 1
+     - repeater on a long net
+   * - ``TIEHIx1``
+     - 1
+     - a new constant one
+   * - ``TIELOx1``
+     - 1
+     - holds the group's inputs (its net can also give a new constant zero)
+
+Every cell is LVT, the threshold of the registers and of most of the logic.
+A metal fix cannot change a cell's threshold, and SLVT would leak about
+seven times as much at SS for cells that do nothing until they are used.
+The gates are the x1 and x2 sizes that synthesis uses most, and the group
+takes 6.80 um of row (1.84 um2), laid out in two abutting rows.
+
+.. list-table:: Spare groups by level (the layout figures are r16's)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Spare cells
+     - Area
+     - Utilization, 1.1 to 1.2
+   * - ``eq_band``
+     - 41
+     - a 6 x 5 grid over the logic west of the SRAMs, 4 by the carrier loop
+       and rotator, 3 by the error unit, 3 by the band control, 1 by the
+       capture logic between the SRAMs
+     - 574 (1.5% of the partition's cells)
+     - 75.3 um2
+     - 67.0% to 67.7%
+   * - ``tabla_eq``
+     - 18
+     - one by each of the sequencer, the register port, the BIST
+       controller and the TAP, two by the MSE and lock unit, two in the
+       channel under each partition
+     - 252 (2.4% of the top's own cells)
+     - 33.1 um2
+     - 81.3% to 81.3%
+
+Utilization is cells and SRAMs (at the top, partitions) over the core, at
+the frozen outline. ``flow/spares.tcl`` finds each unit's region from the
+places of its registers after global placement. It splits them into as many
+slices as the unit gets groups, along the unit's longer side, and puts a
+group at the centre of each slice, on the nearest two free rows. Grid
+groups sit at the centres of the grid's cells, and channel groups at a
+quarter and three quarters of each partition's width, off the rows of the
+clock trunk and its taps. The groups are fixed before timing repair, so
+every later step (repair, the clock tree, fill, the ECO) places around them.
+
+The farthest logic cell of the partition is 19.5 um (Manhattan) from its
+nearest group, and every group holds every type. The top's farthest cell in
+the west block and the channel is 31.6 um from one. The port strip over the
+partitions, which holds only the sample ports' buffers, is up to 125 um
+from the channel's groups, and a change there would take a repeater from
+the channel. At SS, with the platform's wire estimate of 32 ohm and
+0.17 fF per um, 19.5 um of wire is 3.4 fF: it adds about 17 ps to a spare
+``NAND2x1`` that drives it and 4.5 ps to the group's ``BUFx4``, of which the
+wire's own resistance gives 1 ps. At 31.6 um the same figures are 28 ps,
+7 ps and 3 ps. A fix on a path with less slack than that goes through the
+group's buffer. The floorplan check (``scripts/check_floorplan.tcl``) holds
+each routed level to these distances: 20 um in the partition and 35 um at
+the top.
+
+Wiring follows from what a metal fix has to cut and join:
+
+- Every input of a group is tied to the group's own ``TIELOx1``. A fix cuts
+  the pins it needs off that net, and no net of the design runs to the
+  group, so none has to be cut.
+- Outputs stay open, so an unused spare drives nothing and is never timed.
+- Flop clocks join the level's clock before the tree is built, so the tree
+  builder hangs each on its nearest ungated leaf and balances it with the
+  rest. A fix that uses a spare flop then adds no load to the tree and
+  moves no clock arrival, which a flop joined to a leaf later would do.
+  The ASAP7 scan flop has no reset pin, and a reset value is made with a
+  spare gate in front of ``D``, as in the design.
+- Spare flops join no scan chain. ``D``, ``SI`` and ``SE`` are tied low,
+  so a spare flop holds zero in every mode and the chains, their lengths
+  and the flush are those of release 1.1. A fix that uses one can stitch
+  it into the chain of its nearest neighbour in metal (``SI`` from that
+  register's output, ``SE`` from the enable tree next to it) or leave it
+  untested; the fix's own record says which.
+- Gates and ties are ``dont_touch``, so timing repair neither sizes nor
+  removes them. Flops are not, since the tree builder stops at a
+  ``dont_touch`` sink. They have no timing path of their own, so repair
+  leaves them as they are, and each stage's report counts the spares and
+  their ties.
+
+The T3 fix fits in the west block, where the lock unit is: six flops and
+about 24 gates for six bands, against 12 flops, 24 two-input gates, 12
+selection gates and 12 inverters in its six groups, each within 18 um of a
+register of the lock unit (r16). In the partition the band control's three groups
+and the grid give the same change inside the band, should it be made there.
 
 Power grid and IR drop
 ----------------------

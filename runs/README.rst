@@ -222,9 +222,29 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 4 edges, 1 track each
      - 0
      - 1,467
+   * - r15
+     - 3b5dbe5
+     - eq_band
+     - spare groups: routed, whole sign-off with --record
+     - +28.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,073
+   * - r15
+     - 3b5dbe5
+     - tabla_eq
+     - spare groups: routed, whole sign-off with --record
+     - +32.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,461
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
 ``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
-``r13_pull_in_miss.rst``, ``r14_release.rst``.
+``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``.
