@@ -169,7 +169,10 @@ and the last column names the test or run that covers it.
      - low
      - None in the loop gain: a faster pull-in detector failed larger
        steps. Kept as a stated limit; the band returns to lock within the
-       4,096 cycles that the bench allows.
+       4,096 cycles that the bench allows. Since release 1.2 the fix (a
+       band unlocks only on a second window over the threshold) fits the
+       spare groups by the lock unit in metal alone (``plan.rst``, Spare
+       cells).
      - bench run ``pullin`` (10 and 20 degree steps)
    * - T4
      - The bench started every band at phase 0 at one SNR, so it could not

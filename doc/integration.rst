@@ -5,8 +5,8 @@ Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
 ``eq_band`` partitions already placed inside it. This note covers what chip
 integration needs to place, connect, feed, time and test it. Ports and
 registers are in ``interface.rst``; the design itself is in ``plan.rst``.
-Figures come from release 1.1's run r14 (``runs/r14_release.rst``, commit
-ce0b403) unless they name another. ``releases.rst`` lists what changed
+Figures come from release 1.2's run r16 (``runs/r16_release.rst``, commit
+2a083e5) unless they name another. ``releases.rst`` lists what changed
 from release to release and which views to take again.
 
 Views and corners
@@ -94,9 +94,9 @@ What the chip's grid must give
 - 0.7 V at every bump pad of the block at the typical corner: sign-off
   takes each bump as an ideal supply, so the drop in the package, the bumps
   and the chip's grid above them is not in the block's budget.
-- The block's current: 289.6 mW at the virus workload, 414 mA on each rail
-  and about 20 mA for each bump on average (517 mA and 25 mA at 1.25 times
-  the virus power); 238.3 mW and 340 mA in sustained traffic. The six
+- The block's current: 290.9 mW at the virus workload, 416 mA on each rail
+  and about 20 mA for each bump on average (520 mA and 25 mA at 1.25 times
+  the virus power); 239.4 mW and 342 mA in sustained traffic. The six
   partitions take 98% of it.
 - Nothing over the block: the abstract obstructs M1 to M9.
 
@@ -108,8 +108,8 @@ the virus power. Static drop is linear in current, so that is 2.4% at the
 virus power itself, which sign-off measures, and it is shared at the virus
 power as 0.7% inside each partition (from its M6 pins) and 1.7% from the
 bumps to the partition pins and in the top's logic. At virus power the
-partition reads 0.471% (VDD) and 0.505% (VSS) and the top 0.690% and
-0.649%, so partition and top together read 1.195%, or 1.494% at 1.25 times
+partition reads 0.499% (VDD) and 0.522% (VSS) and the top 0.600% and
+0.679%, so partition and top together read 1.201%, or 1.501% at 1.25 times
 the virus power, against 3%. The partitions' supply pins are M6 rows cut
 into 5.4 um pieces, one for each of the partition's M5 straps. The top's
 worst spots are clock buffers in the channel and sample-port buffers in the
@@ -117,7 +117,7 @@ port strip (``plan.rst``, Power grid and IR drop).
 
 The SRAMs count at 4 mW each, an estimate at one access per cycle, and
 their model is typical only, so every power and drop figure rests on an
-estimate for 8 mW of each partition's 47.39 mW.
+estimate for 8 mW of each partition's 47.60 mW.
 
 Clocks and resets
 -----------------
@@ -125,8 +125,8 @@ Clocks and resets
 ``clk`` (1.35 GHz), ``reg_clk`` (250 MHz) and ``tck`` (100 MHz) are
 asynchronous to each other. ``clk`` enters on the west edge and runs along
 the channel on a balanced trunk with a tap at each band, which clocks the
-partitions' registers and the top's within 35 ps of each other at SS
-(insertion 505 to 540 ps at SS, 311 to 339 ps at FF). Setup uncertainty is
+partitions' registers and the top's within 43 ps of each other at SS
+(insertion 508 to 551 ps at SS, 313 to 344 ps at FF). Setup uncertainty is
 22 ps and hold uncertainty 8 ps on every clock; the jitter of the chip's
 clocks at the block's pins must fit within them. ``reg_clk`` and ``tck`` have small trees of
 their own in the west block.
@@ -229,7 +229,7 @@ Known limits
   typical only (10% OCV instead).
 - Static drop only: no dynamic drop or electromigration run was made.
 - Several clock buffers share one M9 strap pair at the foot of the west
-  block (up to nine); the top's worst drops are at clock buffers (0.690%
+  block (up to nine); the top's worst drops are at clock buffers (0.679%
   against 1.7%).
 - The carrier loop pulls in from a phase step of up to +-30 degrees after
   lock at both orders, and holds a carrier offset of +-0.001 turn per

@@ -741,7 +741,8 @@ Mutants that no port shows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's mutation check leaves six changes alive in its current draws
-(release 1.1, r14), three at the top and three in the partition. None of them
+(releases 1.1 and 1.2, r14 and r16, the same mutants), three at the top and
+three in the partition. None of them
 changes a value at a port or in a register that the register map defines
 while ``scan_en`` and ``test_mode`` are low, so we answer them here and not
 with a bench test. Each passes the bench's twelve runs in sign-off's check,
@@ -1149,7 +1150,7 @@ power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
 
-.. list-table:: Static drop by level and rail, sign-off at virus power (r14, release 1.1, commit ce0b403)
+.. list-table:: Static drop by level and rail, sign-off at virus power (r16, release 1.2, commit 2a083e5)
    :header-rows: 1
 
    * - Level, rail
@@ -1157,35 +1158,37 @@ bumps to the partition pins and in its own logic).
      - At 1.25 times, scaled
      - Share, at virus power
    * - ``eq_band``, VDD
-     - 0.471%
-     - 0.589%
+     - 0.499%
+     - 0.624%
      - 0.7%
    * - ``eq_band``, VSS
-     - 0.505%
-     - 0.632%
+     - 0.522%
+     - 0.653%
      - 0.7%
    * - ``tabla_eq``, VDD
-     - 0.690%
-     - 0.862%
+     - 0.600%
+     - 0.750%
      - 1.7%
    * - ``tabla_eq``, VSS
-     - 0.649%
-     - 0.812%
+     - 0.679%
+     - 0.848%
      - 1.7%
    * - worst partition plus worst top
-     - 1.195%
-     - 1.494%, against 3%
+     - 1.201%
+     - 1.501%, against 3%
      - 2.4%
 
 Static drop is linear in current, so the figures at 1.25 times the virus
 power are the measured ones scaled by 1.25. The partition's drop is taken
 from its pins, the top's from the bumps to the partition pins' pieces and
-in its own logic. The sustained workload reads lower at both levels: 0.431%
-(VDD) and 0.452% (VSS) in the partition, 0.633% and 0.588% at the top, where
-each partition counts with its own sustained run (``runs/r14_release.rst``).
-Release 1.0 read 0.511% and 0.488% in the partition and 0.587% and 0.718% at
-the top (r12). Every power and drop figure rests on the SRAMs'
-estimate of 4 mW each, 8 mW of the partition's 47.39 mW at virus power, and
+in its own logic. The sustained workload reads lower at both levels: 0.456%
+(VDD) and 0.463% (VSS) in the partition, 0.548% and 0.614% at the top, where
+each partition counts with its own sustained run (``runs/r16_release.rst``).
+Release 1.1 read 0.471% and 0.505% in the partition and 0.690% and 0.649% at
+the top at virus power (r14), release 1.0 0.511% and 0.488% and 0.587% and
+0.718% (r12); r16 explains what the spares moved. Every power and drop figure
+rests on the SRAMs' estimate of 4 mW each, 8 mW of the partition's 47.60 mW
+at virus power, and
 on the SRAM's typical-only model, so each is an estimate in that part.
 
 Hot spots
@@ -1274,10 +1277,10 @@ fix was followed by timing at SS and FF in every mode:
      - r10, then r11
      - sign-off, every mode, SS and FF: +12.3 / +11.2 ps
    * - all of them, the releases
-     - r12, r14
-     - below (r14)
+     - r12, r14, r16
+     - below (r16)
 
-.. list-table:: Sign-off's slack by mode and corner at release 1.1 (r14, ps, setup / hold, port paths included; ``scripts/slack_table.py``)
+.. list-table:: Sign-off's slack by mode and corner at release 1.2 (r16, ps, setup / hold, port paths included; ``scripts/slack_table.py``)
    :header-rows: 1
 
    * - Level, corner
@@ -1285,40 +1288,43 @@ fix was followed by timing at SS and FF in every mode:
      - ``shift``
      - ``mbist``
    * - ``eq_band``, SS
-     - +29.1 / +26.4
-     - +4,784.8 / +26.4
-     - +29.1 / +26.4
+     - +28.3 / +22.6
+     - +4,771.0 / +22.6
+     - +28.3 / +22.6
    * - ``eq_band``, TT
-     - +213.4 / +18.5
-     - +4,847.4 / +18.5
-     - +213.4 / +18.5
+     - +210.9 / +14.3
+     - +4,840.5 / +14.3
+     - +210.9 / +14.3
    * - ``eq_band``, FF
-     - +249.3 / +9.2
-     - +4,879.0 / +9.2
-     - +249.3 / +9.2
+     - +248.0 / +8.6
+     - +4,877.7 / +8.6
+     - +248.0 / +8.6
    * - ``tabla_eq``, SS
-     - +36.3 / +33.0
-     - +2,302.4 / +33.0
-     - +36.3 / +33.0
+     - +32.2 / +33.3
+     - +2,300.7 / +33.3
+     - +32.2 / +33.3
    * - ``tabla_eq``, TT
-     - +135.7 / +18.9
-     - +2,364.0 / +18.9
-     - +135.7 / +18.9
+     - +138.1 / +19.8
+     - +2,363.0 / +19.8
+     - +138.1 / +19.8
    * - ``tabla_eq``, FF
-     - +192.1 / +11.7
-     - +2,397.7 / +11.7
-     - +192.1 / +11.7
+     - +192.7 / +10.6
+     - +2,397.1 / +10.6
+     - +192.7 / +10.6
 
 The top's shift setup is set by ``tdo``, launched on the falling edge
-against its 2.5 ns output delay. Release 1.0's table (r12) held only the
-register-to-register setup items, not these figures.
+against its 2.5 ns output delay. Release 1.1's figures are in r14, and
+release 1.0's table (r12) held only the register-to-register setup items.
 
 Virus margin
 ~~~~~~~~~~~~
 
 ``scripts/power_ratio.py`` takes each level's switching power from
 sign-off's runs of both workloads and counts the top as six partitions plus
-its own logic. At release 1.1 (r14), the virus gives 6 x 16.383 + 1.291 = 99.59 mW of switching power and the sustained run 6 x 12.054 + 1.267 = 73.59 mW, a ratio of 1.353 against at least 1.3 (1.355 at release 1.0, r12). The bench's virus run checks,
+its own logic. At release 1.2 (r16), the virus gives 6 x 16.444 + 1.286 = 99.95 mW of
+switching power and the sustained run 6 x 12.103 + 1.256 = 73.88 mW, a
+ratio of 1.353 against at least 1.3 (1.353 at release 1.1, r14, and 1.355
+at release 1.0, r12). The bench's virus run checks,
 over the whole span that power is taken from, that each band's window sums
 stay at their acquisition level and equal the model's, that at least 75% of
 the sample bits toggle in every cycle, and that every band is still in a

@@ -41,6 +41,22 @@ gives its views. The README names the current release.
        ``tabla_eq_FF.lib``. ``tabla_eq.lef``, the three pin orders and the
        four SDC files are the same files as in 1.0.
 
+   * - 1.2
+     - 2a083e5
+     - 2026-12-22
+     - r16 (``runs/r16_release.rst``)
+     - Spare cells at both levels, with no change of function: 41 groups in
+       the partition and 18 at the top, fixed, inputs tied, outputs open
+       (``plan.rst``, Spare cells). Both levels are built again under their
+       released abstracts (sign-off's ``frozen`` check: the partition
+       against 1.0's, the top against 1.1's). ``make handoff`` adds a list
+       of each level's spare cells.
+     - ``tabla_eq.gds``, the netlists, the parasitics and the three timing
+       views, as for 1.1, and the new ``eq_band_spares.csv`` and
+       ``tabla_eq_spares.csv``. ``tabla_eq.lef``, the three pin orders and
+       the four SDC files are the same files as in 1.1 and 1.0.
+
 Release 1.0 has no tag on ``main``; its commit above is the reference.
 What to take again was found by comparing every file of ``make handoff`` at
-2c3540d and at ce0b403 by its SHA-256 hash.
+2c3540d and at ce0b403 by its SHA-256 hash, and for 1.2 by
+``make handoff-since-1.1``, which does the same against a build of ce0b403.

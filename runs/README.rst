@@ -242,9 +242,29 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0
      - 0
      - 1,461
+   * - r16
+     - 2a083e5
+     - eq_band
+     - release 1.2: make signoff, empty build
+     - +28.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,073
+   * - r16
+     - 2a083e5
+     - tabla_eq
+     - release 1.2: make signoff, empty build
+     - +32.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,461
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
 ``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
-``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``.
+``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``, ``r16_release.rst``.

@@ -83,10 +83,11 @@ The top's own cells fell by 509 once the 252 spares are taken off (9,806
 against 10,315). Hold repair after global route added 386 buffers against
 839 in 1.1: the partition's tree came out with 10.8 ps of skew at FF
 against 15.0, and the top's registers with 25.4 ps against 30.7, so fewer
-paths across the channel needed hold buffers. The first build of the top
-with spares, on the same flow, gave +39.8 ps, +11.8 ps, 4 overflowed edges
-and 10,351 cells; the top's repair does not repeat exactly from build to
-build, and each run below stands on its own build.
+paths across the channel needed hold buffers. An earlier build of the top
+with spares, made while the spare scripts were still being edited, gave
++39.8 ps, +11.8 ps, 4 overflowed edges and 10,351 cells. We did not trace
+which of its inputs differed; the record runs here and the release run r16,
+each from its own build of the committed flow, agree to the last digit.
 
 The spare checks on faulty layouts
 ----------------------------------
