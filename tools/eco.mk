@@ -1,0 +1,122 @@
+# Release 1.3: the second-window unlock as a metal-only ECO of the top, on
+# release 1.2's routed top rebuilt from these sources (eco/)
+
+eco_dir := build/eco
+eco_src := $(eco_dir)/src
+eco_build := $(eco_dir)/build
+eco_out := build/tabla_eq_eco
+eco_patch := eco/second_window.patch
+
+# The base: release 1.2's routed layouts, by content. ECO_BASE_DEF names
+# another top only to show that a wrong base stops here.
+ECO_BASE_DEF ?= build/tabla_eq/final.def
+eco_base_files = $(ECO_BASE_DEF) build/tabla_eq/final.gds build/eq_band/final.def build/eq_band/final.gds \
+  $(layout_views) build/eq_band/views/eq_band_grid.lef
+
+.PHONY: eco-base eco-src eco-synth eco-layout eco-equiv eco-force
+eco-force:
+
+eco-base: $(eco_dir)/base.pass
+
+$(eco_dir)/base.pass: $(eco_base_files) eco/base.sha256 scripts/gds_hash.py eco-force
+	@mkdir -p $(eco_dir)
+	@rm -f $@
+	@set -o pipefail; status=0; \
+	while read -r expected path; do \
+	  case "$$expected" in '#'*|'') continue;; esac; \
+	  file=$$path; [ "$$path" = build/tabla_eq/final.def ] && file=$(ECO_BASE_DEF); \
+	  case "$$path" in \
+	    *.gds) actual=$$($(PYTHON) scripts/gds_hash.py $$file | cut -d' ' -f1);; \
+	    *) actual=$$(sha256sum < $$file | cut -d' ' -f1);; \
+	  esac || { echo "eco base: cannot hash $$file"; status=1; continue; }; \
+	  if [ "$$actual" = "$$expected" ]; then echo "same      $$file"; \
+	  else echo "DIFFERENT $$file ($$actual, release 1.2 $$expected)"; status=1; fi; \
+	done < eco/base.sha256 | tee $(eco_dir)/base.txt; \
+	if grep -q -v '^same ' $(eco_dir)/base.txt; then \
+	  echo "eco base: not release 1.2's layout, so the ECO does not run"; exit 1; fi
+	@touch $@
+
+# the patched copy: the project's files with eco/'s patch applied, and a
+# build folder of its own
+eco-src: $(eco_src)/patch.stamp
+
+$(eco_src)/patch.stamp: $(eco_patch) eco-force
+	@rm -rf $(eco_src).new
+	@mkdir -p $(eco_src).new $(eco_build)
+	@git ls-files -z | tar --null -T - -cf - | tar -xf - -C $(eco_src).new
+	@patch -p1 -s -d $(eco_src).new < $(eco_patch)
+	@ln -s ../build $(eco_src).new/build
+	@if [ -d $(eco_src) ] && diff -r -q -x build -x patch.stamp $(eco_src) $(eco_src).new > /dev/null; then \
+	  rm -rf $(eco_src).new; \
+	else \
+	  rm -rf $(eco_src); mv $(eco_src).new $(eco_src); \
+	  sha256sum $(eco_patch) > $@; echo "patched copy in $(eco_src)"; \
+	fi
+	@[ -f $@ ] || sha256sum $(eco_patch) > $@
+
+# sign-off's design file of the copy, paths from the project's root
+$(eco_dir)/tabla_eq.json: $(eco_src)/patch.stamp scripts/design_copy.py
+	$(PYTHON) scripts/design_copy.py $(eco_src)/designs/tabla_eq.json $(eco_src) $@
+
+eco-synth: $(eco_src)/patch.stamp
+	$(MAKE) -C $(eco_src) synth-tabla_eq
+
+# connections on the base's routed database
+$(eco_out)/connect.stamp: eco/second_window.tcl flow/read_design.tcl $(eco_dir)/base.pass \
+    build/tabla_eq/final.odb build/tabla_eq/scan_chains.rpt layout-force
+	$(layout_stamp)
+
+$(eco_out)/connected.odb: $(eco_out)/connect.stamp
+	ECO_BASE=build/tabla_eq/final.odb ECO_CHAINS=build/tabla_eq/scan_chains.rpt ECO_OUT=$(eco_out) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/second_window.tcl > $(eco_out)/connect.log 2>&1 \
+	  || { tail -n 30 $(eco_out)/connect.log; exit 1; }
+
+# the changed nets routed with every other wire held
+$(eco_out)/route.stamp: eco/route_changed.tcl eco/splice_def.py $(eco_out)/connected.odb layout-force
+	$(layout_stamp)
+
+$(eco_out)/routed.odb: $(eco_out)/route.stamp
+	ECO_OUT=$(eco_out) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(layout_lefs_tabla_eq)" \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/route_changed.tcl > $(eco_out)/route.log 2>&1 \
+	  || { tail -n 30 $(eco_out)/route.log; exit 1; }
+
+# database, netlist, parasitics and timing of the ECO'd top
+$(eco_out)/final.stamp: eco/finish.tcl flow/read_stage.tcl flow/settings_tabla_eq.tcl flow/settings_common.tcl \
+    $(eco_out)/routed.odb layout-force
+	$(layout_stamp)
+
+$(eco_out)/final.def: $(eco_out)/final.stamp
+	LEVEL=tabla_eq THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=constraints/tabla_eq.func.sdc \
+	  ECO_ROUTED_ODB=$(eco_out)/routed.odb ECO_OUT=$(eco_out) \
+	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/finish.tcl > $(eco_out)/final.log 2>&1 \
+	  || { tail -n 30 $(eco_out)/final.log; exit 1; }
+
+$(eco_out)/gds.stamp: $(eco_out)/final.def scripts/gds_merge.py build/eq_band/final.gds layout-force
+	$(layout_stamp)
+
+$(eco_out)/final.gds: $(eco_out)/gds.stamp
+	$(KLAYOUT) -zz -r scripts/gds_merge.py -rd design=$(eco_out)/final.def -rd out=$@.new \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(layout_lefs_tabla_eq)" \
+	  -rd gds="$(gds_libraries_tabla_eq)" -rd allow_empty='fakeram_*' > $(eco_out)/gds.log 2>&1 \
+	  || { tail -n 20 $(eco_out)/gds.log; exit 1; }
+	mv $@.new $@
+
+eco-layout: $(eco_out)/final.gds $(eco_out)/check_final.rpt
+	@cat $(eco_out)/final_timing.rpt $(eco_out)/check_final.rpt
+
+# the floorplan and spare checks on the ECO'd top, used spares from its list
+$(eco_out)/check_final.rpt: $(eco_out)/final.def scripts/check_floorplan.tcl flow/settings_tabla_eq.tcl \
+    signoff/tabla_eq.limits.toml
+	LEVEL=tabla_eq PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_tabla_eq)" CHECK_DEF=$< \
+	  CHECK_SPARES_USED=$(eco_out)/spare_use.csv CHECK_REPORT=$@.new \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(eco_out)/check_final.log 2>&1 \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+# equivalence of the ECO'd netlist with the patched RTL, in the copy, with
+# each used spare flop named after its register for the proof
+eco-equiv: $(eco_out)/final.def eco-synth
+	mkdir -p $(eco_build)/tabla_eq
+	cp $(eco_out)/final.v $(eco_build)/tabla_eq/final.v
+	cp $(eco_out)/spare_use.csv $(eco_build)/tabla_eq/spare_use.csv
+	$(MAKE) -C $(eco_src) equiv-final-tabla_eq FINAL_EQUIV_RENAME=build/tabla_eq/spare_use.csv
