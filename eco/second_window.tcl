@@ -52,12 +52,26 @@ proc buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
-# Every changed connection is logged, and its net's wiring is removed later.
-set changed_nets [dict create]
+# Every changed connection is logged. A net of the base keeps its wiring:
+# the router adds a branch to each pin that it gains, and the via onto each
+# pin that it loses is cut, so that its other masks stay as they are.
+set created [dict create]
+set gained [dict create]
+set lost [dict create]
 set changes {}
 
-proc touch {net} {
-  dict set ::changed_nets [$net getName] $net
+proc pin_boxes {iterm} {
+  set boxes {}
+  set transform [[$iterm getInst] getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend boxes [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
 }
 
 # Spare gates are dont_touch, so that repair leaves them; they keep it.
@@ -66,8 +80,11 @@ proc connect {inst pin net} {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch false
   set old [$iterm getNet]
+  set pin_name "[$inst getName] $pin"
   if {$old ne "NULL"} {
-    touch $old
+    if {![dict exists $::created [$old getName]]} {
+      dict lappend ::lost [$old getName] [list $pin_name [pin_boxes $iterm]]
+    }
     set old_held [$old isDoNotTouch]
     $old setDoNotTouch false
     $iterm disconnect
@@ -78,12 +95,15 @@ proc connect {inst pin net} {
   $iterm connect $net
   $net setDoNotTouch $net_held
   $inst setDoNotTouch $held
-  touch $net
+  if {![dict exists $::created [$net getName]]} {
+    dict lappend ::gained [$net getName] $pin_name
+  }
   lappend ::changes [list [$inst getName] $pin [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
 }
 
 proc new_net {name} {
   if {[$::block findNet $name] ne "NULL"} { fail "net $name exists" }
+  dict set ::created $name 1
   return [odb::dbNet_create $::block $name]
 }
 
@@ -201,30 +221,26 @@ foreach order [permutations [lrange $groups 0 end]] {
   }
 }
 
-# the shared gates go to the used group nearest sum_above
-set shared {}
-set shared_distance 1e9
-foreach group $best {
-  set d [distance [center $above_register] [dict get $group_center $group]]
-  if {$d < $shared_distance} {
-    set shared_distance $d
-    set shared $group
-  }
-}
+# the two shared gates go to the two used groups nearest sum_above
+set by_distance [lsort -real -index 1 [lmap group $best {
+  list $group [distance [center $above_register] [dict get $group_center $group]]
+}]]
+lassign [lindex $by_distance 0] shared shared_distance
+lassign [lindex $by_distance 1] shared_inverter inverter_distance
 
-# shared: reset and sum_above together, and sum_above itself
+# shared: reset and sum_above together, and sum_above itself. A NOR with
+# both inputs on one net inverts; a tie-high would be a cell with no
+# connection in the base, which sign-off counts as added.
 set reset_above [new_net eco_lock_reset_above]
 set above [new_net eco_lock_above]
-set high [new_net eco_lock_high]
-connect [inst_of ${shared}_tiehi0] H $high
 connect [inst_of ${shared}_nor1] A $reset_n_net
 connect [inst_of ${shared}_nor1] B $above_net
 connect [inst_of ${shared}_nor1] Y $reset_above
-connect [inst_of ${shared}_xor0] A $above_net
-connect [inst_of ${shared}_xor0] B $high
-connect [inst_of ${shared}_xor0] Y $above
+connect [inst_of ${shared_inverter}_nor1] A $above_net
+connect [inst_of ${shared_inverter}_nor1] B $above_net
+connect [inst_of ${shared_inverter}_nor1] Y $above
 set used [list [list ${shared}_nor1 "" "reset and sum_above (NOR of their inverses)"] \
-  [list ${shared}_xor0 "" "sum_above (inverter, B high)"] [list ${shared}_tiehi0 "" "high for the inverter"]]
+  [list ${shared_inverter}_nor1 "" "sum_above (NOR of its inverse with itself)"]]
 
 # per band: over[b] and the unlock term's gate
 for {set band 0} {$band < $bands} {incr band} {
@@ -283,7 +299,8 @@ for {set band 0} {$band < $bands} {incr band} {
   puts [format "band %d: %s, %.1f um from the band's sources" $band $group \
     [distance [dict get $source $band center] [dict get $group_center $group]]]
 }
-puts "shared gates: $shared, [format %.1f $shared_distance] um from sum_above"
+puts [format "shared gates: %s, %.1f um from sum_above, and %s, %.1f um" $shared $shared_distance \
+  $shared_inverter $inverter_distance]
 
 # Scan: each new register goes into the link between two registers on its
 # own clock leaf, so that shift-mode hold at FF is the same as on the
@@ -377,16 +394,40 @@ foreach entry [lsort -index 0 -integer $stitched] {
 }
 close $chains
 
-# wiring of every changed net goes; the router puts it back
-foreach name [lsort [dict keys $changed_nets]] {
-  set net [dict get $changed_nets $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# What the router does: it routes the new nets, and each net of the base
+# keeps its wiring, less the vias onto the pins that it lost and what led
+# only there, and gains a branch to each new pin.
+set request [open $out/route_request.txt w]
+foreach name [lsort [dict keys $created]] {
+  puts $request "new $name"
+}
+foreach name [lsort [dict keys $gained]] {
+  foreach pin [dict get $gained $name] {
+    puts $request "gain $name $pin"
   }
 }
+foreach name [lsort [dict keys $lost]] {
+  foreach entry [dict get $lost $name] {
+    lassign $entry pin boxes
+    foreach box $boxes {
+      puts $request "lose $name $pin $box"
+    }
+  }
+}
+foreach name [lsort -unique [concat [dict keys $created] [dict keys $gained] [dict keys $lost]]] {
+  foreach iterm [[$block findNet $name] getITerms] {
+    foreach box [pin_boxes $iterm] {
+      puts $request "pin $name [[$iterm getInst] getName] [[$iterm getMTerm] getName] $box"
+    }
+  }
+  if {[llength [[$block findNet $name] getBTerms]] > 0} {
+    fail "changed net $name reaches a port"
+  }
+}
+close $request
 
 set list [open $out/changed_nets.txt w]
-puts $list [join [lsort [dict keys $changed_nets]] "\n"]
+puts $list [join [lsort -unique [concat [dict keys $created] [dict keys $gained] [dict keys $lost]]] "\n"]
 close $list
 
 set log [open $out/connections.txt w]
@@ -410,4 +451,4 @@ close $spares
 
 write_db $out/connected.odb
 write_def $out/connected.def
-puts "ECO connected: [llength $changes] pin changes on [dict size $changed_nets] nets"
+puts "ECO connected: [llength $changes] pin changes, [dict size $created] new nets, [dict size $gained] base nets gain pins, [dict size $lost] lose pins"

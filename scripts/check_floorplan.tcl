@@ -19,6 +19,19 @@ proc um {value} {
   return [expr {$value / double($::micron)}]
 }
 
+# Spares that a metal fix uses are listed with it; their pins are the fix's.
+set fix_cells [dict create]
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set list [open $::env(CHECK_SPARES_USED) r]
+  gets $list
+  while {[gets $list line] >= 0} {
+    dict set fix_cells [lindex [split $line ,] 0] 1
+  }
+  close $list
+  if {[dict size $fix_cells] == 0} {
+    check "spare use list" 0 "$::env(CHECK_SPARES_USED) lists no spare"
+  }
+}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set macros {}
@@ -242,7 +255,7 @@ set plain {}
 set scan_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![dict exists $fix_cells [$inst getName]]} {
     continue
   }
   if {[string match SDF* $master]} {
@@ -312,6 +325,9 @@ foreach {kind master count} $spare_group {
   }
 }
 
+set fix_open {}
+set fix_found 0
+
 set spares [dict create]
 foreach inst $cells {
   if {[string match spare_* [$inst getName]]} {
@@ -352,6 +368,15 @@ dict for {group plan} $planned {
     if {[$inst getPlacementStatus] ni {FIXED LOCKED FIRM}} {
       lappend loose $name
     }
+    if {[dict exists $fix_cells $name]} {
+      incr fix_found
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+          lappend fix_open "$name/[[$iterm getMTerm] getName]"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -360,7 +385,7 @@ dict for {group plan} $planned {
       set net [$iterm getNet]
       if {$kind eq "tielo"} {
         foreach load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
-          if {![string match ${group}_* [[$load getInst] getName]]} {
+          if {![string match ${group}_* [[$load getInst] getName]] && ![dict exists $fix_cells [[$load getInst] getName]]} {
             lappend used "$name/$pin"
           }
         }
@@ -451,6 +476,10 @@ check "spare regions" [expr {[llength $astray] == 0}] "[llength $astray] groups 
 check "spare inputs tied" [expr {[llength $untied] == 0 && [llength $clockless] == 0}] \
   "[llength $untied] inputs off their group's tie [lrange $untied 0 2], [llength $clockless] flop clocks off the tree [lrange $clockless 0 2]"
 check "spare outputs open" [expr {[llength $used] == 0}] "[llength $used] used [lrange $used 0 2]"
+if {[dict size $fix_cells] > 0} {
+  check "spares of the fix" [expr {$fix_found == [dict size $fix_cells] && [llength $fix_open] == 0}] \
+    "$fix_found of [dict size $fix_cells] listed spares found, [llength $fix_open] inputs open [lrange $fix_open 0 2]"
+}
 
 # farthest logic cell from its nearest group, the port strip over the
 # partitions apart
