@@ -67,18 +67,32 @@ $(eco_out)/connect.stamp: eco/second_window.tcl flow/read_design.tcl $(eco_dir)/
 	$(layout_stamp)
 
 $(eco_out)/connected.odb: $(eco_out)/connect.stamp
+	@mkdir -p $(eco_out)
 	ECO_BASE=build/tabla_eq/final.odb ECO_CHAINS=build/tabla_eq/scan_chains.rpt ECO_OUT=$(eco_out) \
 	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/second_window.tcl > $(eco_out)/connect.log 2>&1 \
 	  || { tail -n 30 $(eco_out)/connect.log; exit 1; }
 
-# the changed nets routed with every other wire held
-$(eco_out)/route.stamp: eco/route_changed.tcl eco/splice_def.py $(eco_out)/connected.odb layout-force
+# The ECO's nets routed with every other wire held, in M2 and M3: the base
+# nets' vias onto lost pins are cut, the router runs in a scratch session,
+# and its wiring is spliced into the DEF, which becomes the database.
+ECO_LAYERS ?= M2-M3
+$(eco_out)/route.stamp: eco/route_changed.tcl eco/splice_def.py eco/routed_database.tcl flow/settings_tabla_eq.tcl \
+    $(eco_out)/connected.odb layout-force
 	$(layout_stamp)
 
 $(eco_out)/routed.odb: $(eco_out)/route.stamp
-	ECO_OUT=$(eco_out) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(layout_lefs_tabla_eq)" \
-	  $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/route_changed.tcl > $(eco_out)/route.log 2>&1 \
-	  || { tail -n 30 $(eco_out)/route.log; exit 1; }
+	$(PYTHON) eco/splice_def.py cut --connected $(eco_out)/connected.def --request $(eco_out)/route_request.txt \
+	  --lefs "$(layout_lefs_tabla_eq)" --whole $(eco_out)/whole.txt --out $(eco_out)/cut.def > $(eco_out)/cut.log 2>&1 \
+	  || { tail -n 20 $(eco_out)/cut.log; exit 1; }
+	ECO_OUT=$(eco_out) PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(layout_lefs_tabla_eq)" ECO_LAYERS=$(ECO_LAYERS) \
+	  THREADS=$(LAYOUT_THREADS) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/route_changed.tcl > $(eco_out)/route.log 2>&1 \
+	  || { grep -e '^marker' -e rror $(eco_out)/route.log | tail -n 20; exit 1; }
+	$(PYTHON) eco/splice_def.py splice --connected $(eco_out)/cut.def --routed $(eco_out)/routed_scratch.def \
+	  --request $(eco_out)/route_request.txt --whole $(eco_out)/whole.txt --lefs "$(layout_lefs_tabla_eq)" \
+	  --out $(eco_out)/routed.def > $(eco_out)/splice.log 2>&1 || { tail -n 20 $(eco_out)/splice.log; exit 1; }
+	ECO_OUT=$(eco_out) LEFS="$(layout_lefs_tabla_eq)" $(LAYPNR) -threads 1 -exit eco/routed_database.tcl \
+	  > $(eco_out)/routed_database.log 2>&1 || { tail -n 20 $(eco_out)/routed_database.log; exit 1; }
+	@grep -h -e 'markers on' -e 'nets routed' $(eco_out)/route.log; tail -n 1 $(eco_out)/cut.log; tail -n 1 $(eco_out)/splice.log
 
 # database, netlist, parasitics and timing of the ECO'd top
 $(eco_out)/final.stamp: eco/finish.tcl flow/read_stage.tcl flow/settings_tabla_eq.tcl flow/settings_common.tcl \
@@ -101,6 +115,9 @@ $(eco_out)/final.gds: $(eco_out)/gds.stamp
 	  || { tail -n 20 $(eco_out)/gds.log; exit 1; }
 	mv $@.new $@
 
+$(eco_out)/final.v $(eco_out)/final.spef $(eco_out)/final.odb $(eco_out)/scan_chains.rpt $(eco_out)/spare_use.csv: \
+  $(eco_out)/final.def
+
 eco-layout: $(eco_out)/final.gds $(eco_out)/check_final.rpt
 	@cat $(eco_out)/final_timing.rpt $(eco_out)/check_final.rpt
 
@@ -120,3 +137,41 @@ eco-equiv: $(eco_out)/final.def eco-synth
 	cp $(eco_out)/final.v $(eco_build)/tabla_eq/final.v
 	cp $(eco_out)/spare_use.csv $(eco_build)/tabla_eq/spare_use.csv
 	$(MAKE) -C $(eco_src) equiv-final-tabla_eq FINAL_EQUIV_RENAME=build/tabla_eq/spare_use.csv
+
+# The spare checks on two faulty copies of the ECO'd top, with spares that
+# the fix leaves alone: each must still fail on its own line.
+$(eco_out)/spare_faults.rpt: $(eco_out)/final.def scripts/spare_faults.py scripts/check_floorplan.tcl flow/settings_tabla_eq.tcl
+	@for cell in $(spare_fault_cell_tabla_eq) $(firstword $(spare_fault_open_tabla_eq)); do \
+	  if grep -q "^$$cell," $(eco_out)/spare_use.csv; then echo "$$cell is used by the fix: pick another fault"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/spare_faults.py --def $< --out $(eco_out)/spare_faults \
+	  --cell $(spare_fault_cell_tabla_eq) --open "$(spare_fault_open_tabla_eq)"
+	set -o pipefail; for fault in removed:"spare cells" open:"spare inputs tied"; do \
+	  name=$${fault%%:*}; line=$${fault#*:}; \
+	  if LEVEL=tabla_eq PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_tabla_eq)" \
+	    CHECK_DEF=$(eco_out)/spare_faults/$$name.def CHECK_SPARES_USED=$(eco_out)/spare_use.csv \
+	    CHECK_REPORT=$(eco_out)/spare_faults/$$name.rpt $(OPENROAD) -no_splash -threads 1 -exit scripts/check_floorplan.tcl \
+	    > $(eco_out)/spare_faults/$$name.log 2>&1; then echo "$$name: the check passed a faulty layout"; exit 1; fi; \
+	  grep -q "^FAIL $$line " $(eco_out)/spare_faults/$$name.rpt || { echo "$$name: no FAIL on '$$line'"; cat $(eco_out)/spare_faults/$$name.rpt; exit 1; }; \
+	  echo "$$name: $$(grep '^FAIL' $(eco_out)/spare_faults/$$name.rpt | tr -s ' ')"; \
+	done | tee $@.new
+	mv $@.new $@
+
+.PHONY: eco-spare-faults
+eco-spare-faults: $(eco_out)/spare_faults.rpt
+
+# hand-off views of the ECO'd top, one corner a session
+eco_views = $(eco_out)/views/tabla_eq.lef $(foreach corner,SS FF TT,$(eco_out)/views/tabla_eq_$(corner).lib) \
+  $(eco_out)/views/tabla_eq.v $(eco_out)/views/tabla_eq.spef
+
+$(eco_out)/views.stamp: eco/views.tcl flow/read_design.tcl flow/settings_tabla_eq.tcl $(eco_out)/final.def layout-force
+	$(layout_stamp)
+
+$(eco_views) &: $(eco_out)/views.stamp
+	mkdir -p $(eco_out)/views
+	$(foreach corner,SS FF TT,CORNER=$(corner) LEVEL=tabla_eq THREADS=$(LAYOUT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=constraints/tabla_eq.func.sdc ECO_OUT=$(eco_out) $(LAYPNR) -threads $(LAYOUT_THREADS) -exit eco/views.tcl \
+	  > $(eco_out)/views_$(corner).log 2>&1 || { tail -n 30 $(eco_out)/views_$(corner).log; exit 1; } &&) true
+
+.PHONY: eco-views
+eco-views: $(eco_views)
