@@ -19,53 +19,65 @@ scan_netlists_tabla_eq = build/tabla_eq/placed.v build/eq_band/placed.v
 build/%/scan/cells.v: tests/scan/cell_models.sh
 	tests/scan/cell_models.sh $(PLATFORM_DIR) $@
 
+# scan flush: $(1) name, $(2) files, $(3) testbench, $(4) chain report,
+# $(5) folder. A run passes only on exit 0 with every chain of the report
+# counted as passed in the log.
+scan_flush_sim = $(POPPY) sim -f $(1) --top $(2) --seed $(TEST_SEED) --threads $(TEST_THREADS) \
+  --timescale 1ns/1ps -nospecify +chains=$(3) > $(4) 2>&1
+
+define scan_flush
+@mkdir -p $(5)
+@printf '%s\n' $(2) > $(5)/files.f
+@chains=$$(grep -c '^chain ' $(4)); \
+start=$$(date +%s); \
+$(call scan_flush_sim,$(5)/files.f,$(3),$(4),$(5)/flush.log); \
+status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ] && [ "$$chains" -gt 0 ] \
+   && grep -qx "scan flush: $$chains passed, 0 failed" $(5)/flush.log; then \
+  echo "$(1): $$chains chains flushed in $$seconds s"; \
+else \
+  grep -m 12 -e 'scan flush' -e rror $(5)/flush.log; \
+  echo "$(1): FAIL (exit $$status, $$chains chains in the report, log $(5)/flush.log)"; \
+  exit 1; \
+fi
+endef
+
 # scan flush of a placed level
-# A run passes only on exit 0 with every chain of the report counted as
-# passed in the log.
 scan-eq_band: $(scan_netlists_eq_band)
 scan-tabla_eq: $(scan_netlists_tabla_eq)
 scan-eq_band scan-tabla_eq: scan-%: build/%/scan/cells.v build/%/scan_chains.rpt \
     tests/scan/scan_flush.sv tests/scan/%_scan_tb.sv
-	@mkdir -p build/$*/scan
-	@printf '%s\n' build/$*/scan/cells.v $(test_models) $(scan_netlists_$*) \
-	  tests/scan/scan_flush.sv tests/scan/$*_scan_tb.sv > build/$*/scan/files.f
-	@chains=$$(grep -c '^chain ' build/$*/scan_chains.rpt); \
-	start=$$(date +%s); \
-	$(POPPY) sim -f build/$*/scan/files.f --top $*_scan_tb --seed $(TEST_SEED) --threads $(TEST_THREADS) --timescale 1ns/1ps -nospecify \
-	  +chains=build/$*/scan_chains.rpt > build/$*/scan/flush.log 2>&1; \
-	status=$$?; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if [ $$status -eq 0 ] && [ "$$chains" -gt 0 ] \
-	   && grep -qx "scan flush: $$chains passed, 0 failed" build/$*/scan/flush.log; then \
-	  echo "scan-$*: $$chains chains flushed in $$seconds s"; \
-	else \
-	  grep -m 12 -e 'scan flush' -e rror build/$*/scan/flush.log; \
-	  echo "scan-$*: FAIL (exit $$status, $$chains chains in the report, log build/$*/scan/flush.log)"; \
-	  exit 1; \
-	fi
+	$(call scan_flush,scan-$*,build/$*/scan/cells.v $(test_models) $(scan_netlists_$*) \
+	  tests/scan/scan_flush.sv tests/scan/$*_scan_tb.sv,$*_scan_tb,build/$*/scan_chains.rpt,build/$*/scan)
+
+# four-state reset runs, one with tck stopped low, one high: $(1) name,
+# $(2) files, $(3) folder, $(4) further simulator options
+define xprop_runs
+@mkdir -p $(3)
+@printf '%s\n' $(2) > $(3)/files.f
+@for level in 0 1; do \
+  log=$(3)/tck_stopped_$$level.log; \
+  start=$$(date +%s); \
+  $(POPPY) sim -f $(3)/files.f --top xprop_tb --seed $(TEST_SEED) --threads $(TEST_THREADS) --timescale 1ns/1ps $(4) \
+    +tck_stopped=$$level > $$log 2>&1; \
+  status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if [ $$status -eq 0 ] && grep -qx 'xprop: 10 passed, 0 failed' $$log; then \
+    echo "$(1): tck stopped at $$level, no control unknown after reset, $$seconds s"; \
+  else \
+    grep -m 12 -e 'xprop' -e rror $$log; \
+    echo "$(1): FAIL with tck stopped at $$level (exit $$status, log $$log)"; \
+    exit 1; \
+  fi; \
+done
+endef
 
 # four-state reset run of the top's RTL from X
 xprop_files = $(filter rtl/%,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/tabla_eq.json))
 
-# one run with tck stopped low, one high
 xprop: tests/xprop/xprop_tb.sv $(xprop_files) $(test_models)
-	@mkdir -p build/tabla_eq/xprop
-	@printf '%s\n' $(test_models) $(xprop_files) tests/xprop/xprop_tb.sv > build/tabla_eq/xprop/files.f
-	@for level in 0 1; do \
-	  log=build/tabla_eq/xprop/tck_stopped_$$level.log; \
-	  start=$$(date +%s); \
-	  $(POPPY) sim -f build/tabla_eq/xprop/files.f --top xprop_tb --seed $(TEST_SEED) --threads $(TEST_THREADS) --timescale 1ns/1ps \
-	    +tck_stopped=$$level > $$log 2>&1; \
-	  status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$status -eq 0 ] && grep -qx 'xprop: 10 passed, 0 failed' $$log; then \
-	    echo "xprop: tck stopped at $$level, no control unknown after reset, $$seconds s"; \
-	  else \
-	    grep -m 12 -e 'xprop' -e rror $$log; \
-	    echo "xprop: FAIL with tck stopped at $$level (exit $$status, log $$log)"; \
-	    exit 1; \
-	  fi; \
-	done
+	$(call xprop_runs,xprop,$(test_models) $(xprop_files) tests/xprop/xprop_tb.sv,build/tabla_eq/xprop)
 
 .PHONY: scan-eq_band scan-tabla_eq xprop
 
