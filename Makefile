@@ -8,6 +8,7 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/test.mk
 include tools/eco.mk
+include tools/eco_checks.mk
 
 .PHONY: help ci ci-bench ci-flow lint
 
