@@ -175,3 +175,46 @@ $(eco_views) &: $(eco_out)/views.stamp
 
 .PHONY: eco-views
 eco-views: $(eco_views)
+
+# the top's other views and checks on the ECO'd top
+layout_lefs_tabla_eq_eco = $(layout_lefs_tabla_eq)
+
+.PHONY: eco-flat-timing eco-xprop-rtl handoff-since-1.2
+eco-flat-timing: $(eco_out)/final.def
+	$(MAKE) flat-timing FLAT_TOP=$(eco_out)
+
+# the four-state reset run of the patched RTL, in the copy
+eco-xprop-rtl: $(eco_src)/patch.stamp
+	$(MAKE) -C $(eco_src) xprop
+
+# the west block with the ECO's nets and the spares it uses
+$(eco_out)/west.png: $(eco_out)/final.def scripts/eco_picture.py scripts/ir_map.py
+	$(PYTHON) scripts/eco_picture.py --def $< --base build/tabla_eq/final.def --lefs "$(layout_lefs_tabla_eq)" \
+	  --spares $(eco_out)/spare_use.csv --request $(eco_out)/route_request.txt --box "0 0 48 28" --width 1400 \
+	  --png $@ > $(eco_out)/west.txt
+	cat $(eco_out)/west.txt
+
+# Hand-off files against release 1.2's: the base's hand-off, written from
+# the rebuilt 1.2 top that the hash check holds to r16, by sha256, GDS by its
+# date-free hash. This fails only where a file of 1.2's is missing.
+eco_handoff_base := $(eco_dir)/handoff_1.2
+
+handoff-since-1.2: $(eco_dir)/base.pass
+	$(MAKE) handoff HANDOFF_TOP=build/tabla_eq HANDOFF_DIR=$(eco_handoff_base) > $(eco_dir)/handoff_1.2.log 2>&1 \
+	  || { tail -n 20 $(eco_dir)/handoff_1.2.log; exit 1; }
+	status=0; \
+	for name in $$( { ls $(eco_handoff_base); ls $(handoff_dir); } | grep -v -e '\.log$$' -e '\.stamp$$' | sort -u ); do \
+	  if [ ! -f $(eco_handoff_base)/$$name ]; then echo "new             $$name"; \
+	  elif [ ! -f $(handoff_dir)/$$name ]; then echo "missing here    $$name"; status=1; \
+	  else \
+	    case $$name in \
+	      *.gds) before=$$($(PYTHON) scripts/gds_hash.py $(eco_handoff_base)/$$name | cut -d' ' -f1); \
+	        after=$$($(PYTHON) scripts/gds_hash.py $(handoff_dir)/$$name | cut -d' ' -f1);; \
+	      *) before=$$(sha256sum < $(eco_handoff_base)/$$name); after=$$(sha256sum < $(handoff_dir)/$$name);; \
+	    esac; \
+	    if [ -n "$$before" ] && [ "$$before" = "$$after" ]; then echo "same            $$name"; \
+	    else echo "changed         $$name"; fi; \
+	  fi; \
+	done > build/handoff_since_1.2.txt; \
+	cat build/handoff_since_1.2.txt; \
+	exit $$status

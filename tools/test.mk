@@ -87,21 +87,23 @@ xprop: tests/xprop/xprop_tb.sv $(xprop_files) $(test_models)
 FLAT_THREADS ?= 2
 TIMING_TIMEOUT ?= 900
 flat_timing_modes = func shift mbist
+# the top's routed level: build/tabla_eq, or the ECO'd top
+FLAT_TOP ?= build/tabla_eq
 flat_timing_corners = SS FF
-flat_timing_files = build/tabla_eq/final.v build/tabla_eq/final.spef \
+flat_timing_files = $(FLAT_TOP)/final.v $(FLAT_TOP)/final.spef \
   build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef
-flat_timing_inputs = FLAT_TOP_NETLIST=build/tabla_eq/final.v FLAT_TOP_SPEF=build/tabla_eq/final.spef \
+flat_timing_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP)/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/final.spef \
   FLAT_BLOCK_NETLIST=build/eq_band/views/eq_band.v FLAT_BLOCK_SPEF=build/eq_band/views/eq_band.spef \
   PLATFORM_DIR=$(PLATFORM_DIR)
 
 timing-force:
 
 .PHONY: timing-force flat-timing
-.PRECIOUS: build/tabla_eq/flat_timing.stamp
+.PRECIOUS: $(FLAT_TOP)/flat_timing.stamp
 
-flat-timing: build/tabla_eq/flat_timing.pass
+flat-timing: $(FLAT_TOP)/flat_timing.pass
 
-build/tabla_eq/flat_timing.stamp: timing-force
+$(FLAT_TOP)/flat_timing.stamp: timing-force
 	@mkdir -p $(@D)
 	@set -o pipefail; { $(LAYPNR) -version; echo $(PLATFORM_DIR) $(flat_timing_modes) $(flat_timing_corners); \
 	  sha256sum $(flat_timing_files) scripts/flat_timing.tcl constraints/tabla_eq.*.sdc /opt/signoff/sdc.tcl; } \
@@ -109,46 +111,46 @@ build/tabla_eq/flat_timing.stamp: timing-force
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A session passes only on exit 0 with its report's last line saying done.
-build/tabla_eq/flat_timing.pass: build/tabla_eq/flat_timing.stamp
-	@rm -f $@ build/tabla_eq/flat/*.rpt
-	@mkdir -p build/tabla_eq/flat
+$(FLAT_TOP)/flat_timing.pass: $(FLAT_TOP)/flat_timing.stamp
+	@rm -f $@ $(FLAT_TOP)/flat/*.rpt
+	@mkdir -p $(FLAT_TOP)/flat
 	@start=$$(date +%s); failed=0; \
 	for corner in $(flat_timing_corners); do \
 	  pids=""; \
 	  for mode in $(flat_timing_modes); do \
-	    $(flat_timing_inputs) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=build/tabla_eq/flat/$${mode}_$$corner.rpt \
+	    $(flat_timing_inputs) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REPORT=$(FLAT_TOP)/flat/$${mode}_$$corner.rpt \
 	      timeout $(TIMING_TIMEOUT) $(LAYPNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
-	      > build/tabla_eq/flat/$${mode}_$$corner.log 2>&1 & \
+	      > $(FLAT_TOP)/flat/$${mode}_$$corner.log 2>&1 & \
 	    pids="$$pids $$!:$$mode"; \
 	  done; \
 	  for job in $$pids; do \
 	    wait $${job%%:*}; status=$$?; mode=$${job#*:}; \
-	    report=build/tabla_eq/flat/$${mode}_$$corner.rpt; \
+	    report=$(FLAT_TOP)/flat/$${mode}_$$corner.rpt; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$report 2>/dev/null)" != "flat timing $$mode $$corner: done" ]; then \
-	      failed=1; echo "flat timing $$mode $$corner: exit $$status, log build/tabla_eq/flat/$${mode}_$$corner.log"; \
+	      failed=1; echo "flat timing $$mode $$corner: exit $$status, log $(FLAT_TOP)/flat/$${mode}_$$corner.log"; \
 	    fi; \
 	  done; \
 	done; \
 	seconds=$$(( $$(date +%s) - start )); \
-	{ echo "Flat timing of tabla_eq: build/tabla_eq/final.v with build/eq_band/views/eq_band.v in each band,"; \
+	{ echo "Flat timing of tabla_eq: $(FLAT_TOP)/final.v with build/eq_band/views/eq_band.v in each band,"; \
 	  echo "each level's parasitics, clocks propagated, one session a mode and corner"; echo; \
 	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
-	    grep -E '^(func|shift|mbist) .* WNS ' build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null \
+	    grep -E '^(func|shift|mbist) .* WNS ' $(FLAT_TOP)/flat/$${mode}_$$corner.rpt 2>/dev/null \
 	      || echo "$$mode $$corner: no figures"; \
 	  done; done; echo; \
 	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
-	    tail -n 1 build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null || echo "flat timing $$mode $$corner: no report"; \
+	    tail -n 1 $(FLAT_TOP)/flat/$${mode}_$$corner.rpt 2>/dev/null || echo "flat timing $$mode $$corner: no report"; \
 	  done; done; \
 	  for corner in $(flat_timing_corners); do for mode in $(flat_timing_modes); do \
-	    echo; echo "==== $$mode $$corner"; cat build/tabla_eq/flat/$${mode}_$$corner.rpt 2>/dev/null; \
-	  done; done; } > build/tabla_eq/flat_timing.rpt; \
-	sed -n '4,/^$$/p' build/tabla_eq/flat_timing.rpt; \
+	    echo; echo "==== $$mode $$corner"; cat $(FLAT_TOP)/flat/$${mode}_$$corner.rpt 2>/dev/null; \
+	  done; done; } > $(FLAT_TOP)/flat_timing.rpt; \
+	sed -n '4,/^$$/p' $(FLAT_TOP)/flat_timing.rpt; \
 	if [ $$failed -ne 0 ]; then \
-	  grep -h -A 12 'endpoints at zero slack or less' build/tabla_eq/flat/*.rpt 2>/dev/null | head -n 60; \
-	  grep -h 'FAIL in' build/tabla_eq/flat/*.rpt 2>/dev/null; \
-	  echo "flat-timing: FAIL after $$seconds s (build/tabla_eq/flat_timing.rpt)"; exit 1; \
+	  grep -h -A 12 'endpoints at zero slack or less' $(FLAT_TOP)/flat/*.rpt 2>/dev/null | head -n 60; \
+	  grep -h 'FAIL in' $(FLAT_TOP)/flat/*.rpt 2>/dev/null; \
+	  echo "flat-timing: FAIL after $$seconds s ($(FLAT_TOP)/flat_timing.rpt)"; exit 1; \
 	fi; \
-	echo "flat-timing: no negative slack, $$seconds s (build/tabla_eq/flat_timing.rpt)"
+	echo "flat-timing: no negative slack, $$seconds s ($(FLAT_TOP)/flat_timing.rpt)"
 	@touch $@
 
 # clock insertion and skew of each level at both corners
