@@ -41,28 +41,39 @@ lint:
 # their own beside the top's.
 ci: ci-bench ci-flow
 
-ci-bench: pull-in
-	$(MAKE) -j 2 --output-sync=target ci-bench-eq_band ci-bench-tabla_eq
+ci-bench: pull-in eco-synth $(eco_dir)/tabla_eq.json
+	$(MAKE) -j 3 --output-sync=target ci-bench-eq_band ci-bench-tabla_eq ci-bench-tabla_eq_eco
 
 ci-bench-eq_band:
-	signoff run signoff/eq_band.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_band
+	signoff run signoff/eq_band.toml -j 5 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_band
 
+# The base top's RTL is release 1.2's; its coverage and mutants are those of
+# the ECO's patched RTL below, which is what the top now is.
 ci-bench-tabla_eq:
-	signoff run signoff/tabla_eq.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq
+	signoff run signoff/tabla_eq.toml -j 3 --only lock,design,bench --out build/signoff/ci_tabla_eq
+
+ci-bench-tabla_eq_eco:
+	signoff run signoff/tabla_eq_eco.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq_eco
 
 routed_checks := constrained,sdc,placement,macros,grid,routing,slack
 
 ci-flow:
 	$(MAKE) final-eq_band final-tabla_eq spare-faults
-	$(MAKE) -j 2 --output-sync=target ci-layout-eq_band ci-layout-tabla_eq
-	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
-	$(MAKE) scan-eq_band scan-tabla_eq xprop
+	$(MAKE) eco-layout eco-spare-faults
+	$(MAKE) -j 3 --output-sync=target ci-layout-eq_band ci-layout-tabla_eq ci-layout-tabla_eq_eco
+	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq eco-equiv
+	$(MAKE) scan-eq_band scan-tabla_eq xprop eco-scan eco-scan-fault eco-xprop eco-xprop-rtl
 
 ci-layout-eq_band ci-layout-tabla_eq: ci-layout-%:
 	signoff run signoff/$*.toml --early build/$*/placed.def --out build/signoff/ci_$*_early
 	signoff run signoff/$*.toml --only $(routed_checks) --out build/signoff/ci_$*_routed
 
-.PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-layout-eq_band ci-layout-tabla_eq
+# The ECO has no placement of its own; its routed checks take the frozen
+# comparison with the base and the goals of no cell changed.
+ci-layout-tabla_eq_eco:
+	signoff run signoff/tabla_eq_eco.toml --only $(routed_checks),frozen,goals --out build/signoff/ci_tabla_eq_eco_routed
+
+.PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-bench-tabla_eq_eco ci-layout-eq_band ci-layout-tabla_eq ci-layout-tabla_eq_eco
 
 # Carrier pull-in in the reference model: the bench's pullin schedule on
 # three seeds at each order, and the range of single phase steps
@@ -74,24 +85,32 @@ pull-in-sweep:
 	$(PYTHON) model/pull_in.py --sweep --seeds 3 --workers 8
 
 # Hand-off views of the block for chip integration
-handoff_dir := build/handoff
+HANDOFF_DIR ?= build/handoff
+handoff_dir := $(HANDOFF_DIR)
 
-$(handoff_dir)/pins.stamp: build/tabla_eq/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
+$(handoff_dir)/pins.stamp: $(HANDOFF_TOP)/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
 	mkdir -p $(handoff_dir)
-	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=build/tabla_eq/final.def PIN_DIR=$(handoff_dir) \
+	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=$(HANDOFF_TOP)/final.def PIN_DIR=$(handoff_dir) \
 	  $(OPENROAD) -no_splash -threads 1 -exit scripts/pin_order.tcl > $(handoff_dir)/pins.log 2>&1 \
 	  || { tail -n 20 $(handoff_dir)/pins.log; exit 1; }
 	touch $@
 
+# Since release 1.3 the top handed off is the ECO's (HANDOFF_TOP); make
+# handoff-since-1.2 writes the base's the same way, for the comparison.
+HANDOFF_TOP ?= $(eco_out)
+handoff_top_used = $(if $(filter $(eco_out),$(HANDOFF_TOP)),--used $(eco_out)/spare_use.csv)
+
 .PHONY: handoff
-handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
-	cp build/tabla_eq/final.gds $(handoff_dir)/tabla_eq.gds
-	cp build/tabla_eq/views/tabla_eq.lef build/tabla_eq/views/tabla_eq_*.lib $(handoff_dir)/
-	cp build/tabla_eq/views/tabla_eq.v build/tabla_eq/views/tabla_eq.spef $(handoff_dir)/
+handoff: $(if $(filter $(eco_out),$(HANDOFF_TOP)),eco-views,views-tabla_eq) $(HANDOFF_TOP)/final.gds $(handoff_dir)/pins.stamp
+	cp $(HANDOFF_TOP)/final.gds $(handoff_dir)/tabla_eq.gds
+	cp $(HANDOFF_TOP)/views/tabla_eq.lef $(HANDOFF_TOP)/views/tabla_eq_*.lib $(handoff_dir)/
+	cp $(HANDOFF_TOP)/views/tabla_eq.v $(HANDOFF_TOP)/views/tabla_eq.spef $(handoff_dir)/
 	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
 	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
-	$(foreach level,$(LEVELS),$(PYTHON) scripts/spare_list.py --def build/$(level)/final.def \
-	  --csv $(handoff_dir)/$(level)_spares.csv &&) true
+	$(PYTHON) scripts/spare_list.py --def build/eq_band/final.def --csv $(handoff_dir)/eq_band_spares.csv \
+	  --groups $(handoff_dir)/eq_band_spare_groups.csv
+	$(PYTHON) scripts/spare_list.py --def $(HANDOFF_TOP)/final.def --csv $(handoff_dir)/tabla_eq_spares.csv \
+	  --groups $(handoff_dir)/tabla_eq_spare_groups.csv $(handoff_top_used)
 	@ls $(handoff_dir)
 
 # Whole sign-off of every level from the sources, then the project's own
@@ -106,22 +125,23 @@ signoff_dir := build/signoff
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final-eq_band final-tabla_eq handoff
+	$(MAKE) final-eq_band final-tabla_eq eco-layout eco-synth $(eco_dir)/tabla_eq.json handoff
 	status=0; \
 	signoff run signoff/eq_band.toml -j 8 --release || status=1; \
 	signoff run signoff/eq_band.toml -j 8 --only power,ir,lvs -D workload=test=sustained \
 	  --out $(signoff_dir)/eq_band_sustained || status=1; \
-	signoff run signoff/tabla_eq.toml -j 8 --release || status=1; \
-	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
+	signoff run signoff/tabla_eq_eco.toml -j 8 --release || status=1; \
+	signoff run signoff/tabla_eq_eco.toml -j 8 --only power,ir -D workload=test=sustained \
 	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json \
-	  --out $(signoff_dir)/tabla_eq_sustained || status=1; \
+	  --out $(signoff_dir)/tabla_eq_eco_sustained || status=1; \
 	$(PYTHON) scripts/power_ratio.py \
 	  --band-virus $(signoff_dir)/eq_band/report.json \
 	  --band-sustained $(signoff_dir)/eq_band_sustained/report.json \
-	  --top-virus $(signoff_dir)/tabla_eq/report.json \
-	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json || status=1; \
-	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
-	  flat-timing clock-report-eq_band clock-report-tabla_eq spare-faults pictures since-1.0 since-1.1 handoff-since-1.1 || status=1; \
+	  --top-virus $(signoff_dir)/tabla_eq_eco/report.json \
+	  --top-sustained $(signoff_dir)/tabla_eq_eco_sustained/report.json || status=1; \
+	$(MAKE) -k equiv-final-eq_band eco-equiv scan-eq_band eco-scan eco-scan-fault eco-xprop eco-xprop-rtl \
+	  eco-flat-timing clock-report-eq_band eco-clock-arrivals spare-faults eco-spare-faults \
+	  pictures handoff-since-1.2 || status=1; \
 	exit $$status
 
 # The partition's cells added, removed and moved since release 1.0, by
@@ -195,11 +215,13 @@ maps_dir := build/maps
 ir_share_eq_band := 0.7
 ir_share_tabla_eq := 1.7
 
+# The top's runs are the ECO'd top's (signoff/tabla_eq_eco.toml).
 .PHONY: ir-maps pictures
 ir-maps:
 	mkdir -p $(maps_dir)
 	set -eo pipefail; for level in $(LEVELS); do for load in virus sustained; do \
-	  case $$load in virus) run=$$level;; *) run=$${level}_sustained;; esac; \
+	  case $$level in tabla_eq) base=tabla_eq_eco;; *) base=$$level;; esac; \
+	  case $$load in virus) run=$$base;; *) run=$${base}_sustained;; esac; \
 	  share=$$( [ $$level = eq_band ] && echo $(ir_share_eq_band) || echo $(ir_share_tabla_eq) ); \
 	  echo "ir_$${level}_$$load:"; \
 	  $(PYTHON) scripts/ir_map.py --vdd $(signoff_dir)/$$run/ir/VDD.voltage.csv \
@@ -214,4 +236,4 @@ build/eq_band/units.png: build/eq_band/final.def scripts/unit_picture.py scripts
 	cat build/eq_band/units.txt
 
 # the routed layout pictures and the IR maps, for doc/images
-pictures: build/eq_band/final.png build/tabla_eq/final.png build/eq_band/units.png ir-maps
+pictures: build/eq_band/final.png $(eco_out)/final.png build/eq_band/units.png $(eco_out)/west.png ir-maps

@@ -204,7 +204,8 @@ and ``reg_addr[7:0]`` is the register within it.
      - ``UNLOCK_THRESH``
      - RW
      - 0x00004000
-     - [31:0] window sum above which a locked band unlocks
+     - [31:0] window sum above which a locked band unlocks, on the second
+       live window in a row above it (release 1.3)
    * - 0x006
      - ``BIST_CTRL``
      - RW
@@ -300,7 +301,9 @@ Collisions
   is taken at the start of each trial, the constellation and quadrant at
   once.
 - A write to ``LOCK_THRESH`` or ``UNLOCK_THRESH`` counts from the next window
-  sum that arrives.
+  sum that arrives. A window already judged over the old unlock threshold
+  stays the first of two, so a band can unlock on the first window judged
+  against the new one.
 - The sequencer and the register port never write the same band register:
   the sequencer sends acquisition commands on their own message type, and
   the register port reaches only the registers above.

@@ -1090,11 +1090,164 @@ Wiring follows from what a metal fix has to cut and join:
   leaves them as they are, and each stage's report counts the spares and
   their ties.
 
-The T3 fix fits in the west block, where the lock unit is: six flops and
-about 24 gates for six bands, against 12 flops, 24 two-input gates, 12
-selection gates and 12 inverters in its six groups, each within 18 um of a
-register of the lock unit (r16). In the partition the band control's three groups
-and the grid give the same change inside the band, should it be made there.
+The T3 fix of release 1.3 is made this way in the top's west block (Second
+window in metal, below). In the partition the band control's three groups
+and the grid would give the same change inside the band, should it ever be
+made there.
+
+Second window in metal
+----------------------
+
+Release 1.3 changes the unlock rule (MSE and lock, above) as a metal-only
+ECO of release 1.2's routed top, so that the base layers already made stay
+as they are. The partition does not change. The RTL, model and bench of
+release 1.2 stay in ``rtl/``, ``model/`` and ``tb/``, so that make rebuilds
+the base. ``eco/second_window.patch`` holds the changes, and make applies it
+to a copy of the project (``build/eco/src``). The copy's synthesis is the
+reference for the ECO's equivalence. ``eco/second_window.tcl`` is the ECO,
+a script on the base's routed database, and ``signoff/tabla_eq_eco.toml``
+is its sign-off configuration, with the same limits.
+
+The base
+~~~~~~~~
+
+``eco/base.sha256`` holds the content hash of each level's routed layout
+and of the partition's views from the release run of 1.2 (r16). Make
+rebuilds both levels from these sources and stops before the ECO if any
+file differs (``make eco-base``). GDS files carry their creation date, so
+they are compared by ``scripts/gds_hash.py``, which hashes the records with
+the dates set to zero. A rebuild of 2a083e5 from an empty build folder gave
+the same DEFs, views and GDS contents as r16 (r17).
+
+The logic, sized from the 1.2 netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new rule needs one register a band, ``over[b]``, which holds whether the
+last live window of band ``b`` was over the unlock threshold while the band
+was locked. In the 1.2 netlist the unlock term is not one net: synthesis
+folded it into each ``locked[b]`` register's next-state cone. The cone
+reads ``sum_above`` (through its buffer) at exactly one gate a band, and
+nothing else in the cone of ``locked[b]`` depends on it, since in the RTL
+``sum_above`` reaches ``locked`` only through the unlock term. Feeding that
+one pin with ``sum_above & over[b]`` in place of ``sum_above`` therefore
+gives the new unlock term exactly, whatever the cone's structure. The
+register's next state needs the band's live-window strobe, which is already
+a net, the enable of the band's MSE clock gate (``mse_write[b] | !rst_n``,
+called ``E`` below):
+
+    ``over[b]`` next = ``E ? (rst_n & sum_above & !acquiring[b] & locked[b]) : over[b]``
+
+With ``rst_n`` low, ``E`` is high and the register clears, so the reset is a
+gate in front of ``D`` like every other register's. ``acquiring[b]`` is
+``running[b] | queued[b]`` of the sequencer, built from their registers'
+inverted outputs. Each band then takes these spares:
+
+.. list-table:: Spares of one band
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - ``SDFHx1``
+     - ``over[b]``
+   * - ``NAND2x1``
+     - ``acquiring[b]``, from ``running[b]`` and ``queued[b]`` inverted
+   * - ``NOR2x1``
+     - ``!acquiring[b] & locked[b]``
+   * - ``NAND2x1``
+     - the live window's value inverted, with ``rst_n & sum_above``
+   * - ``INVx2``
+     - ``E`` inverted
+   * - ``OAI22x1``
+     - load on ``E``, else hold (``!E`` or the value inverted, and ``E`` or
+       ``over[b]`` inverted)
+   * - ``INVx2``
+     - ``over[b]``
+   * - ``AOI22x1``
+     - ``sum_above & over[b]`` inverted into the unlock term's pin, its
+       other pair on the group's tie
+
+Two gates are shared: a ``NOR2x1`` of the inverted reset and inverted
+``sum_above`` gives ``rst_n & sum_above``, and a ``NOR2x1`` with both inputs
+on the inverted ``sum_above`` gives ``sum_above``. A tie-high as the
+inverter's constant was the first choice, but an unused tie-high has no
+connection at all in the base, and sign-off's ``frozen`` check counts a
+cell that gains its first connection as added. The fix takes 6 flops and
+44 gates. A band needs an ``OAI22x1`` and an ``AOI22x1``, and a group has one
+of each, so each band takes a group of its own. The west block has six
+groups, and the script assigns them by the least total distance from each
+band's sources (its ``locked`` register, its two sequencer registers, its
+clock gate and its unlock pin):
+
+.. list-table:: Groups of the fix (r19)
+   :header-rows: 1
+
+   * - Band
+     - Group
+     - Distance
+   * - 0
+     - ``spare_bist_0``
+     - 9.0 um
+   * - 1
+     - ``spare_tap_0``
+     - 8.9 um
+   * - 2
+     - ``spare_lock_0`` (and the reset term)
+     - 16.0 um
+   * - 3
+     - ``spare_reg_port_0``
+     - 42.8 um
+   * - 4
+     - ``spare_lock_1`` (and the ``sum_above`` inverter)
+     - 10.3 um
+   * - 5
+     - ``spare_sequencer_0``
+     - 7.0 um
+
+Band 3 is the one beyond the plan's 35 um reach, since the register port's
+group is the sixth. Its paths have over 300 ps of setup slack at SS (r19),
+so the 60 um of wire costs nothing that matters. Every group keeps a flop,
+its ``BUFx4`` and its ``XOR2x2``, and four keep a ``NOR2x1``, for a later
+fix or a hold repair.
+
+Scan
+~~~~
+
+Full scan holds: each new register joins a chain in metal. The script looks
+for a link between two registers that hang on the same clock leaf as the
+spare flop and takes the shortest, so that the two new links see the same
+clock as the one they replace and shift-mode hold at FF is that of any bare
+link on one leaf. ``SE`` comes from the enable net of the register after
+it. The spare flop has only ``QN``, like every scan flop here, so the chain
+gains one flop and one inversion, and the chain description that the ECO
+writes (``build/tabla_eq_eco/scan_chains.rpt``) raises that chain's length
+by one and lists the spare between its two registers. Chains 0, 3 and 5
+take one flop each and chain 1 takes three. The scan flush runs on the
+ECO's netlist and chain description, and fails, as it must, on a copy with
+one spare bypassed.
+
+Masks
+~~~~~
+
+Every spare pin is on M1 and is held by its group's tie through a ``V1``
+via, so cutting a pin changes V1 and M1 (a via counts on each layer it
+joins) and the M2 above it. The groups lie within 43 um of the pins they
+join and the west block's M2 and M3 have room for about 90 short nets, so
+the fix may change M1, V1, M2, V2 and M3. Every other mask, V3 to M9 and the
+base layers, is kept, and ``signoff/tabla_eq_eco.toml`` lists them in
+``frozen.layers``.
+
+The stock incremental router reroutes neighbours and clock trunks, so the
+changed nets are routed in a scratch session from the DEF
+(``eco/route_changed.tcl``) in which every other net is special and its
+wires are held as special wiring, with obstructions that keep the clock
+nets' wider spacing. A net of the base keeps its wiring: the via onto each
+pin that it lost goes, with whatever then led nowhere
+(``eco/splice_def.py cut``), and it gains a branch to each new pin, routed
+from a pin placed on its own M2 or M3 wire. One link of a scan chain whose
+lost pin's own shape joined two of its wires is routed again whole, within
+M3. The new nets are routed whole, and the router keeps to M2 and M3.
+``eco/splice_def.py splice`` then writes the branches and the new nets into
+the DEF and fails unless every changed net joins all its pins.
 
 Power grid and IR drop
 ----------------------

@@ -29,9 +29,7 @@ def main():
     for key in ("spec", "model"):
         if key in design:
             design[key] = moved(design[key])
-    if "flow" in design:
-        design["flow"]["config"] = moved(design["flow"]["config"])
-        design["flow"]["sdc"] = [moved(path) for path in design["flow"].get("sdc", [])]
+    # the flow's files are the project's own: the patch leaves them alone
     with open(args.out, "w") as target:
         json.dump(design, target, indent=2)
         target.write("\n")
