@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work, each
 reviewer working concrete cases through it. A second review of the plan
-followed (rows S1 to S5), and a third one covered release 1.1's change of
-the carrier loop's phase detector (rows T1 to T4). Every finding below was
+followed (rows S1 to S5), a third one covered release 1.1's change of
+the carrier loop's phase detector (rows T1 to T4), and a fourth one the plan
+of release 1.3, which fixes T3 as a metal-only ECO of the top (rows E1 to
+E14). Every finding below was
 fixed in the plan or, where the fix column says so, kept as a stated limit,
 and the last column names the test or run that covers it.
 
@@ -168,12 +170,15 @@ and the last column names the test or run that covers it.
        window in blind mode where release 1.0 sometimes stayed locked.
      - low
      - None in the loop gain: a faster pull-in detector failed larger
-       steps. Kept as a stated limit; the band returns to lock within the
-       4,096 cycles that the bench allows. Since release 1.2 the fix (a
-       band unlocks only on a second window over the threshold) fits the
-       spare groups by the lock unit in metal alone (``plan.rst``, Spare
-       cells).
-     - bench run ``pullin`` (10 and 20 degree steps)
+       steps. Release 1.3 unlocks a band only on the second live window in
+       a row over the threshold, made in metal with the west block's spares
+       (``plan.rst``, MSE and lock, Second window in metal). No sampled step
+       unlocks a band at the bench's thresholds. At the reset thresholds a
+       step in the last 80 or so symbols of a window still unlocks it in 4
+       of 3,072 cases (2,230 in release 1.2), which stays a stated limit.
+     - bench run ``t3step`` (48 steps of 10 to 12 degrees over a window's
+       offsets: fails on release 1.2's RTL, passes on 1.3's and on the
+       ECO'd netlist), ``model/unlock_margin.py``, ``runs/r18_t3_cases.rst``
    * - T4
      - The bench started every band at phase 0 at one SNR, so it could not
        see T1.
@@ -181,3 +186,110 @@ and the last column names the test or run that covers it.
      - The ``pullin`` run captures at 0, 40, -40, 30, 35 and -20 degrees;
        low SNR is covered in the model.
      - bench run ``pullin``
+   * - E1
+     - The plan put the change on main's RTL, so make would synthesize a new
+       top rather than rebuild the base.
+     - high
+     - ``rtl/``, ``model/``, ``tb/``, constraints and flow stay as 1.2's;
+       the change is ``eco/second_window.patch``, applied to a copy, whose
+       synthesis and design file are the ECO configuration's.
+     - ``make eco-base`` (r17), sign-off ``equiv`` and ``rtl`` on the ECO
+       configuration
+   * - E2
+     - A 12 degree step late in a window spreads its excess over two
+       windows, and the bench's changes all met one window offset.
+     - high
+     - The plan derives the excess at every offset from the model; the
+       ``t3step`` case spreads its steps over offsets 8 to 1,010.
+     - ``model/unlock_margin.py``, bench run ``t3step``
+   * - E3
+     - With two windows the stated recovery bound no longer held at the
+       worst offset, and at the lowest input rate a window lasts about
+       2,000 cycles.
+     - high
+     - The plan gives the bound before and after, at full and lowest rate:
+       decision-directed off within 3,072 + 22 and 6,144 + 22 cycles.
+     - bench run ``t3rise`` at both rates
+   * - E4
+     - The scan flush read the placement's netlist and chain report, so it
+       would never shift the stitched spares.
+     - high
+     - The ECO writes its netlist and chain description; the flush runs on
+       those and fails on a copy with one spare bypassed. The four-state
+       reset run takes the ECO'd netlist as well as the patched RTL.
+     - ``make eco-scan``, ``make eco-scan-fault``, ``make eco-xprop``,
+       ``make eco-xprop-rtl``
+   * - E5
+     - A new scan link between registers on different leaves, one behind a
+       clock gate, could miss shift-mode hold at FF by about 20 ps.
+     - high
+     - Each spare flop is stitched between two registers on its own clock
+       leaf, so every new link sees one clock.
+     - sign-off ``slack`` (shift mode, FF hold) on the ECO'd top, ECO's
+       chain description
+   * - E6
+     - ``clock_tree`` compares clock cells, places and sinks, not wires, and
+       the incremental router moves clock trunks.
+     - medium
+     - Every other net, clock nets included, is held as special wiring
+       while the fix routes; every register's clock arrival is compared
+       before and after at SS and FF.
+     - ``make eco-clock-arrivals`` (r19), sign-off ``frozen``
+   * - E7
+     - A via counts on every layer it joins, and every spare pin is on M1
+       under a V1 via.
+     - medium
+     - The fix may change M1, V1, M2, V2 and M3; ``frozen.layers`` keeps V0
+       and V3 to Pad.
+     - sign-off ``frozen`` (layers) on the ECO configuration
+   * - E8
+     - ``cells_added`` goes by instance name, and an unused tie-high has no
+       connection, so using one counts as an added cell.
+     - medium
+     - Used spares keep their names and their function is in the spare
+       list; the fix inverts with a NOR on one net instead of a tie-high.
+     - sign-off goals ``cells_added`` to ``cells_moved`` at 0 (r19)
+   * - E9
+     - The spare checks would flag every used spare, and a faulty-layout
+       case could pick a spare that the fix uses.
+     - medium
+     - The checks read the used spares from the ECO's list; the fault rule
+       stops if its spares are in it.
+     - ``make eco-spare-faults``, floorplan check on the ECO'd top
+   * - E10
+     - The register port's group is about 43 um from the lock unit's
+       registers, beyond the 35 um reach.
+     - low
+     - Sized per band from the netlist's cones and the groups in the west
+       block; band 3 takes that group, whose paths keep over 300 ps of
+       setup slack at SS.
+     - ``build/tabla_eq_eco/over_paths_SS.rpt`` (r19)
+   * - E11
+     - A real loss of lock is now seen one window later.
+     - low
+     - Stated in the plan with its bound; a loss-of-input message still
+       unlocks at once.
+     - bench run ``t3rise`` (loss of input unlocks within 2 cycles of the
+       message)
+   * - E12
+     - A window over the threshold followed by a band start or a new
+       acquisition could leave ``over`` set for the next lock.
+     - medium
+     - Any live window while the band is unlocked clears ``over``, and a
+       band locks only on a live window.
+     - bench run ``t3rise`` (one window over, then ``ACQ_START``: one
+       window over after relock does not unlock)
+   * - E13
+     - The new register has no reset pin.
+     - medium
+     - The reset is a gate in front of ``D``: the clock gate's enable
+       carries ``!rst_n``, which loads zero.
+     - bench run ``t3rise`` (reset after a window over), ``make
+       eco-xprop``, sign-off ``equiv`` (resets)
+   * - E14
+     - Scan shift and capture must reach the new registers.
+     - medium
+     - Stitched in the chains in metal; in capture mode ``D`` is the
+       function's.
+     - ``make eco-scan`` (shift), sign-off ``equiv`` (capture logic, with
+       ``scan_en`` low)

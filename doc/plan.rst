@@ -625,7 +625,8 @@ has a small region-based cost. Per valid symbol and rail,
 32.8), summed over both rails into a 32-bit saturating accumulator.
 
 Decision-directed mode is switched by the top: on when a band's MSE falls
-below the lock threshold, off when it rises above the unlock threshold.
+below the lock threshold, off when it has risen above the unlock threshold
+(MSE and lock, below).
 
 MSE windows and loss of input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -638,6 +639,106 @@ separate counter counts windows of 1,024 cycles from ``RESUME`` on, so a
 window never spans acquisition. One with fewer than 512 valid symbols sends
 a loss-of-input message, which forces the
 band out of lock and sets its loss-of-input status.
+
+MSE and lock
+~~~~~~~~~~~~
+
+The top's lock unit (``eq_lock``) keeps each band's last live window sum as
+its MSE, and its lock state. An unlocked band that is not acquiring locks on
+a live window below ``LOCK_THRESH``. Since release 1.3 a locked band
+unlocks on the second live window in a row above ``UNLOCK_THRESH``. A
+register a band (``over``) holds whether the band's last live window was
+above the threshold while the band was locked and not acquiring. It loads
+on every live window of its band and holds otherwise, so it is cleared by
+reset, by a live window at or under the threshold, by the window that
+unlocks the band, and by any live window while the band is unlocked or
+acquiring. The window that locks a band therefore always clears it. A band
+start and a new acquisition unlock the band at once, as before, and the
+next live window clears ``over``, so a window over the threshold before a
+start never counts after it. A loss-of-input message still unlocks the band
+at once. The lock state drives the decision-directed commands as before.
+
+The rule is there for review row T3: a 64-QAM carrier step of 10 to 12
+degrees, just past the tracking detector's range, raised one window over
+the threshold and sent the band into blind mode for a window. We measured
+the excess in the reference model (``model/unlock_margin.py``, 8 seeds,
+every 16th symbol of a window for each step, 3,072 cases a setting) with
+the band held in decision-directed mode, against the same symbols without
+the step. A step lifts the window in which it falls by up to 53,900, and
+nearly all of it lands within about 80 symbols of the step, so only a step
+in the last 80 or so symbols of a window (offsets 930 to 1,008) spreads it
+over two windows. There the second window takes up to 28,000 and both
+windows at least 15,900 in the worst case.
+
+.. list-table:: Unlocks on 10 to 12 degree steps, by rule (3,072 cases each)
+   :header-rows: 1
+
+   * - Source and thresholds
+     - Normal window sum
+     - Margin to unlock
+     - Worst excess over margin
+     - Release 1.2 unlocks
+     - Release 1.3 unlocks
+   * - bench source (about 32 dB), ``LOCK_THRESH`` 0x4000,
+       ``UNLOCK_THRESH`` 0x8000 (bench runs ``pullin``, ``t3step``)
+     - 8,129 mean, 8,522 max
+     - 24,639
+     - 2.19
+     - 680
+     - 0
+   * - about 36 dB, reset thresholds (0x2000, 0x4000)
+     - 3,041 mean
+     - 13,343
+     - 3.93
+     - 2,230
+     - 4
+
+At the bench's thresholds no sampled step puts both windows over. At the
+reset thresholds a step late in a window can: 4 of the 3,072 cases unlock
+in release 1.3, against 2,230 in release 1.2. That is a stated limit (review
+row T3). The bench's own source does not hold lock at the reset thresholds
+at all, since its window sum is close to ``LOCK_THRESH``.
+
+A real loss of lock is now seen one window later. The worst case is a
+sustained rise that starts just after a window begins: the first window
+over ends about one window later, the second one a window after that, and
+the command leaves 22 cycles after the window's last symbol. At the lowest
+input rate that sends no loss message (512 valid symbols in every 1,024
+cycles) a window lasts 2,048 cycles.
+
+.. list-table:: Worst delay of decision-directed off after a sustained rise, and on after it ends (cycles)
+   :header-rows: 1
+
+   * - Rule
+     - Input rate
+     - Bound for off
+     - Off, worst seen
+     - On after the rise, worst seen
+   * - release 1.2
+     - full
+     - 2,048 + 22
+     - 1,333
+     - 1,990
+   * - release 1.2
+     - lowest
+     - 4,096 + 22
+     - 2,869
+     - 4,038
+   * - release 1.3
+     - full
+     - 3,072 + 22
+     - 2,357
+     - 1,990
+   * - release 1.3
+     - lowest
+     - 6,144 + 22
+     - 4,917
+     - 4,038
+
+Relock is unchanged: after the rise ends, the first live window under
+``LOCK_THRESH`` locks the band again, at most two windows and 22 cycles
+later. The bench's ``t3rise`` case checks both bounds, at full rate and at
+the lowest rate.
 
 The top level
 -------------

@@ -205,8 +205,16 @@ proc anchor_on {net x y} {
         set px [expr {([$box xMin] + [$box xMax]) / 2}]
         set py [expr {max([$box yMin] + $margin, min([$box yMax] - $margin, round($y)))}]
       }
-      # a point near one of the net's vias counts as farther off
+      # a point near one of the net's vias or the new pins' cells counts
+      # as farther off
       set d [expr {abs($px - $x) + abs($py - $y)}]
+      foreach cell $::new_cells {
+        lassign $cell c1 d1 c2 d2
+        if {$px > $c1 - $::micron && $px < $c2 + $::micron && $py > $d1 - $::micron && $py < $d2 + $::micron} {
+          set d [expr {$d + 1000000}]
+          break
+        }
+      }
       foreach point $via_points {
         if {abs([lindex $point 0] - $px) + abs([lindex $point 1] - $py) < 6 * $width} {
           set d [expr {$d + 1000000}]
@@ -224,7 +232,7 @@ proc anchor_on {net x y} {
           set pin [list [$box xMin] [expr {$py - $half}] [$box xMax] [expr {$py + $half}]]
           set hole [list [$box xMin] [expr {$py - $gap}] [$box xMax] [expr {$py + $gap}]]
         }
-        set best [list $layer $pin $hole [expr {fmod($d, 1000000)}]]
+        set best [list $layer $pin $hole [expr {fmod($d, 1000000.0)}]]
       }
     }
   }
@@ -247,6 +255,10 @@ dict for {name pins} $branch {
     set x [expr {$x + $px / [llength $new_pins]}]
     set y [expr {$y + $py / [llength $new_pins]}]
   }
+  set ::new_cells [lmap iterm $new_pins {
+    set box [[$iterm getInst] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
   set anchor [anchor_on $net $x $y]
   if {$anchor eq ""} {
     error "branch net $name has no straight M2 or M3 wire to start from"
@@ -304,7 +316,7 @@ foreach entry [lrange [split [string map [list "violation type:" \x01] [read $re
       lassign [lmap value [dict get $anchor_boxes $name] {expr {$value / double($micron)}}] a1 b1 a2 b2
       if {$x1 <= $a2 + 0.1 && $x2 >= $a1 - 0.1 && $y1 <= $b2 + 0.1 && $y2 >= $b1 - 0.1} { set near 1 }
     }
-    if {$near} {
+    if {$near && [llength $hosts] == [llength $mine] && $cells == 0} {
       puts "marker at a branch's start: [string map {\n { } \t {}} [string trim $entry]]"
       continue
     }

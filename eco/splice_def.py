@@ -180,21 +180,45 @@ def connected(elements, pins, vias):
     return len(pin_roots) <= 1
 
 
-def prune(elements, pins, vias):
-    """Drop wiring that ends nowhere: an element that meets at most one
-    other and no pin goes, again and again."""
+def prune(elements, pins, vias, top_metal):
+    """Drop wiring that now leads nowhere, from its open end back: an
+    element that meets no pin and at most one other element goes, again and
+    again. Patches follow the wire they sit on. Nothing above the fix's top
+    metal goes, nor anything that meets it, so a dead end under a kept via
+    keeps its base length."""
+    def level(layer):
+        return int(layer[1:])
+
     removed = []
     while True:
         boxes = [[box for shape in parse_element(element, vias) for box in shape_box(shape)] for element in elements]
+        patch = [parse_element(element, vias)[0][0] == "patch" for element in elements]
+        kept = [any(level(layer) > top_metal for layer, _ in own) for own in boxes]
         pin_boxes = [box for pin in pins for box in pin]
         dead = None
         for index, own in enumerate(boxes):
-            if any(meets(own, [pin]) for pin in pin_boxes):
+            if patch[index] or kept[index] or any(meets(own, [pin]) for pin in pin_boxes):
                 continue
-            neighbours = sum(1 for other, theirs in enumerate(boxes) if other != index and meets(own, theirs))
-            if neighbours <= 1:
+            others = [other for other, theirs in enumerate(boxes)
+                      if other != index and not patch[other] and meets(own, theirs)]
+            if any(kept[other] for other in others):
+                continue
+            if len(others) <= 1:
                 dead = index
                 break
+        if dead is None:
+            # A patch sits at a point of a wire or via on its layer (the
+            # point it is written from), and goes when nothing is left there.
+            for index, element in enumerate(elements):
+                if not patch[index]:
+                    continue
+                layer = element.split()[0]
+                point = [int(value) for value in POINT.search(element).groups()]
+                anchor = [(layer, (point[0], point[1], point[0], point[1]))]
+                if not any(meets(anchor, theirs) for other, theirs in enumerate(boxes)
+                           if other != index and not patch[other]):
+                    dead = index
+                    break
         if dead is None:
             return elements, removed
         removed.append(elements[dead])
@@ -275,11 +299,21 @@ def cut(args, vias):
     replaced = {}
     changes = 0
     whole = []
-    for net, losses in sorted(request["lose"].items()):
+    for net in sorted(set(request["lose"]) | set(request["gain"])):
+        losses = request["lose"].get(net, [])
         if net not in blocks:
             fail(f"net {net} is not in {args.connected}")
         first, last = blocks[net]
         header, elements, tail = split_block(lines[first:last])
+        # A base net wired in the fix's metals alone is routed again whole.
+        top = max([int(layer[1:]) for element in elements for shape in parse_element(element, vias)
+                   for layer, _ in shape_box(shape)] or [0])
+        if top <= args.top_metal:
+            print(f"cut {net}: all {len(elements)} wiring elements, within M{top}, to be routed again whole")
+            changes += len(elements)
+            whole.append(net)
+            replaced[first] = (last, join_block(header, [], tail))
+            continue
         boxes = [(layer, box) for _, layer, box in losses if layer.startswith("M")]
         kept = []
         for element in elements:
@@ -300,7 +334,7 @@ def cut(args, vias):
                 fail(f"{net}: a lost pin meets a wire that ends in a via: {element}")
         gained = {pin for pin in request["gain"].get(net, [])}
         remaining = pin_shapes(request["pin"].get(net, []), gained)
-        kept, pruned = prune(kept, remaining, vias)
+        kept, pruned = prune(kept, remaining, vias, args.top_metal)
         for element in pruned:
             print(f"cut {net}: {element} -> gone, its branch led only to a lost pin")
         changes += len(pruned)
@@ -355,8 +389,9 @@ def splice(args, vias):
             fail(f"net {net} does not join all its pins after routing")
         replaced[first] = (last, join_block(header, wiring, tail))
     write(base, replaced, args.out)
+    branches = set(request["gain"]) - request["reroute"]
     print(f"spliced {len(request['new'])} new nets, {len(request['reroute'])} base nets routed again "
-          f"and branches of {len(request['gain'])} base nets")
+          f"and branches of {len(branches)} base nets")
 
 
 def write(lines, replaced, path):
