@@ -194,13 +194,43 @@ level, one row a cell:
      - ``FIXED``, and the lower-left corner in the level's own coordinates
        (add the partition's place for a band's spares)
 
-Every input of a spare is on its group's tie net (``spare_REGION_N_tie``)
-and every output is open. Spare flops are clocked by ``clk`` from their
+Every input of an unused spare is on its group's tie net
+(``spare_REGION_N_tie``) and every output is open. Spare flops are clocked by ``clk`` from their
 nearest ungated leaf, hold zero, and are in no scan chain. Spare cells are
 not function logic: equivalence, the bench and the timing views are those of
 the design, and the spares' leakage is in the power figures. A metal-only
 fix keeps every cell where it is, and a later release holds it to the base
 layers with sign-off's ``frozen`` check.
+
+Release 1.3: the top changed in metal
+-------------------------------------
+
+Release 1.3 changes the lock rule of the top (a band unlocks on the second
+live window in a row over ``UNLOCK_THRESH``) with 50 of the top's spare
+cells, in metal alone (``plan.rst``, Second window in metal). No cell was
+added, removed, moved or resized, and the partition is the same: its GDS,
+LEF, netlist, parasitics and timing views are the files of release 1.2, by
+hash. At the top only M1, V1, M2, V2 and M3 change, and every other mask of
+release 1.2 stays, which sign-off's ``frozen`` check holds to the rebuilt
+1.2 top. The clock tree is release 1.2's: no register's clock arrival moved
+by more than 0.3 ps at SS or FF.
+
+For the chip this means:
+
+- The top's GDS, netlist, parasitics and Liberty views are new; its LEF,
+  the three pin orders and the SDC files are 1.2's (``make
+  handoff-since-1.2`` compares every file by hash).
+- Scan chains 0, 3 and 5 are one flop longer and chain 1 three flops
+  longer. Every scan flop inverts, the six new ones too, so a chain's
+  inversion count is still its length. The test program takes the lengths
+  from the ECO's chain description (``build/tabla_eq_eco/scan_chains.rpt``).
+- ``tabla_eq_spares.csv`` has two more columns: ``used_as``, what a used
+  spare now does (``spare_bist_0_flop0`` is ``over`` of band 0, for
+  example), and ``scan``, the link a used flop was stitched into.
+  ``tabla_eq_spare_groups.csv`` gives the spares left in each group, by
+  kind: every west-block group keeps a flop, its ``BUFx4`` and its
+  ``XOR2x2``, and the channel groups are untouched. The partition's lists
+  are as in 1.2.
 
 BIST and TAP
 ------------
@@ -243,8 +273,11 @@ Known limits
   at a false gain and never lock (2 and 9 of 48 model cases at 35 and 40
   degrees). Up to 30 degrees every model case locked, and at 16-QAM up to
   44 degrees.
-- A 64-QAM step of 10 to 12 degrees can unlock the band for one MSE window
-  before it relocks.
+- Since release 1.3 a 64-QAM step of 10 to 12 degrees no longer unlocks a
+  band at the bench's thresholds (0x4000, 0x8000). At the reset thresholds
+  a step in the last 80 or so symbols of a window still can (4 of 3,072
+  model cases), and a real loss of lock is seen one window later than in
+  1.2 (``plan.rst``, MSE and lock).
 - The scan flush runs in zero delay; the lockup latches' polarity is
   covered by shift-mode hold timing.
 - Six mutants of the RTL survive that change nothing at a port or a
