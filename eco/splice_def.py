@@ -206,6 +206,14 @@ def prune(elements, pins, vias, top_metal):
             if len(others) <= 1:
                 dead = index
                 break
+            # a via with nothing on one of its metals joins nothing
+            shapes = parse_element(elements[index], vias)
+            if len(shapes) == 1 and shapes[0][0] == "via":
+                sides = [[box for box in own if box[0] == metal] for metal in shapes[0][1]]
+                if any(not any(meets(side, boxes[other]) for other in others)
+                       and not any(meets(side, [pin]) for pin in pin_boxes) for side in sides):
+                    dead = index
+                    break
         if dead is None:
             # A patch sits at a point of a wire or via on its layer (the
             # point it is written from), and goes when nothing is left there.
