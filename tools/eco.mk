@@ -218,3 +218,19 @@ handoff-since-1.2: $(eco_dir)/base.pass
 	done > build/handoff_since_1.2.txt; \
 	cat build/handoff_since_1.2.txt; \
 	exit $$status
+
+# The T3 cases on release 1.2's lock unit: the patched bench with the base's
+# rtl/eq_lock.sv must fail both, on their own lines.
+eco_old_rtl := $(eco_dir)/src_1.2
+
+.PHONY: eco-t3-on-1.2
+eco-t3-on-1.2: $(eco_src)/patch.stamp
+	rm -rf $(eco_old_rtl)
+	mkdir -p $(eco_old_rtl)
+	cd $(eco_src) && tar --exclude=./build -cf - . | tar -xf - -C $(abspath $(eco_old_rtl))
+	cp rtl/eq_lock.sv $(eco_old_rtl)/rtl/eq_lock.sv
+	@status=0; for run in t3step t3rise; do \
+	  if $(MAKE) -s -C $(eco_old_rtl) -f tb/bench.mk run RUN=+test=$$run BENCH_DIR=bench_1.2 > $(eco_old_rtl)/$$run.out 2>&1; then \
+	    echo "eco-t3-on-1.2: $$run passed on release 1.2's lock unit"; status=1; \
+	  else grep -h '^FAIL' $(eco_old_rtl)/$$run.out; fi; \
+	done; exit $$status
