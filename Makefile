@@ -141,7 +141,7 @@ signoff:
 	  --top-sustained $(signoff_dir)/tabla_eq_eco_sustained/report.json || status=1; \
 	$(MAKE) -k equiv-final-eq_band eco-equiv scan-eq_band eco-scan eco-scan-fault eco-xprop eco-xprop-rtl \
 	  eco-flat-timing clock-report-eq_band eco-clock-arrivals spare-faults eco-spare-faults \
-	  pictures handoff-since-1.2 || status=1; \
+	  eco-t3-on-1.2 pictures handoff-since-1.2 || status=1; \
 	exit $$status
 
 # The partition's cells added, removed and moved since release 1.0, by
