@@ -269,8 +269,9 @@ and the last column names the test or run that covers it.
      - low
      - Stated in the plan with its bound; a loss-of-input message still
        unlocks at once.
-     - bench run ``t3rise`` (loss of input unlocks within 2 cycles of the
-       message)
+     - bench run ``t3rise`` (decision-directed off after a loss of input
+       within the 16 cycles allowed, to the bench's read resolution of
+       about 160 cycles)
    * - E12
      - A window over the threshold followed by a band start or a new
        acquisition could leave ``over`` set for the next lock.

@@ -738,7 +738,11 @@ cycles) a window lasts 2,048 cycles.
 Relock is unchanged: after the rise ends, the first live window under
 ``LOCK_THRESH`` locks the band again, at most two windows and 22 cycles
 later. The bench's ``t3rise`` case checks both bounds, at full rate and at
-the lowest rate.
+the lowest rate. It sees the design only at its ports, reading
+``LOCK_STATUS`` every 50 to 100 cycles, so it allows 64 cycles of latency and
+256 of read resolution on top: decision-directed off within 3,392 and 6,464
+cycles of the rise, and on within 2,368 and 4,416 of its end. The worst it
+saw was 2,343 and 4,378 for off.
 
 The top level
 -------------

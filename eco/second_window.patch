@@ -188,8 +188,8 @@
 +RISE_SYMBOLS = 4 * WINDOW
 +
 +# From a window's last symbol at the sample port to the command on the spine,
-+# band 5 being the slowest (bench run t3rise: 20 cycles to the lock unit, 2 more
-+# to the command).
++# band 5 being the slowest: 20 cycles to the lock unit and 2 more to the
++# command, as the RTL simulation showed.
 +LATENCY = 22
 +
 +# The lowest input rate that sends no loss message: 512 symbols, then 512 idle
@@ -447,7 +447,7 @@
 +    while (!watch_status_known) @(posedge clk);
 +  endtask
 +
-+  // whether a window can have closed after a read's acknowledge
++  // still open at a read's acknowledge
 +  function automatic bit still_open(int band, int window, longint ack);
 +    return windows_closed(band) <= window || watch_last_entry[band][window % WATCH_WINDOWS] >= ack;
 +  endfunction
