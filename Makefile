@@ -23,6 +23,8 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists in build/handoff"
 	@echo "make spare-faults   the spare checks on a layout with one spare removed and one input left open"
 	@echo "make since-1.1, handoff-since-1.1   cells and hand-off files against release 1.1"
+	@echo "make eco-base, eco-layout, eco-equiv, eco-scan, eco-t3-on-1.2, handoff-since-1.2   release 1.3's ECO"
+	@echo "make unlock-margin   T3's step excess and the unlock delays in the model"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -83,6 +85,12 @@ pull-in:
 
 pull-in-sweep:
 	$(PYTHON) model/pull_in.py --sweep --seeds 3 --workers 8
+
+# T3's step excess against the unlock margin at every offset, and the unlock
+# and relock delays of both rules, in the patched copy's model
+.PHONY: unlock-margin
+unlock-margin: $(eco_src)/patch.stamp
+	cd $(eco_src) && $(PYTHON) model/unlock_margin.py --seeds 8 --spacing 16 --workers 6
 
 # Hand-off views of the block for chip integration
 HANDOFF_DIR ?= build/handoff

@@ -661,7 +661,7 @@ at once. The lock state drives the decision-directed commands as before.
 The rule is there for review row T3: a 64-QAM carrier step of 10 to 12
 degrees, just past the tracking detector's range, raised one window over
 the threshold and sent the band into blind mode for a window. We measured
-the excess in the reference model (``model/unlock_margin.py``, 8 seeds,
+the excess in the reference model (``model/unlock_margin.py`` in the ECO's patch, ``make unlock-margin``, 8 seeds,
 every 16th symbol of a window for each step, 3,072 cases a setting) with
 the band held in decision-directed mode, against the same symbols without
 the step. A step lifts the window in which it falls by up to 53,900, and
