@@ -30,3 +30,19 @@ tabla_eq,setup_slack_ns,0.032178
 tabla_eq,synth_cells,6028
 tabla_eq,timed_endpoints,14229
 tabla_eq,wire_length_um,113056
+tabla_eq_eco,bench_lane_gbps,48.6
+tabla_eq_eco,bench_power_from_ns,7941.31
+tabla_eq_eco,bench_power_to_ns,10038
+tabla_eq_eco,cell_area_um2,1460.78
+tabla_eq_eco,core_area_um2,85018.5
+tabla_eq_eco,die_area_um2,85901.2
+tabla_eq_eco,excepted_endpoints,876
+tabla_eq_eco,exceptions,18
+tabla_eq_eco,hold_slack_ns,0.010622
+tabla_eq_eco,max_delays_ns,19.7407
+tabla_eq_eco,period_ns,0.7407
+tabla_eq_eco,power_mw,290.906
+tabla_eq_eco,setup_slack_ns,0.032178
+tabla_eq_eco,synth_cells,6055
+tabla_eq_eco,timed_endpoints,14265
+tabla_eq_eco,wire_length_um,113824
