@@ -95,23 +95,28 @@ unlock-margin: $(eco_src)/patch.stamp
 # Hand-off views of the block for chip integration
 HANDOFF_DIR ?= build/handoff
 handoff_dir := $(HANDOFF_DIR)
-
-$(handoff_dir)/pins.stamp: $(HANDOFF_TOP)/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
-	mkdir -p $(handoff_dir)
-	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=$(HANDOFF_TOP)/final.def PIN_DIR=$(handoff_dir) \
-	  $(OPENROAD) -no_splash -threads 1 -exit scripts/pin_order.tcl > $(handoff_dir)/pins.log 2>&1 \
-	  || { tail -n 20 $(handoff_dir)/pins.log; exit 1; }
-	touch $@
-
 # Since release 1.3 the top handed off is the ECO's (HANDOFF_TOP); make
 # handoff-since-1.2 writes the base's the same way, for the comparison.
 HANDOFF_TOP ?= $(eco_out)
 handoff_top_used = $(if $(filter $(eco_out),$(HANDOFF_TOP)),--used $(eco_out)/spare_use.csv)
 
+
+# The ECO keeps the top's abstract: its outline, ports, pins and pin order
+# are the base's, as sign-off's frozen check holds, and the layers that it
+# routes were already occupied. The pin orders and the LEF therefore come
+# from the base's routed top; a LEF written from the ECO's database, which
+# is read from its DEF, lists the two supply pins in another order.
+$(handoff_dir)/pins.stamp: build/tabla_eq/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
+	mkdir -p $(handoff_dir)
+	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=build/tabla_eq/final.def PIN_DIR=$(handoff_dir) \
+	  $(OPENROAD) -no_splash -threads 1 -exit scripts/pin_order.tcl > $(handoff_dir)/pins.log 2>&1 \
+	  || { tail -n 20 $(handoff_dir)/pins.log; exit 1; }
+	touch $@
+
 .PHONY: handoff
-handoff: $(if $(filter $(eco_out),$(HANDOFF_TOP)),eco-views,views-tabla_eq) $(HANDOFF_TOP)/final.gds $(handoff_dir)/pins.stamp
+handoff: views-tabla_eq $(if $(filter $(eco_out),$(HANDOFF_TOP)),eco-views) $(HANDOFF_TOP)/final.gds $(handoff_dir)/pins.stamp
 	cp $(HANDOFF_TOP)/final.gds $(handoff_dir)/tabla_eq.gds
-	cp $(HANDOFF_TOP)/views/tabla_eq.lef $(HANDOFF_TOP)/views/tabla_eq_*.lib $(handoff_dir)/
+	cp build/tabla_eq/views/tabla_eq.lef $(HANDOFF_TOP)/views/tabla_eq_*.lib $(handoff_dir)/
 	cp $(HANDOFF_TOP)/views/tabla_eq.v $(HANDOFF_TOP)/views/tabla_eq.spef $(handoff_dir)/
 	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
 	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
