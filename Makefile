@@ -25,6 +25,7 @@ help:
 	@echo "make since-1.1, handoff-since-1.1   cells and hand-off files against release 1.1"
 	@echo "make eco-base, eco-layout, eco-equiv, eco-scan, eco-t3-on-1.2, handoff-since-1.2   release 1.3's ECO"
 	@echo "make unlock-margin   T3's step excess and the unlock delays in the model"
+	@echo "make since-1.2   the ECO'd top against release 1.2 (after make signoff)"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -220,6 +221,23 @@ handoff-since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
 	done > build/handoff_since_1.1.txt; \
 	cat build/handoff_since_1.1.txt; \
 	exit $$status
+
+# The ECO'd top against release 1.2, by make: the base top's slack, drop and
+# power from sign-off runs of the rebuilt 1.2 top (held to r16 by its
+# hashes), against the ECO's runs of make signoff, with sign-off's frozen
+# figures, the SLVT share, every register's clock arrival and the spares left.
+.PHONY: since-1.2
+since-1.2: $(eco_dir)/base.pass build/tabla_eq/vt_mix_final.rpt $(eco_out)/vt_mix_final.rpt eco-clock-arrivals
+	signoff run signoff/tabla_eq.toml -j 8 --only slack,power,ir --out $(signoff_dir)/tabla_eq_base
+	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
+	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json --out $(signoff_dir)/tabla_eq_base_sustained
+	set -o pipefail; $(PYTHON) scripts/since_release.py \
+	  --before $(signoff_dir)/tabla_eq_base/report.json --after $(signoff_dir)/tabla_eq_eco/report.json \
+	  --before-sustained $(signoff_dir)/tabla_eq_base_sustained/report.json \
+	  --after-sustained $(signoff_dir)/tabla_eq_eco_sustained/report.json \
+	  --before-vt build/tabla_eq/vt_mix_final.rpt --after-vt $(eco_out)/vt_mix_final.rpt \
+	  --clocks $(eco_out)/checks/clock/compare.txt --groups $(handoff_dir)/tabla_eq_spare_groups.csv \
+	  --used $(eco_out)/spare_use.csv | tee build/since_1.2.md
 
 # IR maps of each level under the virus and the sustained workload, drawn from
 # the pin voltages of the sign-off runs above; the colour scale runs from 0 to
