@@ -10,55 +10,68 @@ the top level, `tabla_eq`, which holds the register port, the acquisition
 sequencer, MSE and lock status, memory BIST, the TAP and the spine along the
 channel.
 
-![Routed top level: west block, six partitions, channel (r16)](doc/images/tabla_eq.png)
+![Routed top level after release 1.3's metal ECO: west block, six partitions, channel (r21)](doc/images/tabla_eq.png)
 
-![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r16)](doc/images/eq_band.png)
+![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r21)](doc/images/eq_band.png)
 
-**Release 1.2 is commit 2a083e5.** `make signoff` on a clean checkout of
-that commit, from an empty build folder, gave SIGNOFF PASS at both levels
-with sign-off's release bars (every check, nothing open), both `frozen`
-checks passing (the partition against release 1.0's abstract, the top
-against release 1.1's), and every own check passed, the spare checks and
-their faulty layouts among them (r16, `runs/r16_release.rst`). Nothing
-stands in `signoff/pending`. Later commits change records and documents
-only. `doc/releases.rst` lists the releases (1.0 is commit 2c3540d, 1.1 is
-ce0b403), `doc/plan.rst` is the specification, `doc/integration.rst` is for
-chip integration.
+**Release 1.3 is commit a077d63.** It fixes review row T3 (a 64-QAM step
+of 10 to 12 degrees could unlock a band for a window) as a metal-only ECO
+of release 1.2's routed top: a band now unlocks only on the second live MSE
+window in a row over the unlock threshold, built from 50 spare cells of the
+west block and routed in M1 to M3, with every other mask, every cell and
+the clock tree of release 1.2 kept. The partition is unchanged, file for
+file. `make signoff` on a clean checkout of that commit, from an empty
+build folder, gave SIGNOFF PASS at both levels with sign-off's release bars
+(the top through the ECO's configuration, `signoff/tabla_eq_eco.toml`),
+the ECO's `frozen` check passing with `base_layers` and the held layers,
+and every own check passed (r21, `runs/r21_release.rst`). Nothing stands
+in `signoff/pending`. Later commits add `make since-1.2`, which changes no
+build input, and change records and documents. `doc/releases.rst` lists
+the releases (1.0 is 2c3540d, 1.1 ce0b403, 1.2 2a083e5), `doc/plan.rst` is
+the specification, `doc/integration.rst` is for chip integration.
+
+![West block after the ECO: used spare flops red, used spare gates orange, unused spares dark grey, the ECO's M2 wires blue and M3 wires green (r21)](doc/images/tabla_eq_west.png)
 
 RTL freeze: commit 935836c. Since the freeze, f21f0cc and ebaf349 qualify
 the band's assertions to count only after a reset that has held for 16
 cycles, because the top's gate-level runs start every flop from random
 values and a band's reset comes down the spine; the netlists did not
 change. Release 1.1 changes the carrier loop's phase detector (01ed09b),
-because the bench's new `pullin` run failed on release 1.0's RTL: 16-QAM
-bands lost lock or slipped a quarter turn after steps of 20 degrees and
-more, 64-QAM bands slipped at 40 degrees, and bands captured at 30 to 40
-degrees never locked (`runs/r13_pull_in_miss.rst`). Release 1.2 changes no
-RTL. It adds spare cell groups at both levels, so that a fix found after
-the base layers are made can be made in metal alone (`doc/plan.rst`, Spare
-cells; `runs/r15_spares.rst`).
+because the bench's new `pullin` run failed on release 1.0's RTL
+(`runs/r13_pull_in_miss.rst`). Release 1.2 adds spare cell groups at both
+levels (`runs/r15_spares.rst`). Release 1.3 keeps `rtl/`, `model/` and
+`tb/` as 1.2's, so that make rebuilds the base, and holds its change as
+`eco/second_window.patch`, which make applies to a copy of the project
+(`doc/plan.rst`, MSE and lock, Second window in metal). Make stops before
+the ECO unless the rebuilt base hashes as r16's (`make eco-base`, r17).
 
 ## Targets and results
 
-Every figure comes from r16: `make signoff` from an empty build folder on a
-clean checkout of commit 2a083e5 (`runs/r16_release.rst`). The last column
-names the report or check within that run.
+Every figure comes from r21: `make signoff` from an empty build folder on a
+clean checkout of commit a077d63 (`runs/r21_release.rst`), with the
+comparison with release 1.2 by `make since-1.2` at the same commit. The top
+is the ECO'd top. The last column names the report or check within that
+run.
 
-| Target | Limit | Result | Source in r16 |
+| Target | Limit | Result | Source in r21 |
 |---|---|---|---|
 | setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0 | band +28.3 ps, top +32.2 ps | `slack` |
 | hold slack, every mode, FF and SS | >= 0 | band +8.6 ps, top +10.6 ps | `slack` |
-| flat timing across the hierarchy | >= 0 | setup +22.1 ps, hold +9.0 ps | `make flat-timing` |
+| flat timing across the hierarchy | >= 0 | setup +22.1 ps, hold +9.0 ps | `make eco-flat-timing` |
 | lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | `bench`, run `sustained` |
 | adaptation loop latency | <= 15 cycles | 14 | `bench`, RTL assertion |
 | carrier loop latency | <= 11 cycles | 9 | `bench`, RTL assertion |
 | tap accumulate with saturation | one cycle | one cycle | `bench`, RTL assertion |
-| carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | every band back in lock within 4,096 cycles after steps of +-10 to +-30 degrees and offsets of +-0.001 turn per symbol | `bench`, run `lockreplay,pullin` |
+| carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | every band back in lock within 4,096 cycles after steps of +-10 to +-30 degrees and offsets of +-0.001 turn per symbol | `bench`, run `lockreplay,pullin,t3step` |
 | carrier pull-in, +-40 degrees if the design allows | (goal) | not held: slips a quarter turn in a few sequences at either order | `doc/plan.rst`, Phase detector and pull-in |
+| T3: 64-QAM steps of 10 to 12 degrees over a window's offsets | no band leaves decision-directed mode | none of 48 steps; release 1.2's lock unit fails the same case (4 of 48) | `bench`, `gatesim`, `make eco-t3-on-1.2` |
+| unlock after a sustained rise, relock after it | within 3,072 + 22 and 6,144 + 22 cycles (full, lowest rate); relock within 2 windows | worst 2,343 and 4,378 cycles, read every 50 to 100 cycles | `bench`, run `quadrant,windows,t3rise` |
+| metal-only ECO of the top | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline kept; only M1 to M3 and V1, V2 change | 0, 0, 0, 0; every kept item and V0, V3 to Pad unchanged; 92 nets rerouted | `frozen` and `goals`, ECO configuration |
+| clock arrivals, every register, SS and FF | unchanged | largest change 0.30 ps | `make eco-clock-arrivals` |
+| partition unchanged | GDS, LEF, netlist, parasitics, timing views as 1.2's | the same, by hash | `make eco-base` |
 | partition abstract of release 1.0 | ports, pins, pin order, outline unchanged | 0 changes | `frozen`, partition |
-| top abstract of release 1.1 | ports, pins, pin order, outline unchanged | 0 changes | `frozen`, top |
-| spare groups as planned, routed layouts | every type in every region, inputs tied, outputs open | 41 groups (574 cells) in the partition, 18 (252) at the top; farthest logic cell 19.5 um and 31.6 um from a group | floorplan check; fails on both faulty layouts (`make spare-faults`) |
-| LEF, pin orders, SDC against release 1.1 | unchanged | the same files | `make handoff-since-1.1` |
+| spare groups as planned, routed layouts | every type in every region, unused inputs tied, outputs open | 41 groups in the partition, 18 at the top, 50 top spares used by the fix (read from its list) | floorplan check; fails on both faulty layouts at both levels (`make spare-faults`, `make eco-spare-faults`) |
+| LEF, pin orders, SDC against release 1.2 | unchanged | the same files | `make handoff-since-1.2` |
 | static IR drop, partition, virus power | <= 0.7% | 0.499% VDD, 0.522% VSS | `ir`, partition |
 | static IR drop, top, virus power | <= 1.7% | 0.600% VDD, 0.679% VSS, at clock buffers in the channel | `ir`, top |
 | partition and top together at 1.25 times virus power | <= 3% | 1.501% (0.522% + 0.679%, scaled by 1.25) | `ir`, both levels |
@@ -68,21 +81,14 @@ names the report or check within that run.
 | SLVT share of cells, final layouts | <= 35% | band 18.6%, top 6.5% | flow report |
 | outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | `goals` |
 | channel | <= 10 um, plain | 9.984 um, 364 tracks on M4 and M6 | floorplan check |
-| clock skew, all registers at SS | small | 43.0 ps (508.1 to 551.1 ps) | clock report |
 | coverage, lines and branches | >= 90% | top 99.6% and 99.6%, band 99.2% and 99.2% | `coverage` |
 | mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, band 29 of 30 and 18 of 20 | `mutants` |
 | DRC and LVS, partition and top | clean | clean (the deck on 36 of 121 and 182 of 910 windows) | `drc`, `lvs` |
-| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 | `gatesim` |
-| equivalence of the routed netlists, scan flush, four-state reset | pass | pass at both levels, spares in; the reset run at the top | own checks |
+| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 (the T3 cases among them) | `gatesim` |
+| equivalence of the routed netlists, scan flush, four-state reset | pass | pass at both levels; the top's on the ECO'd netlist and its chain description, and the flush fails with one spare bypassed | own checks |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | whole run |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, `--release` | whole run |
+| whole sign-off, top (ECO configuration) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `--release` | whole run |
 | partition cells | about 50,000 (Sizing) | 35,197 at seven taps, the largest setting; 38,692 placed, and 574 spare cells | synthesis, layout |
-
-Against release 1.1 (`make since-1.1`, sign-off's `frozen` figures), the
-partition added 1,617 cells (574 of them spares), removed 992, resized
-1,587 and moved 7,201; the top added 377 (252 spares), removed 652,
-resized 2,128 and moved 5,492. The other figures that moved are explained
-in r16.
 
 ## What is closed and what is open
 
@@ -95,65 +101,59 @@ levels with no router violation; timing in every mode at SS, TT and FF;
 static IR drop at both levels under the virus and the sustained workloads,
 with maps and hot spots (`doc/plan.rst`, Power grid and IR drop); the power
 ratio; the hand-off views and pin orders (`make handoff`); release 1.1's
-carrier pull-in of +-30 degrees under release 1.0's partition abstract;
-release 1.2's spare cell groups at both levels, held to their plan by the
-floorplan check on each routed level, with the partition under release
-1.0's abstract and the top under release 1.1's; the release run.
+carrier pull-in of +-30 degrees; release 1.2's spare cell groups; release
+1.3's fix of review row T3 as a metal-only ECO of the top, with the cases
+that fail on release 1.2's lock unit (r18), the base rebuilt and held to
+r16 (r17), the ECO routed with every other wire held (r19), its scan chains
+flushed, and its `frozen` check; the release run (r21).
 
 Open, none of them a miss of a stated target:
 
+- T3 at the reset thresholds: at the bench's thresholds (0x4000, 0x8000) no
+  sampled step unlocks a band, but at the reset thresholds a step in the
+  last 80 or so symbols of a window spreads more than twice the margin over
+  two windows and still unlocks it in 4 of 3,072 model cases (2,230 in
+  release 1.2; `doc/plan.rst`, MSE and lock). A real loss of lock is now
+  seen one window later, within the stated bound.
 - A pull-in of +-40 degrees, the goal beyond the stated +-30, is not held.
   Single 40-degree steps pass in the model, but after the steps before it a
   40-degree step slips a quarter turn in 2 of 28 model schedules at 64-QAM,
-  and the bench saw one slip at each order in earlier sequences. The
-  tracking detector and the loop's integrator turn the NCO the wrong way
-  before pull-in starts; three changes were tried (`doc/plan.rst`, Phase
-  detector and pull-in).
+  and the bench saw one slip at each order in earlier sequences
+  (`doc/plan.rst`, Phase detector and pull-in).
 - Acquisition from a carrier phase of 35 degrees or more at 64-QAM can end
-  at a false gain (2 and 9 of 48 model cases at 35 and 40 degrees), because
-  the multi-modulus error adapts the taps on the turned constellation
-  before the loop turns it back. Up to 30 degrees every model case locks;
-  the bench captures 64-QAM bands at 0 and +-20 degrees. Release 1.0 could
-  not acquire from about 20 to 70 degrees.
-- A 64-QAM step of 10 to 12 degrees can raise one window over the unlock
-  threshold, so the band spends a window in blind mode before relocking
-  (`doc/design_review.rst`, T3). Its fix, a second window over the
-  threshold before the band unlocks, fits the spare groups by the lock
-  unit and could be made in metal alone; it is not made in this release.
-- Spare cells: a spare flop that a later fix uses is in no scan chain
-  unless the fix stitches it in by metal. The port strip over the
-  partitions holds no group, and its buffers are up to 125 um from the
-  channel's groups. No metal-only fix has been made yet, so sign-off's
-  `base_layers` item has not yet held one to these layers.
-- Clock buffers under one strap pair: the trunk's chains are laid out one
-  M9 pitch a buffer, but several strap-pair cells still hold two or more
-  clock buffers, up to nine at the foot of the west block where the MSE
-  registers' gated trees sit. Spreading them further cost skew and setup
-  (five settings in `runs/r10_closure.rst`). The top's worst drop is at
-  clock buffers in the channel, 0.679% against its 1.7% share.
+  at a false gain (2 and 9 of 48 model cases at 35 and 40 degrees). Up to
+  30 degrees every model case locks.
+- The ECO's own limits: band 3's group is 42.8 um from the band's lock
+  registers, beyond the plan's 35 um reach, with over 300 ps of setup slack
+  on its paths; the used spares' names stay `spare_*`, so the routed-netlist
+  equivalence names the six flops after their registers for the proof; the
+  top's LEF and pin orders in the hand-off are written from the base, which
+  the ECO keeps, since a LEF written from the ECO's database lists the
+  supply pins in another order. The port strip over the partitions holds no
+  spare group.
+- Clock buffers under one strap pair: several strap-pair cells hold two or
+  more clock buffers, up to nine at the foot of the west block. The top's
+  worst drop is at clock buffers in the channel, 0.679% against its 1.7%
+  share.
 - The SRAM's power (4 mW each) is an estimate and its timing model is
   typical only, so every power and drop figure, and the timing of paths
   that touch an SRAM, rest on estimates in that part.
 - Sign-off's DRC ran the kit's deck on a sample of windows (36 of 121 and
   182 of 910); ASAP7 has no LVS deck, so LVS traced metal and vias to the
-  cells' pins and extracted no device. Sign-off's `rtl` check rests 1,268
-  of 18,702 compare points of the partition (the carrier loop's corner
-  cross products and squared radius among them) on 20,000 random cycles
-  rather than a full proof in r16, against 66 in r15's record run on the
-  same netlist and 76 in r14. The netlists are the same, so the difference
-  lies in how far the proofs got, with a CI run beside r16. The
-  routed-netlist equivalence (own check) proves the whole partition.
+  cells' pins and extracted no device. Sign-off's `rtl` check rests part of
+  the partition's compare points on random cycles (r16: 1,268 of 18,702);
+  the routed-netlist equivalence proves the whole partition.
 - Weaknesses found on the way: the scan flush runs in zero delay, so a
   lockup latch of the wrong polarity would pass it (shift-mode hold timing
-  covers it); six mutants survive that change nothing at a port or defined
-  register (three at each level; `doc/plan.rst`, Mutants that no port
-  shows). The bench's runs took 25.8 s (partition) and 30.2 s (top) of
-  simulation in r16, under the 40 s that sign-off notes.
+  covers it); the T3 cases read the design through the register port, so
+  they place a change of the decision-directed state only to within about
+  160 cycles; mutants survive that change nothing at a port or defined
+  register (`doc/plan.rst`, Mutants that no port shows).
 - The partition has 35,197 cells against the plan's first estimate of
   50,000 at seven taps, the largest setting; the Sizing section of
   `doc/plan.rst` corrects the planned size from release 1.0's layouts.
 
-Every miss of a check that CI or `make signoff` runs is listed here; in r16
+Every miss of a check that CI or `make signoff` runs is listed here; in r21
 there is none.
 
 ## Building and testing
@@ -164,30 +164,33 @@ and the synthesis, place-and-route, simulation and equivalence tools that
 `$FLOW_HOME/platforms/asap7`.
 
     make ci          # the landing checks (.ci/run calls this)
-    make signoff     # every level from the sources to GDS, whole sign-off, own checks, pictures
-    make handoff     # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists
-    make spare-faults   # the spare checks on a layout with one spare removed and one input left open
-    make since-1.1   # cells added, removed, resized and moved at both levels since release 1.1
+    make signoff     # both levels from the sources, the ECO, whole sign-off, own checks, pictures, hand-off
+    make handoff     # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists of release 1.3
+    make eco-base    # the rebuilt base against release 1.2's hashes
+    make eco-layout  # the ECO on the base's routed top, with its checks
+    make eco-t3-on-1.2   # the T3 cases on release 1.2's lock unit, which must fail
+    make since-1.2   # the ECO'd top against release 1.2 (after make signoff)
+    make handoff-since-1.2   # hand-off files against release 1.2's, by hash
     make pull-in     # the pullin schedule in the reference model (make pull-in-sweep for its range)
-    make -f tb/bench.mk bench   # the twelve bench runs
+    make unlock-margin   # T3's step excess and the unlock delays in the model
+    make -f tb/bench.mk bench   # the twelve bench runs of the base RTL
 
 `build/` holds every result; make it a link to a folder outside the
 checkout.
 
-CI runs sign-off's source checks with coverage and mutants at both levels,
-the two levels' runs side by side, then the flow at full size through
-routing, the floorplan and spare checks on each routed level and on the two
-faulty layouts, early sign-off on each placed level, sign-off's layout
-checks on each routed level, equivalence of the synthesized and routed
-netlists, the scan flushes and the four-state reset run. Each level's
-mutants are drawn from the RTL under its own top: the partition's from the
-15 files of `designs/eq_band.json`, the top's from all 26 files of
-`designs/tabla_eq.json`, which hold the partition's, so about 30 of the
-top's 50 mutants land in the six band instances. The partition's own draw
-ran only in `make signoff` until release 1.1; it now runs in CI beside the
-top's, and CI on commit 2a083e5 took 30 minutes 44 seconds with a release
-run beside it, as long as the last CI run without it (30 minutes 42
-seconds).
+CI runs sign-off's source checks: the partition's with coverage and
+mutants, the base top's bench, and the ECO configuration's bench, coverage
+and mutants on the patched RTL, side by side. It then builds both levels
+at full size through routing, checks the base against release 1.2's
+hashes, applies the patch and the ECO, and runs the floorplan and spare
+checks on each routed level and the faulty layouts, early sign-off on each
+placed level, sign-off's layout checks on each routed level and the ECO's
+routed, `frozen` and goal checks, equivalence of the synthesized and routed
+netlists (the ECO'd one against the patched RTL), the scan flushes (the
+ECO's on its own netlist and chain description, and its bypassed copy that
+must fail) and the four-state reset runs. Each level's mutants are drawn
+from the RTL under its own top, so about 30 of the top's 50 land in the
+six band instances.
 
 ## Repository
 
@@ -197,8 +200,9 @@ seconds).
 | `tb/`, `model/`, `tests/` | bench, bit-exact reference model, generated cases, scan and reset benches |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `eco/` | release 1.3's patch, the metal ECO on the routed top, its routing session and splice, release 1.2's hashes |
 | `scripts/` | own checks (floorplan and spares, Vt mix, flat timing, clocks, power ratio, pull-in mutants), pictures, IR maps, bumps, pin orders, slack tables, abstracts, spare lists and faulty layouts, GDS merge |
-| `signoff/`, `designs/` | sign-off configurations, locked limits, the released abstracts (partition 1.0, top 1.1), design descriptions |
+| `signoff/`, `designs/` | sign-off configurations (the top's, its ECO's and their common part), locked limits, the released abstracts (partition 1.0, top 1.1), design descriptions |
 | `tools/` | everything specific to the installed tools |
 | `doc/` | plan, interface, design review, integration notes, releases, pin orders, pictures |
 | `runs/` | table of runs and their records |
