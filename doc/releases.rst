@@ -56,7 +56,32 @@ gives its views. The README names the current release.
        ``tabla_eq_spares.csv``. ``tabla_eq.lef``, the three pin orders and
        the four SDC files are the same files as in 1.1 and 1.0.
 
+   * - 1.3
+     - a077d63
+     - 2026-12-23
+     - r21 (``runs/r21_release.rst``)
+     - Review row T3 fixed as a metal-only ECO of the top: a band unlocks
+       only on the second live window in a row over ``UNLOCK_THRESH``
+       (``plan.rst``, MSE and lock, Second window in metal). 50 of the west
+       block's spare cells are wired by ``eco/second_window.tcl`` on release
+       1.2's routed top, rebuilt and held to r16 by hash; no cell is added,
+       removed, resized or moved. The masks that change are M1, V1, M2, V2
+       and M3; V0, V3 to V9, M4 to M9 and the base layers are 1.2's
+       (sign-off's ``frozen`` check on ``signoff/tabla_eq_eco.toml``). Scan
+       chains 0, 3 and 5 are one flop longer and chain 1 three. The
+       partition does not change.
+     - ``tabla_eq.gds``, ``tabla_eq.v``, ``tabla_eq.spef``, the three
+       ``tabla_eq`` timing views, ``tabla_eq_spares.csv`` (used spares
+       marked) and the new ``tabla_eq_spare_groups.csv``, and the chains'
+       new lengths for the test program. ``tabla_eq.lef``, the three pin
+       orders, the four SDC files and every partition file (``eq_band.v``,
+       ``eq_band.spef``, ``eq_band_spares.csv``, and the partition's GDS
+       inside the top's) are the same as 1.2's (``make
+       handoff-since-1.2``, ``make eco-base``).
+
 Release 1.0 has no tag on ``main``; its commit above is the reference.
 What to take again was found by comparing every file of ``make handoff`` at
 2c3540d and at ce0b403 by its SHA-256 hash, and for 1.2 by
-``make handoff-since-1.1``, which does the same against a build of ce0b403.
+``make handoff-since-1.1``, which does the same against a build of ce0b403,
+and for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
+rebuilt 1.2 top (GDS by its date-free hash).
