@@ -139,13 +139,18 @@ eco-equiv: $(eco_out)/final.def eco-synth
 	$(MAKE) -C $(eco_src) equiv-final-tabla_eq FINAL_EQUIV_RENAME=build/tabla_eq/spare_use.csv
 
 # The spare checks on two faulty copies of the ECO'd top, with spares that
-# the fix leaves alone: each must still fail on its own line.
+# the fix leaves alone: each must still fail on its own line. The base's
+# open input (spare_lock_1_nor1) is the fix's inverter, so the ECO opens an
+# exclusive OR of the same group instead.
+eco_fault_cell := spare_channel0_0_nand0
+eco_fault_open := spare_lock_1_xor0 B
+
 $(eco_out)/spare_faults.rpt: $(eco_out)/final.def scripts/spare_faults.py scripts/check_floorplan.tcl flow/settings_tabla_eq.tcl
-	@for cell in $(spare_fault_cell_tabla_eq) $(firstword $(spare_fault_open_tabla_eq)); do \
+	@for cell in $(eco_fault_cell) $(firstword $(eco_fault_open)); do \
 	  if grep -q "^$$cell," $(eco_out)/spare_use.csv; then echo "$$cell is used by the fix: pick another fault"; exit 1; fi; \
 	done
 	$(PYTHON) scripts/spare_faults.py --def $< --out $(eco_out)/spare_faults \
-	  --cell $(spare_fault_cell_tabla_eq) --open "$(spare_fault_open_tabla_eq)"
+	  --cell $(eco_fault_cell) --open "$(eco_fault_open)"
 	set -o pipefail; for fault in removed:"spare cells" open:"spare inputs tied"; do \
 	  name=$${fault%%:*}; line=$${fault#*:}; \
 	  if LEVEL=tabla_eq PLATFORM_DIR=$(PLATFORM_DIR) CHECK_LEFS="$(layout_lefs_tabla_eq)" \
