@@ -57,7 +57,7 @@ gives its views. The README names the current release.
        the four SDC files are the same files as in 1.1 and 1.0.
 
    * - 1.3
-     - a077d63
+     - 115a7e1
      - 2026-12-23
      - r21 (``runs/r21_release.rst``)
      - Review row T3 fixed as a metal-only ECO of the top: a band unlocks

@@ -14,7 +14,7 @@ channel.
 
 ![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r21)](doc/images/eq_band.png)
 
-**Release 1.3 is commit a077d63.** It fixes review row T3 (a 64-QAM step
+**Release 1.3 is commit 115a7e1.** It fixes review row T3 (a 64-QAM step
 of 10 to 12 degrees could unlock a band for a window) as a metal-only ECO
 of release 1.2's routed top: a band now unlocks only on the second live MSE
 window in a row over the unlock threshold, built from 50 spare cells of the
@@ -25,8 +25,8 @@ build folder, gave SIGNOFF PASS at both levels with sign-off's release bars
 (the top through the ECO's configuration, `signoff/tabla_eq_eco.toml`),
 the ECO's `frozen` check passing with `base_layers` and the held layers,
 and every own check passed (r21, `runs/r21_release.rst`). Nothing stands
-in `signoff/pending`. Later commits add `make since-1.2`, which changes no
-build input, and change records and documents. `doc/releases.rst` lists
+in `signoff/pending`. Later commits change records, pictures and documents
+only. `doc/releases.rst` lists
 the releases (1.0 is 2c3540d, 1.1 ce0b403, 1.2 2a083e5), `doc/plan.rst` is
 the specification, `doc/integration.rst` is for chip integration.
 
@@ -48,7 +48,7 @@ the ECO unless the rebuilt base hashes as r16's (`make eco-base`, r17).
 ## Targets and results
 
 Every figure comes from r21: `make signoff` from an empty build folder on a
-clean checkout of commit a077d63 (`runs/r21_release.rst`), with the
+clean checkout of commit 115a7e1 (`runs/r21_release.rst`), with the
 comparison with release 1.2 by `make since-1.2` at the same commit. The top
 is the ECO'd top. The last column names the report or check within that
 run.
