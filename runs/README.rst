@@ -262,9 +262,50 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0
      - 0
      - 1,461
+   * - r17
+     - 2a083e5
+     - both
+     - rebuild from an empty build folder, held to r16 by hash
+     - +34.9 (top, flow)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 1,461
+   * - r18
+     - 115a7e1
+     - tabla_eq
+     - bench: T3 cases on 1.2's and 1.3's lock unit
+     - n/a
+     -
+     -
+     -
+     -
+     -
+   * - r19
+     - 115a7e1
+     - tabla_eq (ECO)
+     - metal ECO routed in M2 and M3, every other wire held
+     - +34.9 (flow)
+     - 0
+     - +11.1 (FF)
+     - n/a
+     - 0
+     - 1,461
+   * - r20
+     - 0c964bd
+     - tabla_eq (ECO)
+     - whole sign-off with ``--record``
+     - +32.2
+     - 0
+     - +10.6
+     - n/a
+     - 0
+     - 1,461
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
 ``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
-``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``, ``r16_release.rst``.
+``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``, ``r16_release.rst``,
+``r17_base.rst``, ``r18_t3_cases.rst``, ``r19_eco.rst``, ``r20_record.rst``, ``r21_release.rst``.
