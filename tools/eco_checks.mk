@@ -130,3 +130,29 @@ eco-clock-arrivals: $(eco_clock_dir)/base.pass $(eco_clock_dir)/eco.pass scripts
 	  --before $(foreach corner,SS FF,$(corner)=$(eco_clock_dir)/base_$(corner).txt) \
 	  --after $(foreach corner,SS FF,$(corner)=$(eco_clock_dir)/eco_$(corner).txt) \
 	  | tee $(eco_clock_dir)/compare.txt
+
+# worst setup and hold into and out of each new register, in function and
+# shift mode at SS and FF, read flat as for flat timing
+eco_paths_dir = $(ECO_CHECKS_DIR)/paths
+
+.PHONY: eco-register-paths
+eco-register-paths: $(ECO_NETLIST) $(ECO_SPEF) scripts/register_paths.tcl
+	@mkdir -p $(eco_paths_dir)
+	@failed=0; pids=""; \
+	for corner in SS FF; do for mode in func shift; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_CORNER=$$corner PATHS_MODE=$$mode \
+	    PATHS_TOP_NETLIST=$(ECO_NETLIST) PATHS_TOP_SPEF=$(ECO_SPEF) \
+	    PATHS_BLOCK_NETLIST=build/eq_band/views/eq_band.v PATHS_BLOCK_SPEF=build/eq_band/views/eq_band.spef \
+	    PATHS_SPARES=$(eco_out)/spare_use.csv PATHS_REPORT=$(eco_paths_dir)/$${mode}_$$corner.rpt \
+	    timeout $(TIMING_TIMEOUT) $(LAYPNR) -no_splash -threads $(FLAT_THREADS) -exit scripts/register_paths.tcl \
+	    > $(eco_paths_dir)/$${mode}_$$corner.log 2>&1 & \
+	  pids="$$pids $$!:$${mode}_$$corner"; \
+	done; done; \
+	for job in $$pids; do \
+	  wait $${job%%:*}; status=$$?; name=$${job#*:}; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(eco_paths_dir)/$$name.rpt 2>/dev/null | grep -q ': done$$'; then \
+	    failed=1; echo "register paths $$name: exit $$status, log $(eco_paths_dir)/$$name.log"; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1
+	@cat $(eco_paths_dir)/func_SS.rpt; for name in func_FF shift_SS shift_FF; do sed -n '2,7p' $(eco_paths_dir)/$$name.rpt; done
