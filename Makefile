@@ -227,7 +227,8 @@ handoff-since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
 # hashes), against the ECO's runs of make signoff, with sign-off's frozen
 # figures, the SLVT share, every register's clock arrival and the spares left.
 .PHONY: since-1.2
-since-1.2: $(eco_dir)/base.pass build/tabla_eq/vt_mix_final.rpt $(eco_out)/vt_mix_final.rpt eco-clock-arrivals
+since-1.2: $(eco_dir)/base.pass build/tabla_eq/vt_mix_final.rpt $(eco_out)/vt_mix_final.rpt eco-clock-arrivals \
+    eco-register-paths
 	signoff run signoff/tabla_eq.toml -j 8 --only slack,power,ir --out $(signoff_dir)/tabla_eq_base
 	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
 	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json --out $(signoff_dir)/tabla_eq_base_sustained
@@ -238,6 +239,9 @@ since-1.2: $(eco_dir)/base.pass build/tabla_eq/vt_mix_final.rpt $(eco_out)/vt_mi
 	  --before-vt build/tabla_eq/vt_mix_final.rpt --after-vt $(eco_out)/vt_mix_final.rpt \
 	  --clocks $(eco_out)/checks/clock/compare.txt --groups $(handoff_dir)/tabla_eq_spare_groups.csv \
 	  --used $(eco_out)/spare_use.csv | tee build/since_1.2.md
+	{ echo; echo "Worst slack into and out of each new register (ps), read flat:"; echo; \
+	  for name in func_SS func_FF shift_SS shift_FF; do cat $(eco_out)/checks/paths/$$name.rpt; done; } \
+	  | tee -a build/since_1.2.md
 
 # IR maps of each level under the virus and the sustained workload, drawn from
 # the pin voltages of the sign-off runs above; the colour scale runs from 0 to
