@@ -72,9 +72,10 @@ ci-layout-eq_band ci-layout-tabla_eq: ci-layout-%:
 	signoff run signoff/$*.toml --only $(routed_checks) --out build/signoff/ci_$*_routed
 
 # The ECO has no placement of its own; its routed checks take the frozen
-# comparison with the base and the goals of no cell changed.
+# comparison with the base and the goals of no cell changed, with the bench,
+# whose lane rate is among the goals.
 ci-layout-tabla_eq_eco:
-	signoff run signoff/tabla_eq_eco.toml --only $(routed_checks),frozen,goals --out build/signoff/ci_tabla_eq_eco_routed
+	signoff run signoff/tabla_eq_eco.toml --only $(routed_checks),frozen,bench,goals --out build/signoff/ci_tabla_eq_eco_routed
 
 .PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-bench-tabla_eq_eco ci-layout-eq_band ci-layout-tabla_eq ci-layout-tabla_eq_eco
 
