@@ -302,6 +302,16 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - n/a
      - 0
      - 1,461
+   * - r21
+     - 115a7e1
+     - both (top through the ECO)
+     - release 1.3: make signoff, empty build
+     - +28.3 / +32.2
+     - 0
+     - +8.6 / +10.6
+     - 0 / n/a
+     - 0
+     - 6,073 / 1,461
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,

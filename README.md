@@ -25,8 +25,9 @@ build folder, gave SIGNOFF PASS at both levels with sign-off's release bars
 (the top through the ECO's configuration, `signoff/tabla_eq_eco.toml`),
 the ECO's `frozen` check passing with `base_layers` and the held layers,
 and every own check passed (r21, `runs/r21_release.rst`). Nothing stands
-in `signoff/pending`. Later commits change records, pictures and documents
-only. `doc/releases.rst` lists
+in `signoff/pending`. Later commits add `make since-1.2`'s table of the
+new registers' paths and a fix of CI's ECO step, neither of which changes a
+build input, and change records, pictures and documents. `doc/releases.rst` lists
 the releases (1.0 is 2c3540d, 1.1 ce0b403, 1.2 2a083e5), `doc/plan.rst` is
 the specification, `doc/integration.rst` is for chip integration.
 
@@ -67,7 +68,7 @@ run.
 | T3: 64-QAM steps of 10 to 12 degrees over a window's offsets | no band leaves decision-directed mode | none of 48 steps; release 1.2's lock unit fails the same case (4 of 48) | `bench`, `gatesim`, `make eco-t3-on-1.2` |
 | unlock after a sustained rise, relock after it | within 3,072 + 22 and 6,144 + 22 cycles (full, lowest rate); relock within 2 windows | worst 2,343 and 4,378 cycles, read every 50 to 100 cycles | `bench`, run `quadrant,windows,t3rise` |
 | metal-only ECO of the top | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline kept; only M1 to M3 and V1, V2 change | 0, 0, 0, 0; every kept item and V0, V3 to Pad unchanged; 92 nets rerouted | `frozen` and `goals`, ECO configuration |
-| clock arrivals, every register, SS and FF | unchanged | largest change 0.30 ps | `make eco-clock-arrivals` |
+| clock arrivals, every register, SS and FF | unchanged | largest change 0.25 ps at SS, 0.14 ps at FF | `make eco-clock-arrivals` |
 | partition unchanged | GDS, LEF, netlist, parasitics, timing views as 1.2's | the same, by hash | `make eco-base` |
 | partition abstract of release 1.0 | ports, pins, pin order, outline unchanged | 0 changes | `frozen`, partition |
 | spare groups as planned, routed layouts | every type in every region, unused inputs tied, outputs open | 41 groups in the partition, 18 at the top, 50 top spares used by the fix (read from its list) | floorplan check; fails on both faulty layouts at both levels (`make spare-faults`, `make eco-spare-faults`) |
