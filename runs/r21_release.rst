@@ -84,7 +84,9 @@ Against release 1.2
      - chain 0 of 4,850 flops
      - chains 0, 3 and 5 one longer, chain 1 three longer
 
-No figure moved by more than its noise. The fix's cells were in the base
+No figure moved by more than its noise: setup at TT reads +138.0 ps
+against +138.1 ps, and every other slack of every mode and corner is the
+same to the tenth. The fix's cells were in the base
 already, so power and leakage are the same, and the new registers, which
 load once a window, switch too little to show in the last digit. The
 clock tree is held, and the largest arrival change, a quarter of a
