@@ -7,8 +7,6 @@ LEVELS := eq_band tabla_eq
 include tools/flow.mk
 include tools/layout.mk
 include tools/test.mk
-include tools/eco.mk
-include tools/eco_checks.mk
 
 .PHONY: help ci ci-bench ci-flow lint
 
@@ -23,9 +21,9 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists in build/handoff"
 	@echo "make spare-faults   the spare checks on a layout with one spare removed and one input left open"
 	@echo "make since-1.1, handoff-since-1.1   cells and hand-off files against release 1.1"
-	@echo "make eco-base, eco-layout, eco-equiv, eco-scan, eco-t3-on-1.2, handoff-since-1.2   release 1.3's ECO"
 	@echo "make unlock-margin   T3's step excess and the unlock delays in the model"
-	@echo "make since-1.2   the ECO'd top against release 1.2 (after make signoff)"
+	@echo "make power-breakdown   power by unit and kind at both workloads (after make signoff)"
+	@echo "make since-1.3   both levels against release 1.3 (after make signoff)"
 	@echo "make -f tb/bench.mk bench"
 
 
@@ -44,40 +42,25 @@ lint:
 # their own beside the top's.
 ci: ci-bench ci-flow
 
-ci-bench: pull-in eco-synth $(eco_dir)/tabla_eq.json
-	$(MAKE) -j 3 --output-sync=target ci-bench-eq_band ci-bench-tabla_eq ci-bench-tabla_eq_eco
+ci-bench: pull-in
+	$(MAKE) -j 2 --output-sync=target ci-bench-eq_band ci-bench-tabla_eq
 
-ci-bench-eq_band:
-	signoff run signoff/eq_band.toml -j 5 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_band
-
-# The base top's RTL is release 1.2's; its coverage and mutants are those of
-# the ECO's patched RTL below, which is what the top now is.
-ci-bench-tabla_eq:
-	signoff run signoff/tabla_eq.toml -j 3 --only lock,design,bench --out build/signoff/ci_tabla_eq
-
-ci-bench-tabla_eq_eco:
-	signoff run signoff/tabla_eq_eco.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/ci_tabla_eq_eco
+ci-bench-eq_band ci-bench-tabla_eq: ci-bench-%:
+	signoff run signoff/$*.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
 
 routed_checks := constrained,sdc,placement,macros,grid,routing,slack
 
 ci-flow:
 	$(MAKE) final-eq_band final-tabla_eq spare-faults
-	$(MAKE) eco-layout eco-spare-faults
-	$(MAKE) -j 3 --output-sync=target ci-layout-eq_band ci-layout-tabla_eq ci-layout-tabla_eq_eco
-	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq eco-equiv
-	$(MAKE) scan-eq_band scan-tabla_eq xprop eco-scan eco-scan-fault eco-xprop eco-xprop-rtl
+	$(MAKE) -j 2 --output-sync=target ci-layout-eq_band ci-layout-tabla_eq
+	$(MAKE) equiv-eq_band equiv-tabla_eq equiv-final-eq_band equiv-final-tabla_eq
+	$(MAKE) scan-eq_band scan-tabla_eq xprop
 
 ci-layout-eq_band ci-layout-tabla_eq: ci-layout-%:
 	signoff run signoff/$*.toml --early build/$*/placed.def --out build/signoff/ci_$*_early
 	signoff run signoff/$*.toml --only $(routed_checks) --out build/signoff/ci_$*_routed
 
-# The ECO has no placement of its own; its routed checks take the frozen
-# comparison with the base and the goals of no cell changed, with the bench,
-# whose lane rate is among the goals.
-ci-layout-tabla_eq_eco:
-	signoff run signoff/tabla_eq_eco.toml --only $(routed_checks),frozen,bench,goals --out build/signoff/ci_tabla_eq_eco_routed
-
-.PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-bench-tabla_eq_eco ci-layout-eq_band ci-layout-tabla_eq ci-layout-tabla_eq_eco
+.PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-layout-eq_band ci-layout-tabla_eq
 
 # Carrier pull-in in the reference model: the bench's pullin schedule on
 # three seeds at each order, and the range of single phase steps
@@ -89,25 +72,15 @@ pull-in-sweep:
 	$(PYTHON) model/pull_in.py --sweep --seeds 3 --workers 8
 
 # T3's step excess against the unlock margin at every offset, and the unlock
-# and relock delays of both rules, in the patched copy's model
+# and relock delays of both rules, in the model
 .PHONY: unlock-margin
-unlock-margin: $(eco_src)/patch.stamp
-	cd $(eco_src) && $(PYTHON) model/unlock_margin.py --seeds 8 --spacing 16 --workers 6
+unlock-margin:
+	$(PYTHON) model/unlock_margin.py --seeds 8 --spacing 16 --workers 6
 
 # Hand-off views of the block for chip integration
 HANDOFF_DIR ?= build/handoff
 handoff_dir := $(HANDOFF_DIR)
-# Since release 1.3 the top handed off is the ECO's (HANDOFF_TOP); make
-# handoff-since-1.2 writes the base's the same way, for the comparison.
-HANDOFF_TOP ?= $(eco_out)
-handoff_top_used = $(if $(filter $(eco_out),$(HANDOFF_TOP)),--used $(eco_out)/spare_use.csv)
 
-
-# The ECO keeps the top's abstract: its outline, ports, pins and pin order
-# are the base's, as sign-off's frozen check holds, and the layers that it
-# routes were already occupied. The pin orders and the LEF therefore come
-# from the base's routed top; a LEF written from the ECO's database, which
-# is read from its DEF, lists the two supply pins in another order.
 $(handoff_dir)/pins.stamp: build/tabla_eq/final.def scripts/pin_order.tcl build/eq_band/views/eq_band.lef
 	mkdir -p $(handoff_dir)
 	PIN_LEFS="$(layout_lefs_tabla_eq)" PIN_DEF=build/tabla_eq/final.def PIN_DIR=$(handoff_dir) \
@@ -116,16 +89,14 @@ $(handoff_dir)/pins.stamp: build/tabla_eq/final.def scripts/pin_order.tcl build/
 	touch $@
 
 .PHONY: handoff
-handoff: views-tabla_eq $(if $(filter $(eco_out),$(HANDOFF_TOP)),eco-views) $(HANDOFF_TOP)/final.gds $(handoff_dir)/pins.stamp
-	cp $(HANDOFF_TOP)/final.gds $(handoff_dir)/tabla_eq.gds
-	cp build/tabla_eq/views/tabla_eq.lef $(HANDOFF_TOP)/views/tabla_eq_*.lib $(handoff_dir)/
-	cp $(HANDOFF_TOP)/views/tabla_eq.v $(HANDOFF_TOP)/views/tabla_eq.spef $(handoff_dir)/
+handoff: views-tabla_eq build/tabla_eq/final.gds $(handoff_dir)/pins.stamp
+	cp build/tabla_eq/final.gds $(handoff_dir)/tabla_eq.gds
+	cp build/tabla_eq/views/tabla_eq.lef build/tabla_eq/views/tabla_eq_*.lib $(handoff_dir)/
+	cp build/tabla_eq/views/tabla_eq.v build/tabla_eq/views/tabla_eq.spef $(handoff_dir)/
 	cp build/eq_band/views/eq_band.v build/eq_band/views/eq_band.spef $(handoff_dir)/
 	cp constraints/tabla_eq.*.sdc $(handoff_dir)/
-	$(PYTHON) scripts/spare_list.py --def build/eq_band/final.def --csv $(handoff_dir)/eq_band_spares.csv \
-	  --groups $(handoff_dir)/eq_band_spare_groups.csv
-	$(PYTHON) scripts/spare_list.py --def $(HANDOFF_TOP)/final.def --csv $(handoff_dir)/tabla_eq_spares.csv \
-	  --groups $(handoff_dir)/tabla_eq_spare_groups.csv $(handoff_top_used)
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/spare_list.py --def build/$(level)/final.def \
+	  --csv $(handoff_dir)/$(level)_spares.csv --groups $(handoff_dir)/$(level)_spare_groups.csv &&) true
 	@ls $(handoff_dir)
 
 # Whole sign-off of every level from the sources, then the project's own
@@ -140,24 +111,31 @@ signoff_dir := build/signoff
 
 .PHONY: signoff
 signoff:
-	$(MAKE) final-eq_band final-tabla_eq eco-layout eco-synth $(eco_dir)/tabla_eq.json handoff
+	$(MAKE) final-eq_band final-tabla_eq handoff
 	status=0; \
 	signoff run signoff/eq_band.toml -j 8 --release || status=1; \
 	signoff run signoff/eq_band.toml -j 8 --only power,ir,lvs -D workload=test=sustained \
 	  --out $(signoff_dir)/eq_band_sustained || status=1; \
-	signoff run signoff/tabla_eq_eco.toml -j 8 --release || status=1; \
-	signoff run signoff/tabla_eq_eco.toml -j 8 --only power,ir -D workload=test=sustained \
+	signoff run signoff/tabla_eq.toml -j 8 --release || status=1; \
+	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
 	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json \
-	  --out $(signoff_dir)/tabla_eq_eco_sustained || status=1; \
+	  --out $(signoff_dir)/tabla_eq_sustained || status=1; \
+	$(MAKE) power-figures || status=1; \
+	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
+	  flat-timing clock-report-eq_band clock-report-tabla_eq spare-faults port-compare \
+	  pictures power-breakdown since-1.3 || status=1; \
+	exit $$status
+
+# The switching power ratio of the two workloads, and the block's power in
+# each against its target (power_sustained, power_virus), from the four runs
+# of make signoff
+.PHONY: power-figures
+power-figures:
 	$(PYTHON) scripts/power_ratio.py \
 	  --band-virus $(signoff_dir)/eq_band/report.json \
 	  --band-sustained $(signoff_dir)/eq_band_sustained/report.json \
-	  --top-virus $(signoff_dir)/tabla_eq_eco/report.json \
-	  --top-sustained $(signoff_dir)/tabla_eq_eco_sustained/report.json || status=1; \
-	$(MAKE) -k equiv-final-eq_band eco-equiv scan-eq_band eco-scan eco-scan-fault eco-xprop eco-xprop-rtl \
-	  eco-flat-timing clock-report-eq_band eco-clock-arrivals spare-faults eco-spare-faults \
-	  eco-t3-on-1.2 pictures handoff-since-1.2 || status=1; \
-	exit $$status
+	  --top-virus $(signoff_dir)/tabla_eq/report.json \
+	  --top-sustained $(signoff_dir)/tabla_eq_sustained/report.json
 
 # The partition's cells added, removed and moved since release 1.0, by
 # sign-off's frozen check against 1.0's routed partition, which is built
@@ -223,27 +201,6 @@ handoff-since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
 	cat build/handoff_since_1.1.txt; \
 	exit $$status
 
-# The ECO'd top against release 1.2, by make: the base top's slack, drop and
-# power from sign-off runs of the rebuilt 1.2 top (held to r16 by its
-# hashes), against the ECO's runs of make signoff, with sign-off's frozen
-# figures, the SLVT share, every register's clock arrival and the spares left.
-.PHONY: since-1.2
-since-1.2: $(eco_dir)/base.pass build/tabla_eq/vt_mix_final.rpt $(eco_out)/vt_mix_final.rpt eco-clock-arrivals \
-    eco-register-paths
-	signoff run signoff/tabla_eq.toml -j 8 --only slack,power,ir --out $(signoff_dir)/tabla_eq_base
-	signoff run signoff/tabla_eq.toml -j 8 --only power,ir -D workload=test=sustained \
-	  -D band_report=$(signoff_dir)/eq_band_sustained/report.json --out $(signoff_dir)/tabla_eq_base_sustained
-	set -o pipefail; $(PYTHON) scripts/since_release.py \
-	  --before $(signoff_dir)/tabla_eq_base/report.json --after $(signoff_dir)/tabla_eq_eco/report.json \
-	  --before-sustained $(signoff_dir)/tabla_eq_base_sustained/report.json \
-	  --after-sustained $(signoff_dir)/tabla_eq_eco_sustained/report.json \
-	  --before-vt build/tabla_eq/vt_mix_final.rpt --after-vt $(eco_out)/vt_mix_final.rpt \
-	  --clocks $(eco_out)/checks/clock/compare.txt --groups $(handoff_dir)/tabla_eq_spare_groups.csv \
-	  --used $(eco_out)/spare_use.csv | tee build/since_1.2.md
-	{ echo; echo "Worst slack into and out of each new register (ps), read flat:"; echo; \
-	  for name in func_SS func_FF shift_SS shift_FF; do cat $(eco_out)/checks/paths/$$name.rpt; done; } \
-	  | tee -a build/since_1.2.md
-
 # IR maps of each level under the virus and the sustained workload, drawn from
 # the pin voltages of the sign-off runs above; the colour scale runs from 0 to
 # the level's share of the drop at virus power (0.7% partition, 1.7% top)
@@ -251,13 +208,11 @@ maps_dir := build/maps
 ir_share_eq_band := 0.7
 ir_share_tabla_eq := 1.7
 
-# The top's runs are the ECO'd top's (signoff/tabla_eq_eco.toml).
 .PHONY: ir-maps pictures
 ir-maps:
 	mkdir -p $(maps_dir)
 	set -eo pipefail; for level in $(LEVELS); do for load in virus sustained; do \
-	  case $$level in tabla_eq) base=tabla_eq_eco;; *) base=$$level;; esac; \
-	  case $$load in virus) run=$$base;; *) run=$${base}_sustained;; esac; \
+	  case $$load in virus) run=$$level;; *) run=$${level}_sustained;; esac; \
 	  share=$$( [ $$level = eq_band ] && echo $(ir_share_eq_band) || echo $(ir_share_tabla_eq) ); \
 	  echo "ir_$${level}_$$load:"; \
 	  $(PYTHON) scripts/ir_map.py --vdd $(signoff_dir)/$$run/ir/VDD.voltage.csv \
@@ -272,4 +227,4 @@ build/eq_band/units.png: build/eq_band/final.def scripts/unit_picture.py scripts
 	cat build/eq_band/units.txt
 
 # the routed layout pictures and the IR maps, for doc/images
-pictures: build/eq_band/final.png $(eco_out)/final.png build/eq_band/units.png $(eco_out)/west.png ir-maps
+pictures: build/eq_band/final.png build/tabla_eq/final.png build/eq_band/units.png ir-maps

@@ -73,8 +73,8 @@
       "+test=noinput",
       "+test=bist",
       "+test=bist +sram_fault=3.0,5.1",
-      "+test=quadrant,windows",
-      "+test=lockreplay,pullin"
+      "+test=quadrant,windows,t3rise",
+      "+test=lockreplay,pullin,t3step"
     ],
     "timescale": "1ns/1ps"
   },

@@ -4,8 +4,9 @@
 Each case acquires on random symbols at three quarters of the nominal levels
 with uniform noise of -2 to 2 on each rail, as the bench's pullin run sends
 them, from the default sets scaled to match, resumes in blind mode and follows
-the top's lock rule on windows of 1,024 symbols. The source then turns by
-each step in turn, out and back, and finally runs at a carrier offset of
+the top's lock rule on windows of 1,024 symbols, under which a locked band
+unlocks on the second window in a row above the unlock threshold. The source
+then turns by each step in turn, out and back, and finally runs at a carrier offset of
 +0.001 turn per symbol, none, and -0.001 turn per symbol. A change passes when the band is locked with its last window below the lock
 threshold 4,096 symbols after it, and then stays locked with at most one
 wrong decision in 1,000 over the next 2,048 symbols.
@@ -46,6 +47,7 @@ class Source:
         self.levels = np.array(QAM16_LEVELS if qam16 else QAM64_LEVELS)
         self.phase = 0.0
         self.turns_per_symbol = 0.0
+        self.noise = NOISE
         self.centre_late = (num_taps // 2) % 2 == 0
         self.sent = []
 
@@ -54,7 +56,7 @@ class Source:
         self.sent.append((int(self.levels[index[0]]), int(self.levels[index[1]])))
         value = GAIN * complex(self.levels[index[0]], self.levels[index[1]]) * np.exp(2j * np.pi * self.phase)
         self.phase += self.turns_per_symbol
-        noise = self.rng.integers(-NOISE, NOISE + 1, 2)
+        noise = self.rng.integers(-self.noise, self.noise + 1, 2)
         rail_i = int(np.clip(np.round(value.real) + noise[0], -128, 127))
         rail_q = int(np.clip(np.round(value.imag) + noise[1], -128, 127))
         if self.centre_late:
@@ -63,13 +65,22 @@ class Source:
 
 
 class LockedBand:
-    """A band in the live stream under the top's lock rule."""
+    """A band in the live stream under the top's lock rule.
 
-    def __init__(self, constants, qam16, seed):
+    With second_window off the band unlocks on the first window above the
+    threshold, as before release 1.3.
+    """
+
+    def __init__(self, constants, qam16, seed, lock=LOCK, unlock=UNLOCK, second_window=True, noise=NOISE):
         self.band = Band(constants, qam16=qam16)
         self.source = Source(seed, qam16, self.band.num_taps)
+        self.source.noise = noise
         self.lag = (self.band.num_taps // 2) // 2
+        self.lock = lock
+        self.unlock = unlock
+        self.second_window = second_window
         self.locked = False
+        self.over = False
         self.window = 0
         self.count = 0
         self.last_sum = None
@@ -95,11 +106,16 @@ class LockedBand:
             if self.count % WINDOW == 0:
                 self.last_sum = self.window
                 self.window = 0
-                if not self.locked and self.last_sum < LOCK:
-                    self.locked = True
-                elif self.locked and self.last_sum > UNLOCK:
-                    self.locked = False
+                self.close_window()
                 self.switch_at = self.count + SWITCH_DELAY
+
+    def close_window(self):
+        above = self.locked and self.last_sum > self.unlock
+        if not self.locked and self.last_sum < self.lock:
+            self.locked = True
+        elif above and (self.over or not self.second_window):
+            self.locked = False
+        self.over = above
 
     def wrong_since(self, start, quadrant=None):
         quadrant = self.quadrant if quadrant is None else quadrant
@@ -140,8 +156,8 @@ def trial(constants, qam16, seed, steps):
     return rows
 
 
-def locked_unit(constants, qam16, seed, capture_degrees=0.0):
-    unit = LockedBand(constants, qam16, seed)
+def locked_unit(constants, qam16, seed, capture_degrees=0.0, **settings):
+    unit = LockedBand(constants, qam16, seed, **settings)
     unit.source.phase = capture_degrees / 360.0
     unit.acquire()
     for _ in range(FIRST_LOCK // WINDOW):

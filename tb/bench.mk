@@ -22,8 +22,8 @@ BENCH_RUNS := \
   +test=noinput \
   +test=bist \
   +test=bist@+sram_fault=3.0,5.1 \
-  +test=quadrant,windows \
-  +test=lockreplay,pullin
+  +test=quadrant,windows,t3rise \
+  +test=lockreplay,pullin,t3step
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vtabla_eq_tb
 

@@ -207,12 +207,13 @@ module tabla_eq_tb;
   longint timed_gap_to [NUM_BANDS];
 
   // Impaired clean symbols: scaled, turned by the source's phase in turns,
-  // with noise on each rail. The phase advances by the frequency after every
-  // symbol.
+  // with uniform noise of up to the band's amplitude on each rail. The phase
+  // advances by the frequency after every symbol.
   localparam real IMPAIRED_GAIN = 0.75;
   localparam int IMPAIRED_NOISE = 2;
   localparam real RADIANS_PER_TURN = 2.0 * 3.141592653589793;
   bit impaired [NUM_BANDS];
+  int impaired_noise [NUM_BANDS];
   real source_phase [NUM_BANDS];
   real source_frequency [NUM_BANDS];
   logic [31:0] noise_state [NUM_BANDS];
@@ -291,6 +292,250 @@ module tabla_eq_tb;
     end
   endtask
 
+  // Lock state at the register port. While watching, a process of its own
+  // reads each band's MSE register once in every live window, after the
+  // window's last symbol has entered, and LOCK_STATUS between those reads.
+  // A change of a decision-directed bit then lies between the request of the
+  // LOCK_STATUS read before it and the acknowledge of the read that saw it.
+  localparam int WATCH_WINDOWS = 256;
+  localparam int WATCH_EVENTS = 64;
+
+  // from a window's last symbol to its sum in the MSE register
+  localparam int WATCH_LATENCY = 64;
+
+  bit watching = 1'b0;
+  bit watch_acq = 1'b0;
+  logic [31:0] watch_unlock_thresh = UNLOCK_THRESH_RESET;
+  int core_resets = 0;
+
+  // live windows since go_live, each read once or missed
+  int watch_windows [NUM_BANDS];
+  int watch_epoch [NUM_BANDS];
+  longint watch_last_entry [NUM_BANDS][WATCH_WINDOWS];
+  logic [31:0] watch_sum [NUM_BANDS][WATCH_WINDOWS];
+  bit watch_read [NUM_BANDS][WATCH_WINDOWS];
+  bit watch_locked [NUM_BANDS][WATCH_WINDOWS];
+  bit watch_locked_read [NUM_BANDS][WATCH_WINDOWS];
+
+  // status reads
+  bit watch_status_last = 1'b0;
+  logic [31:0] watch_status;
+  bit watch_status_known = 1'b0;
+  longint watch_status_request;
+  int watch_status_resets;
+  longint watch_gap;
+  int watch_short_reads;
+  longint watch_first_short;
+  logic [31:0] watch_short_value;
+  logic [31:0] watch_acq_status;
+  bit watch_acq_known = 1'b0;
+  longint watch_acq_request;
+
+  // decision-directed offs and ons, and losses of input, each as the span of
+  // the two reads around it
+  int watch_off_count [NUM_BANDS];
+  longint watch_off_from [NUM_BANDS][WATCH_EVENTS];
+  longint watch_off_to [NUM_BANDS][WATCH_EVENTS];
+  int watch_on_count [NUM_BANDS];
+  longint watch_on_from [NUM_BANDS];
+  longint watch_on_to [NUM_BANDS];
+  int watch_loss_count [NUM_BANDS];
+  longint watch_loss_from [NUM_BANDS];
+  longint watch_loss_to [NUM_BANDS];
+
+  always @(negedge rst_n) core_resets++;
+
+  function automatic int windows_closed(int band);
+    return live_ordinal[band] / WINDOW_SYMBOLS;
+  endfunction
+
+  function automatic void watch_open(int band, int window);
+    watch_read[band][window % WATCH_WINDOWS] = 1'b0;
+    watch_locked_read[band][window % WATCH_WINDOWS] = 1'b0;
+  endfunction
+
+  function automatic void watch_from_now(int band);
+    watch_windows[band] = 0;
+    watch_epoch[band]++;
+    for (int w = 0; w < WATCH_WINDOWS; w++) watch_open(band, w);
+  endfunction
+
+  task automatic watch_start();
+    watch_status_known = 1'b0;
+    watch_acq_known = 1'b0;
+    watch_acq = 1'b0;
+    watching = 1'b1;
+    while (!watch_status_known) @(posedge clk);
+  endtask
+
+  // still open at a read's acknowledge
+  function automatic bit still_open(int band, int window, longint ack);
+    return windows_closed(band) <= window || watch_last_entry[band][window % WATCH_WINDOWS] >= ack;
+  endfunction
+
+  function automatic bit window_known(int band, int window);
+    return window >= 0 && window < watch_windows[band] && watch_read[band][window % WATCH_WINDOWS];
+  endfunction
+
+  function automatic logic [31:0] window_sum(int band, int window);
+    return window_known(band, window) ? watch_sum[band][window % WATCH_WINDOWS] : '0;
+  endfunction
+
+  function automatic string window_text(int band, int window);
+    return window_known(band, window) ? $sformatf("%0d", window_sum(band, window)) : "unread";
+  endfunction
+
+  // above UNLOCK_THRESH while the band was locked
+  function automatic bit window_above(int band, int window);
+    int slot;
+    slot = window % WATCH_WINDOWS;
+    return window_known(band, window) && watch_locked_read[band][slot] && watch_locked[band][slot]
+           && window_sum(band, window) > watch_unlock_thresh;
+  endfunction
+
+  // The oldest window whose sum is in its MSE register. A window whose
+  // successor has closed can no longer be read.
+  function automatic int watch_due_band();
+    int due;
+    int slot;
+    due = -1;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      while (watch_windows[b] + 1 < windows_closed(b)) watch_windows[b]++;
+      slot = watch_windows[b] % WATCH_WINDOWS;
+      if (watch_windows[b] < windows_closed(b) && cycle >= watch_last_entry[b][slot] + WATCH_LATENCY
+          && (due < 0 || watch_last_entry[b][slot] < watch_last_entry[due][watch_windows[due] % WATCH_WINDOWS])) begin
+        due = b;
+      end
+    end
+    return due;
+  endfunction
+
+  task automatic watch_sum_read(int band);
+    logic [31:0] value;
+    int window;
+    int epoch;
+    window = watch_windows[band];
+    epoch = watch_epoch[band];
+    reg_read(ADDR_MSE + 12'(band), value);
+    if (epoch == watch_epoch[band] && window == watch_windows[band]) begin
+      if (still_open(band, window + 1, reg_ack_cycle)) begin
+        watch_sum[band][window % WATCH_WINDOWS] = value;
+        watch_read[band][window % WATCH_WINDOWS] = 1'b1;
+      end
+      watch_windows[band]++;
+      if (verbose) $display("WATCH band %0d window %0d sum %s%s at cycle %0d", band, window, window_text(band, window),
+                            window_above(band, window) ? " above" : "", reg_ack_cycle);
+    end
+  endtask
+
+  task automatic watch_status_read();
+    logic [31:0] value;
+    int open [NUM_BANDS];
+    int epoch [NUM_BANDS];
+    int resets;
+    longint request;
+    longint ack;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      open[b] = windows_closed(b);
+      epoch[b] = watch_epoch[b];
+    end
+    resets = core_resets;
+    reg_read(ADDR_LOCK_STATUS, value);
+    request = reg_request_cycle;
+    ack = reg_ack_cycle;
+    if (resets != core_resets) begin
+      watch_status_known = 1'b0;
+      return;
+    end
+
+    // lock state in each band's open window, once the last one is judged
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (epoch[b] == watch_epoch[b] && still_open(b, open[b], ack)
+          && (open[b] == 0 || request >= watch_last_entry[b][(open[b] - 1) % WATCH_WINDOWS] + WATCH_LATENCY)) begin
+        watch_locked[b][open[b] % WATCH_WINDOWS] = value[b];
+        watch_locked_read[b][open[b] % WATCH_WINDOWS] = 1'b1;
+      end
+    end
+
+    // changes of the decision-directed bits
+    if (watch_status_known && watch_status_resets == resets) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (watch_status[8 + b] && !value[8 + b]) begin
+          watch_off_from[b][watch_off_count[b] % WATCH_EVENTS] = watch_status_request;
+          watch_off_to[b][watch_off_count[b] % WATCH_EVENTS] = ack;
+          watch_off_count[b]++;
+          if (verbose) $display("WATCH band %0d decision-directed off between cycles %0d and %0d", b, watch_status_request, ack);
+        end else if (!watch_status[8 + b] && value[8 + b]) begin
+          watch_on_from[b] = watch_status_request;
+          watch_on_to[b] = ack;
+          watch_on_count[b]++;
+          if (verbose) $display("WATCH band %0d decision-directed on between cycles %0d and %0d", b, watch_status_request, ack);
+        end
+      end
+      if (ack - watch_status_request > watch_gap) watch_gap = ack - watch_status_request;
+    end
+    if (value[13:0] != 14'h3F3F) begin
+      if (watch_short_reads == 0) begin
+        watch_first_short = ack;
+        watch_short_value = value;
+      end
+      watch_short_reads++;
+    end
+    watch_status = value;
+    watch_status_request = request;
+    watch_status_resets = resets;
+    watch_status_known = 1'b1;
+  endtask
+
+  task automatic watch_acq_read();
+    logic [31:0] value;
+    reg_read(ADDR_ACQ_STATUS, value);
+    if (watch_acq_known) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (!watch_acq_status[16 + b] && value[16 + b]) begin
+          watch_loss_from[b] = watch_acq_request;
+          watch_loss_to[b] = reg_ack_cycle;
+          watch_loss_count[b]++;
+        end
+      end
+    end
+    watch_acq_status = value;
+    watch_acq_request = reg_request_cycle;
+    watch_acq_known = 1'b1;
+  endtask
+
+  // LOCK_STATUS in every other read, with an MSE register when one is due
+  // and otherwise ACQ_STATUS while watch_acq is set
+  initial begin
+    int band;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      watch_epoch[b] = 0;
+      watch_off_count[b] = 0;
+      watch_on_count[b] = 0;
+      watch_loss_count[b] = 0;
+      watch_from_now(b);
+    end
+    forever begin
+      if (!watching) begin
+        @(posedge clk);
+      end else if (!watch_status_last) begin
+        watch_status_read();
+        watch_status_last = 1'b1;
+      end else begin
+        band = watch_due_band();
+        watch_status_last = 1'b0;
+        if (band >= 0) begin
+          watch_sum_read(band);
+        end else if (watch_acq) begin
+          watch_acq_read();
+        end else begin
+          watch_status_read();
+          watch_status_last = 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar b = 0; b < NUM_BANDS; b++) begin : g_lane
     logic [31:0] last_word;
 
@@ -312,6 +557,7 @@ module tabla_eq_tb;
       demap_quadrant[b] = 0;
       clean_offset[b] = 0;
       impaired[b] = 1'b0;
+      impaired_noise[b] = IMPAIRED_NOISE;
       source_phase[b] = 0.0;
       source_frequency[b] = 0.0;
       noise_state[b] = 32'h9E37_79B9 + 32'(b) * 32'h0101_0101;
@@ -380,9 +626,9 @@ module tabla_eq_tb;
               source_phase[b] += source_frequency[b];
               source_phase[b] -= $floor(source_phase[b]);
               noise_state[b] = xorshift(noise_state[b]);
-              value_i = sat(int'(turned_i) + int'(noise_state[b] % 32'(2 * IMPAIRED_NOISE + 1)) - IMPAIRED_NOISE, 8);
+              value_i = sat(int'(turned_i) + int'(noise_state[b] % 32'(2 * impaired_noise[b] + 1)) - impaired_noise[b], 8);
               noise_state[b] = xorshift(noise_state[b]);
-              value_q = sat(int'(turned_q) + int'(noise_state[b] % 32'(2 * IMPAIRED_NOISE + 1)) - IMPAIRED_NOISE, 8);
+              value_q = sat(int'(turned_q) + int'(noise_state[b] % 32'(2 * impaired_noise[b] + 1)) - impaired_noise[b], 8);
             end
             // the centre tap sees the later sample when its position is even
             if (CENTRE % 2 == 0) begin
@@ -425,6 +671,10 @@ module tabla_eq_tb;
         end
         if (live[b]) begin
           push_live(b, data, bits);
+          if (live_ordinal[b] % WINDOW_SYMBOLS == 0) begin
+            watch_last_entry[b][(live_ordinal[b] / WINDOW_SYMBOLS - 1) % WATCH_WINDOWS] = cycle + 1;
+            watch_open(b, live_ordinal[b] / WINDOW_SYMBOLS);
+          end
         end
       end
 
@@ -539,16 +789,27 @@ module tabla_eq_tb;
   end
 
   // register port master
+  // Callers take turns in the order they asked, so that the lock watch's
+  // reads interleave with a test's own.
   int reg_timeout = 4000;
   int last_reg_cycles;
+  int reg_tickets = 0;
+  int reg_serving = 0;
+  longint reg_request_cycle;
+  longint reg_ack_cycle;
 
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
     int waited;
+    int ticket;
+    ticket = reg_tickets;
+    reg_tickets++;
+    while (reg_serving != ticket) @(posedge reg_clk);
     @(posedge reg_clk);
     reg_we <= write;
     reg_addr <= addr;
     reg_wdata <= wdata;
     reg_req <= 1'b1;
+    reg_request_cycle = cycle;
     waited = 0;
     do begin
       @(posedge reg_clk);
@@ -559,6 +820,7 @@ module tabla_eq_tb;
       end
     end while (reg_ack !== 1'b1);
     last_reg_cycles = waited;
+    reg_ack_cycle = cycle;
     rdata = reg_rdata;
     if (!write && $isunknown(rdata)) fail($sformatf("read of %03h returned unknown bits %h", addr, rdata));
     reg_req <= 1'b0;
@@ -571,6 +833,7 @@ module tabla_eq_tb;
         $finish;
       end
     end while (reg_ack !== 1'b0);
+    reg_serving++;
   endtask
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] wdata);
@@ -753,6 +1016,7 @@ module tabla_eq_tb;
     for (int b = 0; b < NUM_BANDS; b++) begin
       if (mask[b]) begin
         reset_checks(b);
+        watch_from_now(b);
         file_stop[b] = 0;
         live[b] = 1'b1;
         if (has_expect[b]) begin
@@ -989,9 +1253,13 @@ module tabla_eq_tb;
       capture_symbols[b] = 0;
       clean_offset[b] = 0;
       impaired[b] = 1'b0;
+      impaired_noise[b] = IMPAIRED_NOISE;
+      valid_per_1024[b] = 1024;
       source_phase[b] = 0.0;
       source_frequency[b] = 0.0;
     end
+    watching = 1'b0;
+    watch_acq = 1'b0;
   endtask
 
   task automatic run_test(string name);
@@ -1009,6 +1277,8 @@ module tabla_eq_tb;
       "lockreplay": test_lockreplay();
       "windows": test_windows();
       "pullin": test_pullin();
+      "t3step": test_t3step();
+      "t3rise": test_t3rise();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

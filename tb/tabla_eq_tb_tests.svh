@@ -1144,3 +1144,452 @@
     end
     if (missed != "") fail($sformatf("pullin %s: bands%s missed", name, missed));
   endtask
+
+  // Lock rule runs, on impaired 64-QAM in every band at the pullin run's
+  // thresholds. This source's locked window sum lies close to the reset lock
+  // threshold, so the reset values would not hold the bands in lock. The
+  // checks see the design only at its ports, through the lock watch.
+  localparam int T3_STEPS = 48;
+  localparam int T3_STEP_WINDOWS = 4;
+  localparam int T3_RISE_NOISE = 8;
+  localparam int T3_RISE_SYMBOLS = 4 * WINDOW_SYMBOLS;
+  localparam int T3_BURST_NOISE = 12;
+  localparam int T3_BURST_SYMBOLS = 256;
+  localparam int T3_BURST_OFFSET = 128;
+
+  // allowance from the last symbol of a window to the lock unit's command
+  localparam int T3_LATENCY = 64;
+
+  // The widest span allowed from the request of one LOCK_STATUS read to the
+  // acknowledge of the next. A decision-directed bit is seen to change at
+  // most this late, so every bound below carries it once.
+  localparam int T3_RESOLUTION = 256;
+
+  // from a loss-of-input message to decision-directed off
+  localparam int T3_LOSS_LATENCY = 16;
+
+  task automatic t3_bring_up(int mask);
+    watching = 1'b0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        source_qam16[b] = 1'b0;
+        source_turn[b] = 0;
+        demap_qam16[b] = 1'b0;
+        demap_quadrant[b] = 0;
+        impaired[b] = 1'b1;
+        impaired_noise[b] = IMPAIRED_NOISE;
+        source_phase[b] = 0.0;
+        source_frequency[b] = 0.0;
+        reg_write(band_addr(b, BAND_MODE), mode_word(1'b0, 1, 1'b0, 0));
+        for (int set = 0; set < 3; set++) begin
+          for (int k = 0; k < NUM_TAPS; k++) begin
+            if (default_set_tap(set, k) != 0) write_set(b, set, k, 32'(PULLIN_TAP));
+          end
+        end
+      end
+    end
+    reg_write(ADDR_LOCK_THRESH, PULLIN_LOCK_THRESH);
+    reg_write(ADDR_UNLOCK_THRESH, PULLIN_UNLOCK_THRESH);
+    acquire(mask, 0, 20000);
+    go_live(mask);
+    wait_lock(mask, PULLIN_FIRST_LOCK_CYCLES);
+    reg_read(ADDR_UNLOCK_THRESH, watch_unlock_thresh);
+    watch_start();
+  endtask
+
+  function automatic string signed_text(int value);
+    return $sformatf("%s%0d", value < 0 ? "-" : "+", value < 0 ? -value : value);
+  endfunction
+
+  // windows read or missed by the lock watch
+  task automatic t3_wait_windows(int band, int count, int limit);
+    int start;
+    start = int'(cycle);
+    while (watch_windows[band] < count) begin
+      @(posedge clk);
+      if (int'(cycle) - start > limit) begin
+        fail($sformatf("band %0d: live window %0d did not arrive", band, count - 1));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int t3_window_cycles(int band);
+    return valid_per_1024[band] == 1024 ? WINDOW_SYMBOLS : 2 * WINDOW_SYMBOLS;
+  endfunction
+
+  // Decision-directed offs counted from here, and the spacing of the reads.
+  // We wait for a LOCK_STATUS read that starts here, since the read before
+  // may have waited behind a test's own accesses.
+  task automatic t3_mark(output int off_count [NUM_BANDS]);
+    longint start;
+    start = cycle;
+    while (watching && (!watch_status_known || watch_status_request < start)) @(posedge clk);
+    for (int b = 0; b < NUM_BANDS; b++) off_count[b] = watch_off_count[b];
+    watch_gap = 0;
+  endtask
+
+  task automatic t3_polled(string what);
+    if (!watching) begin
+      fail($sformatf("%s: the lock watch is not running", what));
+    end else if (watch_gap > T3_RESOLUTION) begin
+      fail($sformatf("%s: LOCK_STATUS reads up to %0d cycles apart, more than %0d", what, watch_gap, T3_RESOLUTION));
+    end
+  endtask
+
+  // A noise burst inside the next window but one of each band of the mask.
+  // Each such window must read above UNLOCK_THRESH while locked, and we
+  // return once it has been read, with the given number of windows after it.
+  task automatic t3_burst(int mask, int after, output int window [NUM_BANDS]);
+    int start [NUM_BANDS];
+    int waiting;
+    waiting = mask;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      window[b] = live_ordinal[b] / WINDOW_SYMBOLS + 2;
+      start[b] = window[b] * WINDOW_SYMBOLS + T3_BURST_OFFSET;
+    end
+    while (waiting != 0) begin
+      @(negedge clk);
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (waiting[b] && live_ordinal[b] == start[b]) impaired_noise[b] = T3_BURST_NOISE;
+        if (waiting[b] && live_ordinal[b] == start[b] + T3_BURST_SYMBOLS) begin
+          impaired_noise[b] = IMPAIRED_NOISE;
+          waiting[b] = 1'b0;
+        end
+      end
+    end
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b]) begin
+        t3_wait_windows(b, window[b] + 1 + after, (2 + after) * t3_window_cycles(b) + T3_RESOLUTION);
+        if (!window_above(b, window[b])) begin
+          fail($sformatf("band %0d: burst window sum %s not above UNLOCK_THRESH while locked", b, window_text(b, window[b])));
+        end
+      end
+    end
+  endtask
+
+  // no decision-directed off since the mark, and locked in LOCK_STATUS
+  task automatic t3_held(int mask, int off_count [NUM_BANDS], string what);
+    logic [31:0] value;
+    t3_polled(what);
+    reg_read(ADDR_LOCK_STATUS, value);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      if (mask[b] && (watch_off_count[b] != off_count[b] || !value[b] || !value[8 + b])) begin
+        fail($sformatf("band %0d: %s unlocked it: %0d decision-directed off, LOCK_STATUS %08h, windows %s",
+                       b, what, watch_off_count[b] - off_count[b], value, window_text(b, watch_windows[b] - 1)));
+      end
+    end
+  endtask
+
+  // Carrier phase steps of 10, 11 and 12 degrees, 16 of each size, each at
+  // its own offset in the window. Step n of a size lands 64 n symbols into
+  // its window, plus 21 symbols per size, and every band takes eight steps
+  // of alternate signs, four windows apart.
+  task automatic test_t3step();
+    int step_band [T3_STEPS];
+    int step_degrees [T3_STEPS];
+    int step_ordinal [T3_STEPS];
+    int step_off [T3_STEPS];
+    longint step_cycle [T3_STEPS];
+    int taken [NUM_BANDS];
+    int first_window [NUM_BANDS];
+    int last_step [NUM_BANDS];
+    int off_start [NUM_BANDS];
+    int remaining;
+    int band;
+    int window;
+    int event_index;
+    int found;
+    int unlocked;
+    int lifted;
+    int unread;
+    int early;
+    int first_of_size [3];
+    string text;
+
+    watchdog_cycles = cycle + 100000;
+    t3_bring_up(ALL_BANDS);
+
+    // schedule
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      taken[b] = 0;
+      last_step[b] = -1;
+      first_window[b] = live_ordinal[b] / WINDOW_SYMBOLS + 2;
+    end
+    for (int size = 0; size < 3; size++) begin
+      for (int m = 0; m < 16; m++) begin
+        band = (m + 2 * size) % NUM_BANDS;
+        step_band[16 * size + m] = band;
+        step_degrees[16 * size + m] = (taken[band] % 2 == 0 ? 1 : -1) * (10 + size);
+        step_ordinal[16 * size + m] = (first_window[band] + T3_STEP_WINDOWS * taken[band]) * WINDOW_SYMBOLS
+                                      + 64 * m + 21 * size + 8;
+        step_cycle[16 * size + m] = -1;
+        step_off[16 * size + m] = -1;
+        last_step[band] = 16 * size + m;
+        taken[band]++;
+      end
+    end
+
+    // steps
+    t3_mark(off_start);
+    watch_short_reads = 0;
+    remaining = T3_STEPS;
+    while (remaining > 0) begin
+      @(negedge clk);
+      for (int n = 0; n < T3_STEPS; n++) begin
+        band = step_band[n];
+        if (step_cycle[n] < 0 && live_ordinal[band] == step_ordinal[n]) begin
+          source_phase[band] += real'(step_degrees[n]) / 360.0;
+          source_phase[band] -= $floor(source_phase[band]);
+          step_cycle[n] = cycle + 1;
+          remaining--;
+        end
+      end
+    end
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      t3_wait_windows(b, step_ordinal[last_step[b]] / WINDOW_SYMBOLS + 3, 4 * WINDOW_SYMBOLS);
+    end
+    t3_polled("t3step");
+
+    // each decision-directed off goes to the band's last step before it
+    early = 0;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      for (int k = off_start[b]; k < watch_off_count[b]; k++) begin
+        event_index = k % WATCH_EVENTS;
+        found = -1;
+        for (int n = 0; n < T3_STEPS; n++) begin
+          if (step_band[n] == b && step_cycle[n] <= watch_off_to[b][event_index]
+              && (found < 0 || step_cycle[n] > step_cycle[found])) found = n;
+        end
+        if (found < 0) begin
+          early++;
+        end else if (step_off[found] < 0) begin
+          step_off[found] = event_index;
+        end
+      end
+    end
+
+    // each step with its two windows
+    unlocked = 0;
+    lifted = 0;
+    unread = 0;
+    for (int size = 0; size < 3; size++) first_of_size[size] = -1;
+    for (int n = 0; n < T3_STEPS; n++) begin
+      band = step_band[n];
+      window = step_ordinal[n] / WINDOW_SYMBOLS;
+      text = $sformatf("band %0d %s deg at offset %0d (cycle %0d): windows %s and %s",
+                       band, signed_text(step_degrees[n]), step_ordinal[n] % WINDOW_SYMBOLS, step_cycle[n],
+                       window_text(band, window), window_text(band, window + 1));
+      if (!window_known(band, window) || !window_known(band, window + 1)) unread++;
+      if (window_above(band, window) || window_above(band, window + 1)) lifted++;
+      if (step_off[n] >= 0) begin
+        text = {text, $sformatf(", decision-directed off between cycles %0d and %0d",
+                                watch_off_from[band][step_off[n]], watch_off_to[band][step_off[n]])};
+        unlocked++;
+        if (first_of_size[n / 16] < 0) first_of_size[n / 16] = n;
+      end
+      $display("T3STEP %s", text);
+    end
+    for (int size = 0; size < 3; size++) begin
+      if (first_of_size[size] >= 0) begin
+        band = step_band[first_of_size[size]];
+        window = step_ordinal[first_of_size[size]] / WINDOW_SYMBOLS;
+        fail($sformatf("t3step band %0d: a %s degree step at offset %0d unlocked it, windows %s and %s, decision-directed off between cycles %0d and %0d",
+                       band, signed_text(step_degrees[first_of_size[size]]), step_ordinal[first_of_size[size]] % WINDOW_SYMBOLS,
+                       window_text(band, window), window_text(band, window + 1),
+                       watch_off_from[band][step_off[first_of_size[size]]], watch_off_to[band][step_off[first_of_size[size]]]));
+      end
+    end
+    $display("T3STEP %0d of %0d steps lifted a window above UNLOCK_THRESH, %0d unlocked their band; LOCK_STATUS reads at most %0d cycles apart",
+             lifted, T3_STEPS, unlocked, watch_gap);
+    if (unread > 0) fail($sformatf("t3step: %0d steps with a window missing from the MSE reads", unread));
+    if (lifted == 0) fail("t3step: no step lifted a window above UNLOCK_THRESH, so the rule went untried");
+    if (unlocked > 0) fail($sformatf("t3step: %0d of %0d steps unlocked their band", unlocked, T3_STEPS));
+    if (early > 0) fail($sformatf("t3step: %0d decision-directed offs before the first step", early));
+    if (watch_short_reads > 0) begin
+      fail($sformatf("t3step: %0d LOCK_STATUS reads not all locked, the first %08h at cycle %0d",
+                     watch_short_reads, watch_short_value, watch_first_short));
+    end
+  endtask
+
+  // A sustained rise, noise of -8 to 8 for four windows, in every band, with
+  // bands 3 to 5 at 512 symbols in 1,024 cycles, the lowest rate that sends
+  // no loss message. Each band must send decision-directed off on the second
+  // live window in a row above the threshold, within three of its windows of
+  // the rise, and on within two of its end. Then the review points: a band
+  // start after a window above the threshold, loss of input, and a core
+  // reset.
+  localparam int T3_RISE_OFFSET [NUM_BANDS] = '{100, 800, 1000, 100, 800, 1000};
+
+  task automatic test_t3rise();
+    int rise_ordinal [NUM_BANDS];
+    longint rise_cycle [NUM_BANDS];
+    longint end_cycle [NUM_BANDS];
+    int off_before [NUM_BANDS];
+    int on_before [NUM_BANDS];
+    int off_count [NUM_BANDS];
+    int loss_count [NUM_BANDS];
+    int window [NUM_BANDS];
+    int first;
+    int second;
+    int waiting;
+    int span;
+    int offs;
+    int off_bound;
+    int on_bound;
+    longint off_from;
+    longint off_to;
+    longint on_from;
+    longint on_to;
+    longint limit;
+    longint start;
+    logic [31:0] value;
+    string text;
+
+    watchdog_cycles = cycle + 200000;
+    t3_bring_up(ALL_BANDS);
+    for (int b = 3; b < NUM_BANDS; b++) valid_per_1024[b] = 512;
+
+    // Rise. A band's symbol n entered in the cycle that its count reached n + 1.
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      rise_ordinal[b] = (live_ordinal[b] / WINDOW_SYMBOLS + 2) * WINDOW_SYMBOLS + T3_RISE_OFFSET[b];
+      rise_cycle[b] = -1;
+      end_cycle[b] = -1;
+      on_before[b] = watch_on_count[b];
+    end
+    t3_mark(off_before);
+    waiting = ALL_BANDS;
+    while (waiting != 0) begin
+      @(negedge clk);
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (live_ordinal[b] == rise_ordinal[b] && impaired_noise[b] != T3_RISE_NOISE && rise_cycle[b] < 0) begin
+          impaired_noise[b] = T3_RISE_NOISE;
+        end
+        if (live_ordinal[b] == rise_ordinal[b] + 1 && rise_cycle[b] < 0) rise_cycle[b] = cycle;
+        if (waiting[b] && live_ordinal[b] == rise_ordinal[b] + T3_RISE_SYMBOLS) begin
+          impaired_noise[b] = IMPAIRED_NOISE;
+          end_cycle[b] = cycle;
+          waiting[b] = 1'b0;
+        end
+      end
+    end
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      limit = end_cycle[b] + 2 * t3_window_cycles(b) + T3_LATENCY + T3_RESOLUTION;
+      while (cycle < limit && !(watch_on_count[b] > on_before[b] && watch_on_to[b] > end_cycle[b])) @(posedge clk);
+    end
+    t3_polled("t3rise");
+
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      span = t3_window_cycles(b);
+      off_bound = 3 * span + T3_LATENCY + T3_RESOLUTION;
+      on_bound = 2 * span + T3_LATENCY + T3_RESOLUTION;
+      first = rise_ordinal[b] / WINDOW_SYMBOLS;
+      offs = watch_off_count[b] - off_before[b];
+      off_from = offs > 0 ? watch_off_from[b][off_before[b] % WATCH_EVENTS] : -1;
+      off_to = offs > 0 ? watch_off_to[b][off_before[b] % WATCH_EVENTS] : -1;
+      on_from = watch_on_count[b] > on_before[b] ? watch_on_from[b] : -1;
+      on_to = watch_on_count[b] > on_before[b] ? watch_on_to[b] : -1;
+
+      // the second live window in a row above the threshold while locked
+      second = -1;
+      for (int w = first + 1; w < watch_windows[b] && second < 0; w++) begin
+        if (window_above(b, w - 1) && window_above(b, w)) second = w;
+      end
+
+      text = $sformatf("band %0d, %0d symbols in 1,024 cycles, rise at offset %0d: windows", b, valid_per_1024[b], T3_RISE_OFFSET[b]);
+      for (int w = first; w < first + 6 && w < watch_windows[b]; w++) begin
+        text = {text, $sformatf(" %s%s", window_text(b, w), window_above(b, w) ? "*" : "")};
+      end
+      text = {text, $sformatf("; decision-directed off %0d to %0d cycles after the rise (bound %0d), on %0d to %0d cycles after its end (bound %0d)",
+                              off_from - rise_cycle[b], off_to - rise_cycle[b], off_bound,
+                              on_from - end_cycle[b], on_to - end_cycle[b], on_bound)};
+      if (second >= 0) text = {text, $sformatf("; second window above closed at %0d", watch_last_entry[b][second % WATCH_WINDOWS] - rise_cycle[b])};
+      $display("T3RISE %s", text);
+
+      if (offs != 1) begin
+        fail($sformatf("band %0d: %0d decision-directed off in the rise, expected one", b, offs));
+      end
+      if (offs > 0 && (second < 0 || off_to < watch_last_entry[b][second % WATCH_WINDOWS])) begin
+        fail($sformatf("band %0d: decision-directed off with no cause between cycles %0d and %0d, before any second live window in a row above UNLOCK_THRESH %0d",
+                       b, off_from, off_to, watch_unlock_thresh));
+      end else if (offs > 0 && off_from > watch_last_entry[b][second % WATCH_WINDOWS] + T3_LATENCY) begin
+        fail($sformatf("band %0d: no decision-directed off within %0d cycles of the second live window in a row above UNLOCK_THRESH", b, T3_LATENCY));
+      end
+      if (off_to < 0 || off_to - rise_cycle[b] > off_bound) begin
+        fail($sformatf("band %0d: no decision-directed off within %0d cycles of the rise", b, off_bound));
+      end
+      if (on_to < 0 || on_to <= end_cycle[b] || on_to - end_cycle[b] > on_bound) begin
+        fail($sformatf("band %0d: no decision-directed on within %0d cycles of the end of the rise", b, on_bound));
+      end
+    end
+    reg_read(ADDR_LOCK_STATUS, value);
+    check_equal("LOCK_STATUS after the rise", value[13:0], 14'h3F3F);
+    reg_read(ADDR_ACQ_STATUS, value);
+    check_equal("ACQ_STATUS loss of input after the rise", value[21:16], 0);
+
+    // a window above the threshold, then a band start, in bands 0 and 1
+    t3_mark(off_count);
+    t3_burst(6'h03, 0, window);
+    t3_held(6'h03, off_count, "one window above UNLOCK_THRESH");
+    t3_mark(off_count);
+    start = cycle;
+    acquire(6'h03, 0, 20000);
+    for (int b = 0; b < 2; b++) begin
+      if (watch_off_count[b] != off_count[b] + 1 || watch_off_to[b][off_count[b] % WATCH_EVENTS] - start > 2 * T3_RESOLUTION) begin
+        fail($sformatf("band %0d: %0d decision-directed off in a band start, expected one within %0d cycles",
+                       b, watch_off_count[b] - off_count[b], 2 * T3_RESOLUTION));
+      end
+    end
+    go_live(6'h03);
+    wait_lock(6'h03, PULLIN_FIRST_LOCK_CYCLES);
+    t3_mark(off_count);
+    t3_burst(6'h03, 1, window);
+    t3_held(6'h03, off_count, "one window above UNLOCK_THRESH after a band start");
+
+    // loss of input, in band 2 with no window above and in band 3 just after one
+    t3_mark(off_count);
+    t3_burst(6'h08, 0, window);
+    for (int b = 0; b < NUM_BANDS; b++) loss_count[b] = watch_loss_count[b];
+    watch_acq = 1'b1;
+    while (!watch_acq_known) @(posedge clk);
+    source[2] = SOURCE_IDLE;
+    source[3] = SOURCE_IDLE;
+    limit = cycle + 3 * LOI_WINDOW_CYCLES;
+    while (cycle < limit && (watch_loss_count[2] == loss_count[2] || watch_loss_count[3] == loss_count[3])) @(posedge clk);
+    wait_cycles(2 * T3_RESOLUTION);
+    watch_acq = 1'b0;
+    t3_polled("loss of input");
+    for (int b = 2; b < 4; b++) begin
+      off_from = watch_off_count[b] > off_count[b] ? watch_off_from[b][off_count[b] % WATCH_EVENTS] : -1;
+      off_to = watch_off_count[b] > off_count[b] ? watch_off_to[b][off_count[b] % WATCH_EVENTS] : -1;
+      $display("T3LOSS band %0d: loss of input between cycles %0d and %0d, decision-directed off between cycles %0d and %0d",
+               b, watch_loss_from[b], watch_loss_to[b], off_from, off_to);
+      if (watch_loss_count[b] != loss_count[b] + 1 || watch_off_count[b] != off_count[b] + 1
+          || off_to <= watch_loss_from[b] || off_from >= watch_loss_to[b] + T3_LOSS_LATENCY
+          || watch_loss_to[b] - watch_loss_from[b] > T3_RESOLUTION) begin
+        fail($sformatf("band %0d: loss of input between cycles %0d and %0d, %0d decision-directed off, the first between cycles %0d and %0d",
+                       b, watch_loss_from[b], watch_loss_to[b], watch_off_count[b] - off_count[b], off_from, off_to));
+      end
+    end
+    reg_read(ADDR_LOCK_STATUS, value);
+    check_equal("LOCK_STATUS of bands 2 and 3 after loss of input", {value[11:10], value[3:2]}, 0);
+    reg_read(ADDR_ACQ_STATUS, value);
+    check_equal("ACQ_STATUS loss of input", value[21:16], 6'h0C);
+
+    // a window above the threshold, then a core reset in mid-traffic
+    t3_burst(6'h33, 0, window);
+    stray_llr_allowed = 1'b1;
+    for (int b = 0; b < NUM_BANDS; b++) live[b] = 1'b0;
+    core_reset_pulse(12);
+    wait_cycles(CORE_DRAIN_CYCLES + 2 * NUM_BANDS);
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reset_checks(b);
+      source[b] = SOURCE_IDLE;
+      valid_per_1024[b] = 1024;
+    end
+    stray_llr_allowed = 1'b0;
+    t3_bring_up(ALL_BANDS);
+    t3_mark(off_count);
+    t3_burst(ALL_BANDS, 1, window);
+    t3_held(ALL_BANDS, off_count, "the first window above UNLOCK_THRESH after a core reset");
+  endtask

@@ -92,9 +92,6 @@ final_equiv_scan_outputs = scan_out
 # The RTL ties each band's scan_in low; with scan_en held at 0 the band
 # ignores it, which the band's own check proves, so the copy ties it too.
 final_equiv_ties_tabla_eq = --tie-box-input eq_band.scan_in
-# After a metal ECO, used spare flops are proved under their registers' names.
-FINAL_EQUIV_RENAME ?=
-final_equiv_rename = $(if $(FINAL_EQUIV_RENAME),--rename-csv $(FINAL_EQUIV_RENAME))
 
 equiv-force:
 
@@ -108,8 +105,8 @@ build/%/final_equiv/inputs.stamp: equiv-force
 	@mkdir -p $(@D)
 	@set -o pipefail; { $(GATESYN) --version; $(EQCHECK) --version; \
 	  echo $(final_equiv_libraries) $(synth_libraries) $(synth_blackboxes_$*) $(synth_clocks_$*) \
-	    $(synth_control_rule_$*) $(final_equiv_scan_outputs) $(final_equiv_ties_$*) $(final_equiv_rename); \
-	  sha256sum $(call synth_files,$*) build/$*/final.v build/$*/syn/stages/* $(FINAL_EQUIV_RENAME) \
+	    $(synth_control_rule_$*) $(final_equiv_scan_outputs) $(final_equiv_ties_$*); \
+	  sha256sum $(call synth_files,$*) build/$*/final.v build/$*/syn/stages/* \
 	    tools/eqcheck/final_job.yaml tools/eqcheck/functional_netlist.py; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -121,7 +118,7 @@ build/%/final_equiv/eqcheck.pass: build/%/final_equiv/inputs.stamp
 	  --findings build/$*/final_equiv/ref.found $(call synth_files,$*) > build/$*/final_equiv/ref.log 2>&1 \
 	  || { tail -n 20 build/$*/final_equiv/ref.log; exit 1; }
 	@$(PYTHON) tools/eqcheck/functional_netlist.py build/$*/final.v build/$*/final_equiv/final.v --top $* \
-	  $(addprefix --remove-output ,$(final_equiv_scan_outputs)) $(final_equiv_ties_$*) $(final_equiv_rename)
+	  $(addprefix --remove-output ,$(final_equiv_scan_outputs)) $(final_equiv_ties_$*)
 	@sed -e 's|@LEVEL@|$*|g' -e 's|@DIR@|$*/final_equiv|g' \
 	  -e "s|@CLOCKS@|$(call synth_yaml_list,$(synth_clocks_$*))|" \
 	  -e 's|@CONTROL_RULE@|$(synth_control_rule_$*)|' \

@@ -1,5 +1,4 @@
 import argparse
-import csv
 import re
 import sys
 
@@ -9,7 +8,6 @@ parser.add_argument("out")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-output", action="append", default=[])
 parser.add_argument("--tie-box-input", action="append", default=[])
-parser.add_argument("--rename-csv", help="instance,register columns: instances proved under the register's name")
 parser.add_argument("--drop-cells", default=r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 args = parser.parse_args()
 
@@ -27,19 +25,6 @@ modules = 0
 
 def fail(message):
     sys.exit(f"functional_netlist: {message}")
-
-
-# A used spare flop keeps its name in the layout; the proof pairs it with the
-# RTL register that it now is.
-renames = {}
-if args.rename_csv:
-    with open(args.rename_csv, newline="") as table:
-        for row in csv.DictReader(table):
-            if row.get("register"):
-                renames[row["instance"]] = "\\" + row["register"] + "$_DFF_P_ "
-    if not renames:
-        fail(f"no register named in {args.rename_csv}")
-renamed = 0
 
 
 def header(text):
@@ -93,9 +78,6 @@ with open(args.netlist) as source:
                 continue
             if head and head.group(1) in ties:
                 text = tie_pins(text, head.group(1))
-            if head and head.group(2).strip() in renames:
-                text = text[:head.start(2)] + renames[head.group(2).strip()] + text[head.end(2):]
-                renamed += 1
         out.append(text)
 
 if statement and "".join(statement).strip():
@@ -105,8 +87,6 @@ if modules != 1:
 missing = set(args.remove_output) - removed
 if missing:
     fail(f"no output {' '.join(sorted(missing))}")
-if renamed != len(renames):
-    fail(f"{renamed} of {len(renames)} instances of {args.rename_csv} found")
 for box in ties:
     if not tied.get(box):
         fail(f"no instance of {box}")
@@ -115,6 +95,5 @@ with open(args.out, "w") as target:
     target.writelines(out)
 changes = [f"{dropped} fill and tap cells dropped"]
 changes += [f"output {name} made a wire" for name in sorted(removed)]
-changes += [f"{renamed} spare flops named after their registers"] if renames else []
 changes += [f"{pin} tied low on {count} instances of {box}" for box, count in tied.items() for pin in ties[box]]
 print(f"{args.out}: " + ", ".join(changes))
