@@ -66,7 +66,20 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 # macro clock pins off the tree
 # Each keeps the registers that shared its net, so that it joins a leaf of
-# its own clock and never one behind a clock gate.
+# its own clock and never one behind a clock gate. An SRAM behind its own
+# clock gate is alone on the gate's output, so the gate's clock input is
+# held off instead, with the registers of its input net, and the gate is
+# placed at the SRAM's clock pin. Left to the tree builder, the SRAM went
+# on a macro tree of its own and was clocked about 150 ps early (r14).
+proc clock_gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set late_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -88,19 +101,31 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[sta::is_clock $pin]} {
-      set peers {}
-      foreach leaf $register_clock_pins {
-        if {[$leaf getNet] eq $net} {
-          lappend peers $leaf
-        }
-      }
-      if {[llength $peers] == 0} {
-        error "[$inst getName]/[[$iterm getMTerm] getName]: no register shares its clock net [$net getName]"
-      }
-      lappend late_clock_pins [list $iterm $peers]
-      $iterm disconnect
+    if {![sta::is_clock $pin]} {
+      continue
     }
+    set held $iterm
+    set gate [clock_gate_driver $net]
+    if {$gate ne ""} {
+      if {[llength [$net getITerms]] != 2} {
+        error "[$inst getName]: its clock gate [$gate getName] drives more than the SRAM"
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      $gate setLocation $pin_x $pin_y
+      set held [$gate findITerm CLK]
+      set net [$held getNet]
+    }
+    set peers {}
+    foreach leaf $register_clock_pins {
+      if {[$leaf getNet] eq $net} {
+        lappend peers $leaf
+      }
+    }
+    if {[llength $peers] == 0} {
+      error "[[$held getInst] getName]/[[$held getMTerm] getName]: no register shares its clock net [$net getName]"
+    }
+    lappend late_clock_pins [list $held $peers]
+    $held disconnect
   }
 }
 puts "clock pins held off the tree: [llength $late_clock_pins]"

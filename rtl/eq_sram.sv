@@ -2,6 +2,8 @@
 // drives the macro from the March operation, writing the all-zero or all-one
 // pattern, or reading and comparing the word that returns in the next cycle
 // with the pattern. A mismatch sets the sticky fail flag until bist_clear.
+// The macro's clock runs only in cycles with an access, since the macro
+// does nothing on an edge without its enable.
 module eq_sram (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,6 +34,7 @@ module eq_sram (
   logic        check_pending;
   logic        check_pattern;
   logic        mismatch;
+  logic        ram_clk;
   logic        rdata_clk;
 
   // collar input mux
@@ -49,12 +52,20 @@ module eq_sram (
     end
   end
 
+  // macro clock, open for an access and in test mode
+  eq_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (ram_rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce)
   );
 
