@@ -77,6 +77,8 @@ module eq_band import eq_pkg::*; #(
   logic        eq_in_cost;
   logic        qam16;
   logic        dd_mode;
+  logic        blind_in_one;
+  logic        blind_in_two;
   logic        step_hold;
   logic [1:0]  quadrant;
   logic        restart;
@@ -188,6 +190,13 @@ module eq_band import eq_pkg::*; #(
     );
   end
 
+  // Decision-directed mode ends on a reset or on an acquisition command
+  // other than DD_ON, one cycle after the boundary register holds it. These
+  // tell the error unit's blind stages that it may end in the next cycle, or
+  // in the one after, from the boundary registers and from the pins.
+  assign blind_in_one = !dd_mode | !band_rst_n | (acq_valid_q & (acq_cmd_q != ACQ_DD_ON));
+  assign blind_in_two = blind_in_one | !rst_n | (acq_valid & (acq_cmd != ACQ_DD_ON));
+
   eq_equalizer #(
     .NUM_TAPS (NUM_TAPS)
   ) u_equalizer (
@@ -200,6 +209,8 @@ module eq_band import eq_pkg::*; #(
     .in_cost         (eq_in_cost),
     .qam16           (qam16),
     .dd_mode         (dd_mode),
+    .blind_in_two    (blind_in_two),
+    .blind_in_one    (blind_in_one),
     .step_hold       (step_hold),
     .restart         (restart),
     .load_taps       (load_taps),

@@ -3,13 +3,18 @@
 // the step index, and beside them the error power and the cost term, which feed no loop. The smoother takes a token's error
 // magnitude one stage after the slicer and holds the new h one cycle later, just after that token's
 // error has read m and the carrier loop has read the pull-in flag, and just in time for the next token.
+// The multi-modulus stages are clocked only while blind mode can be in use two and one cycles later,
+// and the cost stages only for cost tokens, which are the only values that anybody reads from them.
 module eq_error
   import eq_pkg::*;
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic                       qam16,
   input  logic                       dd_mode,
+  input  logic                       blind_in_two,
+  input  logic                       blind_in_one,
   input  logic                       step_hold,
   input  logic                       restart,
   input  logic                       z_valid,
@@ -89,8 +94,15 @@ module eq_error
   logic slice_cost;
   logic signed [ERR_W-1:0] region_i;
   logic signed [ERR_W-1:0] region_q;
+  logic signed [Y_W-1:0] region_z_i;
+  logic signed [Y_W-1:0] region_z_q;
   logic signed [Y_W-1:0] slice_resid_i;
   logic signed [Y_W-1:0] slice_resid_q;
+  logic region_clk;
+  logic product_clk;
+  logic square_clk;
+  logic deviation_clk;
+  logic cost_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -109,6 +121,20 @@ module eq_error
     slice_level_q <= level_q;
     slice_resid_i <= resid_i;
     slice_resid_q <= resid_q;
+  end
+
+  // Region terms and their copy of z are loaded two cycles ahead of a blind error, so that
+  // the first blind error after decision-directed mode ends, or after a reset, is a fresh one.
+  eq_clock_gate u_region_gate (
+    .clk         (clk),
+    .enable      (blind_in_two),
+    .test_enable (test_enable),
+    .gated_clk   (region_clk)
+  );
+
+  always_ff @(posedge region_clk) begin
+    region_z_i <= z_i;
+    region_z_q <= z_q;
     region_i <= sat_12(18'(square_i * square_i) - 18'(radius_i * radius_i));
     region_q <= sat_12(18'(square_q * square_q) - 18'(radius_q * radius_q));
   end
@@ -123,7 +149,29 @@ module eq_error
   logic power_valid;
   logic power_cost;
 
-  always_ff @(posedge clk) begin
+  // cost stages, loaded only for valid cost tokens
+  eq_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (z_valid & z_cost),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  eq_clock_gate u_deviation_gate (
+    .clk         (clk),
+    .enable      (slice_valid & slice_cost),
+    .test_enable (test_enable),
+    .gated_clk   (deviation_clk)
+  );
+
+  eq_clock_gate u_cost_gate (
+    .clk         (clk),
+    .enable      (power_valid & power_cost),
+    .test_enable (test_enable),
+    .gated_clk   (cost_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     slice_square_i <= square_i;
     slice_square_q <= square_q;
   end
@@ -145,9 +193,15 @@ module eq_error
   always_ff @(posedge clk) begin
     power_i <= 19'(slice_resid_i * slice_resid_i);
     power_q <= 19'(slice_resid_q * slice_resid_q);
+    error_power <= 20'(power_i) + 20'(power_q);
+  end
+
+  always_ff @(posedge deviation_clk) begin
     deviation_i <= rail_deviation(slice_square_i, qam16);
     deviation_q <= rail_deviation(slice_square_q, qam16);
-    error_power <= 20'(power_i) + 20'(power_q);
+  end
+
+  always_ff @(posedge cost_clk) begin
     cost_term <= 17'(deviation_i * deviation_i) + 17'(deviation_q * deviation_q);
   end
 
@@ -165,12 +219,22 @@ module eq_error
     return value[Y_W-1] ? 10'(-value) : 10'(value);
   endfunction
 
+  eq_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (blind_in_one),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    zg_high_i <= region_i * $signed(region_z_i[9:5]);
+    zg_low_i <= region_i * $signed({1'b0, region_z_i[4:0]});
+    zg_high_q <= region_q * $signed(region_z_q[9:5]);
+    zg_low_q <= region_q * $signed({1'b0, region_z_q[4:0]});
+  end
+
   always_ff @(posedge clk) begin
     logic [10:0] sum;
-    zg_high_i <= region_i * $signed(slice_z_i[9:5]);
-    zg_low_i <= region_i * $signed({1'b0, slice_z_i[4:0]});
-    zg_high_q <= region_q * $signed(slice_z_q[9:5]);
-    zg_low_q <= region_q * $signed({1'b0, slice_z_q[4:0]});
     error_resid_i <= slice_resid_i;
     error_resid_q <= slice_resid_q;
     sum = 11'(absolute(slice_resid_i)) + 11'(absolute(slice_resid_q));
