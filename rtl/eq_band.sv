@@ -147,6 +147,7 @@ module eq_band import eq_pkg::*; #(
   eq_capture u_capture (
     .clk            (clk),
     .rst_n          (band_rst_n),
+    .test_enable    (test_enable),
     .smp_valid      (smp_valid_q),
     .smp_data       (smp_data_q),
     .live           (live),

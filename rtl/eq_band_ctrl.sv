@@ -82,6 +82,9 @@ module eq_band_ctrl import eq_pkg::*; #(
   logic [31:0] cost_sum;
   logic [32:0] cost_next;
   logic [31:0] cost [3];
+  logic        cost_sum_clk;
+  logic        term_clk;
+  logic        window_value_clk;
   logic [31:0] best_cost;
   logic        trial_better;
 
@@ -315,11 +318,25 @@ module eq_band_ctrl import eq_pkg::*; #(
       result_valid <= 1'b0;
       result_cost <= 1'b0;
       result_power <= '0;
-      result_term <= '0;
     end else begin
       result_valid <= eq_valid;
       result_cost <= eq_valid & eq_cost;
       result_power <= eq_error_power;
+    end
+  end
+
+  // The cost term is read only with result_cost, so it loads only with it.
+  eq_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      ((eq_valid & eq_cost) | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    if (!rst_n) begin
+      result_term <= '0;
+    end else begin
       result_term <= eq_cost_term;
     end
   end
@@ -338,26 +355,52 @@ module eq_band_ctrl import eq_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cost_sum <= '0;
       trial_better <= 1'b0;
       best_set <= '0;
-      for (int s = 0; s < 3; s++) begin
-        cost[s] <= '0;
-      end
     end else begin
-      if (restart) begin
-        cost_sum <= '0;
-      end else if (result_cost) begin
-        cost_sum <= cost_next[32] ? '1 : cost_next[31:0];
-      end
       trial_better <= (load_source == 2'd0) | (cost_sum < best_cost);
-      if (seq_state == SEQ_TAIL && drain_end) begin
-        cost[load_source] <= cost_sum;
-      end
       if (snapshot_take) begin
         best_set <= load_source;
       end
     end
+  end
+
+  eq_clock_gate u_cost_sum_gate (
+    .clk         (clk),
+    .enable      (restart | result_cost | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (cost_sum_clk)
+  );
+
+  always_ff @(posedge cost_sum_clk) begin
+    if (!rst_n || restart) begin
+      cost_sum <= '0;
+    end else begin
+      cost_sum <= cost_next[32] ? '1 : cost_next[31:0];
+    end
+  end
+
+  // one gated cost word per starting set
+  for (genvar s = 0; s < 3; s++) begin : g_cost
+    logic cost_clk;
+    logic [31:0] word;
+
+    eq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((seq_state == SEQ_TAIL && drain_end && load_source == 2'(s)) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (cost_clk)
+    );
+
+    always_ff @(posedge cost_clk) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= cost_sum;
+      end
+    end
+
+    assign cost[s] = word;
   end
 
   // error power windows
@@ -369,7 +412,6 @@ module eq_band_ctrl import eq_pkg::*; #(
       window_sum <= '0;
       window_count <= '0;
       window_live <= 1'b0;
-      window_value <= '0;
     end else if (window_restart) begin
       window_sum <= '0;
       window_count <= '0;
@@ -378,10 +420,24 @@ module eq_band_ctrl import eq_pkg::*; #(
       window_count <= window_count + 10'd1;
       if (window_end) begin
         window_sum <= '0;
-        window_value <= window_next[32] ? '1 : window_next[31:0];
       end else begin
         window_sum <= window_next[32] ? '1 : window_next[31:0];
       end
+    end
+  end
+
+  eq_clock_gate u_window_value_gate (
+    .clk         (clk),
+    .enable      (window_end | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_value_clk)
+  );
+
+  always_ff @(posedge window_value_clk) begin
+    if (!rst_n) begin
+      window_value <= '0;
+    end else begin
+      window_value <= window_next[32] ? '1 : window_next[31:0];
     end
   end
 

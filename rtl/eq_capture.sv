@@ -8,6 +8,7 @@
 module eq_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        smp_valid,
   input  logic [31:0] smp_data,
@@ -42,6 +43,8 @@ module eq_capture (
   logic        capture_write;
   logic        capture_last;
   logic        capture_timeout;
+  logic        hold_take;
+  logic        held_clk;
 
   logic        replaying;
   logic [9:0]  replay_index;
@@ -77,7 +80,6 @@ module eq_capture (
       capturing <= 1'b0;
       capture_count <= '0;
       capture_cycles <= '0;
-      held_symbol <= '0;
       capture_done <= 1'b0;
       capture_loss <= 1'b0;
     end else begin
@@ -96,9 +98,24 @@ module eq_capture (
           capturing <= 1'b0;
         end
       end
-      if (capturing && smp_valid && !capture_count[0]) begin
-        held_symbol <= smp_data;
-      end
+    end
+  end
+
+  // first symbol of each word
+  assign hold_take = capturing & smp_valid & !capture_count[0];
+
+  eq_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (hold_take | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_symbol <= '0;
+    end else begin
+      held_symbol <= smp_data;
     end
   end
 
