@@ -70,6 +70,8 @@ module eq_reg_bridge
   logic [31:0] top_rdata;
   logic        top_write;
   logic        reply_seen;
+  logic        rdata_clk;
+  logic        message_clk;
 
   eq_sync #(
     .WIDTH (1)
@@ -172,7 +174,14 @@ module eq_reg_bridge
     end
   end
 
-  always_ff @(posedge clk) begin
+  eq_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (state == DECODE || (state == REPLY && reply_seen) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (!rst_n) begin
       core_rdata <= '0;
     end else if (state == DECODE) begin
@@ -183,13 +192,18 @@ module eq_reg_bridge
   end
 
   // band message, held until granted
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      spine_band <= 3'(block - 4'd1);
-      spine_write <= access_we;
-      spine_addr <= offset;
-      spine_data <= write_data;
-    end
+  eq_clock_gate u_message_gate (
+    .clk         (clk),
+    .enable      (state == DECODE),
+    .test_enable (test_enable),
+    .gated_clk   (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
+    spine_band <= 3'(block - 4'd1);
+    spine_write <= access_we;
+    spine_addr <= offset;
+    spine_data <= write_data;
   end
 
   // top register writes

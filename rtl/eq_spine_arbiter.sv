@@ -7,6 +7,7 @@ module eq_spine_arbiter
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   input  logic        bridge_valid,
   input  logic [2:0]  bridge_band,
@@ -33,6 +34,8 @@ module eq_spine_arbiter
   output logic [31:0] east_data
 );
 
+  logic east_clk;
+
   assign bridge_grant = bridge_valid;
   assign lock_grant = lock_valid && !bridge_valid;
   assign seq_grant = seq_valid && !bridge_valid && !lock_valid;
@@ -45,7 +48,14 @@ module eq_spine_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  eq_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (bridge_valid | lock_valid | seq_valid),
+    .test_enable (test_enable),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
     if (bridge_grant) begin
       east_type <= 1'b0;
       east_band <= bridge_band;

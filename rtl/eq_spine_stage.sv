@@ -2,13 +2,15 @@
 // the BIST operation and the core reset once, and hands messages addressed to
 // its band to the band's cfg_ or acq_ pins. Westbound, traffic from the east
 // always passes first, and the band's status messages wait in one slot per
-// kind until a cycle in which nothing passes.
+// kind until a cycle in which nothing passes. Every data register loads
+// through a clock gate on its own enable, since traffic is rare.
 module eq_spine_stage
   import eq_pkg::*;
 #(
   parameter int BAND = 0
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst_in_n,
   output logic        rst_out_n,
 
@@ -79,6 +81,12 @@ module eq_spine_stage
   logic        take_loss;
   logic        take_window;
   logic [11:0] own_fail;
+  logic        east_clk;
+  logic        read_clk;
+  logic        done_clk;
+  logic        loss_clk;
+  logic        window_clk;
+  logic        west_clk;
 
   // core reset, one register per band
   always_ff @(posedge clk) begin
@@ -100,14 +108,19 @@ module eq_spine_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (east_in_valid) begin
-      east_out_type <= east_in_type;
-      east_out_band <= east_in_band;
-      east_out_write <= east_in_write;
-      east_out_addr <= east_in_addr;
-      east_out_data <= east_in_data;
-    end
+  eq_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_in_valid),
+    .test_enable (test_enable),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
+    east_out_type <= east_in_type;
+    east_out_band <= east_in_band;
+    east_out_write <= east_in_write;
+    east_out_addr <= east_in_addr;
+    east_out_data <= east_in_data;
   end
 
   always_ff @(posedge clk) begin
@@ -156,20 +169,49 @@ module eq_spine_stage
 
   // We keep only the bits that a done message or a loss count can use, to
   // save flops in the channel.
-  always_ff @(posedge clk) begin
-    if (take_read) begin
-      read_data <= sts_data;
-    end
-    if (take_done) begin
-      done_data <= sts_data[5:0];
-    end
-    if (take_loss) begin
-      loss_data <= sts_data[10:0];
-    end
-    if (take_window) begin
-      window_live <= sts_kind == STS_WINDOW_LIVE;
-      window_data <= sts_data;
-    end
+  eq_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (take_read),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  eq_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (take_done),
+    .test_enable (test_enable),
+    .gated_clk   (done_clk)
+  );
+
+  eq_clock_gate u_loss_gate (
+    .clk         (clk),
+    .enable      (take_loss),
+    .test_enable (test_enable),
+    .gated_clk   (loss_clk)
+  );
+
+  eq_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (take_window),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= sts_data;
+  end
+
+  always_ff @(posedge done_clk) begin
+    done_data <= sts_data[5:0];
+  end
+
+  always_ff @(posedge loss_clk) begin
+    loss_data <= sts_data[10:0];
+  end
+
+  always_ff @(posedge window_clk) begin
+    window_live <= sts_kind == STS_WINDOW_LIVE;
+    window_data <= sts_data;
   end
 
   // westbound output
@@ -181,7 +223,14 @@ module eq_spine_stage
     end
   end
 
-  always_ff @(posedge clk) begin
+  eq_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_in_valid | send_read | send_done | send_loss | send_window),
+    .test_enable (test_enable),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     if (west_in_valid) begin
       west_out_band <= west_in_band;
       west_out_kind <= west_in_kind;

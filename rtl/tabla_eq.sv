@@ -303,6 +303,7 @@ module tabla_eq
   eq_spine_arbiter u_arbiter (
     .clk          (clk),
     .rst_n        (drained_rst_n),
+    .test_enable  (test_enable),
     .bridge_valid (bridge_valid),
     .bridge_band  (bridge_band),
     .bridge_write (bridge_write),
@@ -340,6 +341,7 @@ module tabla_eq
       .BAND (b)
     ) u_stage (
       .clk              (clk),
+      .test_enable      (test_enable),
       .rst_in_n         (spine_rst_n[b]),
       .rst_out_n        (spine_rst_n[b+1]),
       .east_in_valid    (east_valid[b]),
