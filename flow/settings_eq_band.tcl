@@ -44,8 +44,11 @@ set scan_enable_port scan_en
 set scan_exclude {}
 
 # spare groups: a grid over the logic west of the SRAMs, one by the capture
-# logic between them, and more by the carrier loop, the error unit and the
-# band's control
+# logic, one in the rows between the two SRAMs, and more by the carrier
+# loop, the error unit and the band's control. The SRAMs' clock gates drew
+# the collar registers, and with them the capture group, 4 um west, which
+# left the logic between the SRAMs out of reach; that space now has a
+# group of its own.
 set spare_grid {6 5}
 set spare_units {
   carrier {u_equalizer.u_carrier.* u_equalizer.u_rotator.*} 4
@@ -55,6 +58,7 @@ set spare_units {
 }
 set spare_reach 20.0
 set spare_channel 0
+set spare_between_macros 1
 set spare_avoid_y {}
 
 # port buffers

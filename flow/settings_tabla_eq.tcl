@@ -80,6 +80,7 @@ set spare_units {
 }
 set spare_reach 35.0
 set spare_channel 2
+set spare_between_macros 0
 
 # port buffers
 set abutting_inputs {}

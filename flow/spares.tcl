@@ -6,7 +6,8 @@
 # its nearest leaf and balances it with the rest. Outputs stay open.
 #
 # Reads: block, micron, build, spare_group, spare_tie, spare_grid,
-#   spare_units, spare_channel, spare_avoid_y, row_halo_x, row_halo_y
+#   spare_units, spare_channel, spare_between_macros, spare_avoid_y,
+#   row_halo_x, row_halo_y
 # Writes: build/spares.rpt
 
 set spare_report [open $build/spares.rpt w]
@@ -256,6 +257,36 @@ if {$spare_channel > 0} {
       set x [expr {[$box xMin] + ($index + 0.5) * [$box dx] / $spare_channel}]
       spare_place_group spare_channel${band}_$index [expr {int($x)}] $y
     }
+  }
+}
+
+# one group in the middle of the rows between each pair of macros stacked
+# one above the other
+proc stacked_macro_gaps {} {
+  set macros {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set gaps {}
+  set below ""
+  foreach macro [lsort -integer -index 0 $macros] {
+    set box [[lindex $macro 1] getBBox]
+    if {$below ne "" && [$below xMin] == [$box xMin] && [$below yMax] < [$box yMin]} {
+      lappend gaps [list [$box xMin] [$below yMax] [$box xMax] [$box yMin]]
+    }
+    set below $box
+  }
+  return $gaps
+}
+
+if {$spare_between_macros} {
+  set index 0
+  foreach gap [stacked_macro_gaps] {
+    lassign $gap x0 y0 x1 y1
+    spare_place_group spare_between_$index [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    incr index
   }
 }
 

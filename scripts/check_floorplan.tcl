@@ -313,6 +313,18 @@ if {[llength $spare_grid] == 2} {
     dict set planned spare_grid_$index [list grid {}]
   }
 }
+if {$spare_between_macros} {
+  set stacked [lsort -integer -index 0 [lmap macro $macros {list [[$macro getBBox] yMin] $macro}]]
+  set index 0
+  for {set at 1} {$at < [llength $stacked]} {incr at} {
+    set below [[lindex $stacked $at-1 1] getBBox]
+    set above [[lindex $stacked $at 1] getBBox]
+    if {[$below xMin] == [$above xMin] && [$below yMax] < [$above yMin]} {
+      dict set planned spare_between_$index [list between [list [$above xMin] [$below yMax] [$above xMax] [$above yMin]]]
+      incr index
+    }
+  }
+}
 foreach macro $macros {
   for {set index 0} {$spare_channel > 0 && $index < $spare_channel} {incr index} {
     dict set planned spare_channel[string map {u_band {}} [$macro getName]]_$index [list channel $macro]
@@ -440,6 +452,10 @@ dict for {group plan} $planned {
     }
     grid {
       set inside [expr {$x >= [$core xMin] && $x <= [$core xMax] && $y >= [$core yMin] && $y <= [$core yMax]}]
+    }
+    between {
+      lassign $detail x0 y0 x1 y1
+      set inside [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
     }
     channel {
       set partition [$detail getBBox]
