@@ -99,14 +99,14 @@ def read_def(path):
     return units, die, components, nets, straps
 
 
-def unit_of_name(name):
-    for number, (_, prefixes, _) in enumerate(UNITS):
+def unit_of_name(name, units=UNITS):
+    for number, (_, prefixes, _) in enumerate(units):
         if any(name.startswith(prefix) for prefix in prefixes):
             return number
     return None
 
 
-def classify(components, nets, outputs, is_register, is_macro):
+def classify(components, nets, outputs, is_register, is_macro, units=UNITS):
     """Unit number of every logic cell, None where no register's input is reached."""
     driver = {}
     inputs = collections.defaultdict(list)
@@ -127,7 +127,7 @@ def classify(components, nets, outputs, is_register, is_macro):
     queue = collections.deque()
     for name, (master, _, _, _) in components.items():
         if is_register(master) or is_macro(master):
-            unit = unit_of_name(name)
+            unit = unit_of_name(name, units)
             label[name] = unit
             for pin, source in inputs[name]:
                 if pin not in NOT_DATA and source is not None:
