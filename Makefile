@@ -123,7 +123,7 @@ signoff:
 	$(MAKE) power-figures || status=1; \
 	$(MAKE) -k equiv-final-eq_band equiv-final-tabla_eq scan-eq_band scan-tabla_eq xprop \
 	  flat-timing clock-report-eq_band clock-report-tabla_eq spare-faults port-compare \
-	  pictures power-breakdown since-1.3 || status=1; \
+	  pictures power-breakdown since-1.3 handoff-since-1.3 || status=1; \
 	exit $$status
 
 # The switching power ratio of the two workloads, and the block's power in
@@ -199,6 +199,64 @@ handoff-since-1.1: $(release_1_1_dir)/build/tabla_eq/final.def
 	  else echo "changed         $$name"; fi; \
 	done > build/handoff_since_1.1.txt; \
 	cat build/handoff_since_1.1.txt; \
+	exit $$status
+
+# Power of each level by unit and kind at both workloads, from the runs of
+# make signoff; the top counts each copy of the partition with the
+# partition's own run of the same workload
+power_dir := build/power
+
+$(power_dir)/eq_band.csv: $(signoff_dir)/eq_band/report.json $(signoff_dir)/eq_band_sustained/report.json \
+  scripts/power_breakdown.py
+	mkdir -p $(power_dir)
+	rm -f $@
+	$(PYTHON) scripts/power_breakdown.py --def build/eq_band/final.def --lefs "$(layout_lefs_eq_band)" \
+	  --run $(signoff_dir)/eq_band --run $(signoff_dir)/eq_band_sustained \
+	  --csv $@ > $(power_dir)/eq_band.txt || { cat $(power_dir)/eq_band.txt; exit 1; }
+
+$(power_dir)/tabla_eq.csv: $(signoff_dir)/tabla_eq/report.json $(signoff_dir)/tabla_eq_sustained/report.json \
+  $(signoff_dir)/eq_band/report.json $(signoff_dir)/eq_band_sustained/report.json scripts/power_breakdown.py
+	mkdir -p $(power_dir)
+	rm -f $@
+	$(PYTHON) scripts/power_breakdown.py --def build/tabla_eq/final.def --lefs "$(layout_lefs_tabla_eq)" \
+	  --run $(signoff_dir)/tabla_eq --run $(signoff_dir)/tabla_eq_sustained \
+	  --partition-run $(signoff_dir)/eq_band --partition-run $(signoff_dir)/eq_band_sustained \
+	  --csv $@ > $(power_dir)/tabla_eq.txt || { cat $(power_dir)/tabla_eq.txt; exit 1; }
+
+.PHONY: power-breakdown
+power-breakdown: $(power_dir)/eq_band.csv $(power_dir)/tabla_eq.csv
+	@cat $(power_dir)/eq_band.txt $(power_dir)/tabla_eq.txt
+
+# Both levels against release 1.3: power by unit and kind, IR drop, slack,
+# SLVT share, cell counts and clock gating, against runs/release_1.3, which
+# scripts/since_release.py --write-before wrote once from run r21 (the
+# command is in runs/r22_breakdown.rst). Every figure that moved beyond its
+# noise band is listed to be explained; the target fails only when an input
+# is missing or unreadable.
+release_1_3_figures := runs/release_1.3
+
+.PHONY: since-1.3
+since-1.3: $(power_dir)/eq_band.csv $(power_dir)/tabla_eq.csv
+	set -o pipefail; $(PYTHON) scripts/since_release.py --before $(release_1_3_figures) | tee build/since_1.3.txt
+
+# Hand-off files against release 1.3's, by the sha256 list taken from run
+# r21. This takes build/handoff as the last make handoff left it, and fails
+# only where a file of 1.3's is missing; logs and stamps are left out.
+.PHONY: handoff-since-1.3
+handoff-since-1.3:
+	[ -d $(handoff_dir) ] || { echo "$(handoff_dir) is missing"; exit 1; }
+	[ -s $(release_1_3_figures)/handoff.sha256 ] || { echo "$(release_1_3_figures)/handoff.sha256 is missing"; exit 1; }
+	status=0; \
+	for name in $$( { awk '!/^#/ {print $$2}' $(release_1_3_figures)/handoff.sha256; ls $(handoff_dir); } \
+	    | grep -v -e '\.log$$' -e '\.stamp$$' | sort -u ); do \
+	  before=$$(awk -v name="$$name" '!/^#/ && $$2 == name {print $$1}' $(release_1_3_figures)/handoff.sha256); \
+	  if [ -z "$$before" ]; then echo "new             $$name"; \
+	  elif [ ! -f $(handoff_dir)/$$name ]; then echo "missing here    $$name"; status=1; \
+	  elif [ "$$(sha256sum < $(handoff_dir)/$$name | cut -d ' ' -f 1)" = "$$before" ]; then \
+	    echo "same            $$name"; \
+	  else echo "changed         $$name"; fi; \
+	done > build/handoff_since_1.3.txt; \
+	cat build/handoff_since_1.3.txt; \
 	exit $$status
 
 # IR maps of each level under the virus and the sustained workload, drawn from

@@ -31,6 +31,8 @@ TOP_UNITS = [
 LEVEL_UNITS = {"eq_band": UNITS, "tabla_eq": TOP_UNITS}
 SPARE = "spare cells"
 SHARED = "other (trees, pin buffers)"
+COVERAGE = "(coverage)"
+COVERAGE_KINDS = ["registers", "gated registers", "registers behind a closed gate", "closed gates", "gates"]
 
 LABELS = {"clock gates": "clock gate", "combinational": "comb logic"}
 KINDS = ["clock tree", "clock gates", "registers", "combinational", "SRAM", "partitions", "leakage"]
@@ -495,6 +497,11 @@ def main():
                 for unit in units:
                     for kind in kinds:
                         writer.writerow([level, workload, unit, kind, f"{table.get((unit, kind), 0.0):.6f}"])
+
+            # The coverage rows hold counts, not mW, under a unit no cell has.
+            for workload in workloads:
+                for kind, value in zip(COVERAGE_KINDS, results[workload][1]):
+                    writer.writerow([level, workload, COVERAGE, kind, value])
     return 0
 
 
