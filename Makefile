@@ -7,6 +7,7 @@ LEVELS := eq_band tabla_eq
 include tools/flow.mk
 include tools/layout.mk
 include tools/test.mk
+include tests/port_compare.mk
 
 .PHONY: help ci ci-bench ci-flow lint
 
