@@ -6,9 +6,11 @@ reviewer working concrete cases through it. A second review of the plan
 followed (rows S1 to S5), a third one covered release 1.1's change of
 the carrier loop's phase detector (rows T1 to T4), and a fourth one the plan
 of release 1.3, which fixes T3 as a metal-only ECO of the top (rows E1 to
-E14). Every finding below was
-fixed in the plan or, where the fix column says so, kept as a stated limit,
-and the last column names the test or run that covers it.
+E14), and a fifth one the plan of release 2.0, which folds that fix into the
+RTL and recovers power at both workloads (rows P1 to P10). Every finding
+below was fixed in the plan or, where the fix column says so, kept as a
+stated limit, and the last column names the test or run that covers it.
+The E rows' make steps are those of release 1.3's commit (115a7e1).
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +296,82 @@ and the last column names the test or run that covers it.
        function's.
      - ``make eco-scan`` (shift), sign-off ``equiv`` (capture logic, with
        ``scan_en`` low)
+   * - P1
+     - The multi-modulus registers load every cycle and are read only in
+       blind mode. Gated on ``dd_mode`` alone, they would hand two stale
+       errors to every tap in the first blind cycles after a band unlocks,
+       which the bench's bit-error and unlock checks would not see.
+     - high
+     - Each stage wakes a pipeline depth ahead of its use (``blind_in_two``
+       and ``blind_in_one`` from the band's boundary registers and pins).
+       2.0's RTL gives the same value on every port of ``tabla_eq`` in every
+       cycle as 1.3's.
+     - ``make port-compare`` over every bench run (passes), and on
+       ``tests/faults/late_wake.patch`` (fails)
+   * - P2
+     - An SRAM behind its own gate is alone on the gate's output, so the
+       clock-tree stage, which hangs each SRAM on a leaf with the registers
+       of its net, stops; left to the tree builder the SRAM is clocked about
+       150 ps early. The gate's delay also moves the BIST compare path and
+       the SRAM pins' hold.
+     - medium
+     - The gate sits at the SRAM's clock pin; its clock input is held off
+       the tree with the registers of its net and joins their nearest leaf
+       (``flow/cts.tcl``). The SRAM pins' hold and the BIST path are timed
+       again by sign-off.
+     - sign-off ``slack`` in ``func``, ``mbist`` and ``shift`` at both
+       levels, bench runs ``bist`` on the RTL and in ``gatesim``
+   * - P3
+     - A missed power target listed as a sign-off item fails the release
+       bars, and a goal on ``power_mw`` is read by the virus run too.
+     - medium
+     - Both targets stand in the project's power script
+       (``scripts/power_ratio.py``, keys ``power_virus`` and
+       ``power_sustained``).
+     - ``make power-figures``
+   * - P4
+     - The bench cannot count the SRAM's enable, and short trials make the
+       virus's access rate about 0.22, not 0.25.
+     - medium
+     - The rate is counted from the power run's activity on each SRAM's
+       enable over the window that power is taken from; the rule is 4 mW
+       times that rate, an estimate.
+     - ``make power-figures`` (key ``sram_estimate``)
+   * - P5
+     - Folding the tests alone turns CI red, and the partition never runs
+       the T3 cases.
+     - medium
+     - The lock, the fold into ``rtl/``, ``model/``, ``tb/`` and both
+       design files, and the removal of the ECO's steps land as one change.
+     - CI; sign-off ``bench`` and ``gatesim`` at both levels (T3 runs)
+   * - P6
+     - The SRAM gate alone saves about 43.6 mW of the block's sustained
+       power, short of the 47.9 mW that the target needs.
+     - medium
+     - Registers that hold their value in sustained traffic are gated at
+       both levels (``doc/plan.rst``, Clock gating).
+     - ``make power-figures``, ``runs/r22_breakdown.rst``
+   * - P7
+     - A cut that acts at the virus alone lowers the power ratio, whose
+       margin is about 3.9 mW of the block's virus switching power.
+     - medium
+     - The ratio is checked after each fix; every cut acts in sustained
+       traffic at least as much as at the virus.
+     - ``runs/r22_breakdown.rst``, ``make power-figures``
+   * - P8
+     - The lock's pending list, copied into the project beside
+       ``signoff/pending``, makes sign-off refuse to run.
+     - low
+     - ``tb/`` is copied without it.
+     - sign-off ``lock``
+   * - P9
+     - Power moves by more than the ``record`` check's 2%.
+     - low
+     - ``runs/signoff.csv`` is renewed by ``--record`` and committed before
+       the release run.
+     - sign-off ``record`` in the release run
+   * - P10
+     - CI took about 32 minutes at 1.3.
+     - low
+     - The ECO's steps leave CI.
+     - CI

@@ -661,7 +661,7 @@ at once. The lock state drives the decision-directed commands as before.
 The rule is there for review row T3: a 64-QAM carrier step of 10 to 12
 degrees, just past the tracking detector's range, raised one window over
 the threshold and sent the band into blind mode for a window. We measured
-the excess in the reference model (``model/unlock_margin.py`` in the ECO's patch, ``make unlock-margin``, 8 seeds,
+the excess in the reference model (``model/unlock_margin.py``, ``make unlock-margin``, 8 seeds,
 every 16th symbol of a window for each step, 3,072 cases a setting) with
 the band held in decision-directed mode, against the same symbols without
 the step. A step lifts the window in which it falls by up to 53,900, and
@@ -1038,7 +1038,14 @@ Clock tree
 
 The partition's tree is the tool's own, balanced to 17 ps at SS over its
 6,095 registers and two SRAMs, which join the register tree after it is
-built. At the top, ``flow/clock_trunk.tcl`` lays out the trunk and finds its
+built. Since release 2.0 each SRAM's clock comes from a clock gate at its
+collar (Clock gating, below). The SRAM is alone on the gate's output, and
+the gate's clock input takes the SRAM's place: ``flow/cts.tcl`` finds the
+gate that drives each SRAM's clock pin, places it at that pin, takes its
+clock input off the net before the tree is built, and joins it afterwards
+to the nearest leaf of the registers that shared the net, the collar's
+among them. Left to the tree builder, the SRAM would go on a macro tree of
+its own and be clocked about 150 ps before its registers, as r14 found. At the top, ``flow/clock_trunk.tcl`` lays out the trunk and finds its
 sinks by query:
 
 - a root buffer by the ``clk`` pin on the west edge, and a feeder of buffers
@@ -1069,6 +1076,93 @@ cells along the row. That leaves some cells with more than one
 (``make clock-report-tabla_eq``) gives insertion and skew by level at SS and
 FF. The ports' budgets count from the mean arrival at the top's registers,
 so the bands' own registers are kept within a few picoseconds of it.
+
+Clock gating
+------------
+
+Every register that holds its value for long stretches of either workload
+loads through a clock gate (``eq_clock_gate``, the kit's ``ICGx2``) on
+its own enable. The gate's test enable is ``test_mode | scan_en``, so
+every gate is open in ``shift`` and while ``test_mode`` is high. A gate
+whose registers have a synchronous reset takes ``!rst_n`` into its
+enable, so that the reset still loads them. Release 2.0 gates the
+following, each because the breakdown of release 1.3's power showed it
+clocked without need (``runs/r22_breakdown.rst``):
+
+.. list-table:: Clock gates of release 2.0
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Held in
+   * - each SRAM (the macro's clock)
+     - the collar's access enable, a capture write, a replay read or a
+       BIST operation
+     - sustained traffic, and three cycles in four of a replay
+   * - error unit: region terms, their copy of ``z``
+     - ``blind_in_two``
+     - decision-directed mode
+   * - error unit: the four half products of ``z * g``
+     - ``blind_in_one``
+     - decision-directed mode
+   * - error unit: squares, deviations and cost term
+     - a valid cost token at that stage
+     - every cycle but a trial's last pass
+   * - band control: cost term, cost sum, three trial costs, window value
+     - a cost token; a restart or cost token; the end of the set's trial;
+       a window's end
+     - live traffic
+   * - capture: the held symbol
+     - the first symbol of each capture word
+     - everything but a capture
+   * - spine stages: eastbound message, read, done, loss and window slots,
+       westbound message
+     - a message in, a message of that kind from the band, a message out
+     - between messages
+   * - spine arbiter: eastbound message; bridge: band message, read data
+     - a grant; the access's decode; the decode or the reply
+     - between messages
+
+The multi-modulus stages compute values that only blind mode reads. Gated
+on ``dd_mode`` alone they would hold the values from when the band locked,
+and the first two blind errors after a band unlocks would come from them
+and reach every tap (review row P1). So each stage wakes a pipeline depth
+ahead of its use. Decision-directed mode ends on a reset or on an
+acquisition command other than ``DD_ON``, one cycle after the band's
+boundary register holds it. The product stage is read one cycle after it
+loads, so its enable is ``blind_in_one``, which is high while the band is
+in blind mode or the boundary registers hold a reset or such a command.
+The region stage is one cycle earlier still, so ``blind_in_two`` adds the
+reset pin and the command at the band's pins. Both stages therefore hold
+fresh values whenever a blind error is formed. The cost stages load
+exactly when their stage holds a valid cost token, which is the only case
+in which the band control reads the cost term.
+
+Every gated register holds the value that it held in release 1.3 whenever
+it is read, so every port of ``tabla_eq`` shows the same value in every
+cycle as in release 1.3. ``make port-compare`` shows that over every bench
+run (Test, below), and fails on ``tests/faults/late_wake.patch``, which
+wakes the region stage one cycle late.
+
+The SRAM's clock structure is the gate at the collar, its clock input on
+the collar's leaf, and the SRAM alone on its output (Clock tree, above). The
+gate's delay moves the SRAM's clock about 20 ps after the collar's
+registers, which sign-off times in every mode: hold at the SRAM's pins,
+and the BIST read-compare path from the SRAM's output to the fail flag.
+Each gate's enable is timed as a clock-gating check, setup at SS and hold
+at FF, in every mode. BIST runs at the core clock through the SRAM's gate
+(the bench's ``bist`` runs, on the RTL and on both netlists), and the
+scan flush and the four-state reset run pass through every new gate.
+
+Synthesis keeps every other enable as a multiplexer in front of its
+flops. Those registers either load on nearly every cycle of both workloads
+(the FIR, the tap update, the carrier loop) or are under eight bits wide,
+where a gate costs about what it saves. The product multipliers stop
+switching in decision-directed mode, since both their operands (the region
+terms and their own copy of ``z``) are held. The region's squares still see
+``z`` in every cycle. Isolating them would put a gate into the region
+decision's path, which has to close at 1.35 GHz (review row R2), so it was
+not done. Every other multiplier's result is used in every cycle.
 
 Spare cells
 -----------
@@ -1134,10 +1228,11 @@ takes 6.80 um of row (1.84 um2), laid out in two abutting rows.
      - 41
      - a 6 x 5 grid over the logic west of the SRAMs, 4 by the carrier loop
        and rotator, 3 by the error unit, 3 by the band control, 1 by the
-       capture logic between the SRAMs
-     - 574 (1.5% of the partition's cells)
-     - 75.3 um2
-     - 67.0% to 67.7%
+       capture logic, and since release 2.0 1 in the rows between the two
+       SRAMs
+     - 588 (1.5% of the partition's cells)
+     - 77.1 um2
+     - 67.0% to 67.7% (1.2)
    * - ``tabla_eq``
      - 18
      - one by each of the sequencer, the register port, the BIST
@@ -1152,13 +1247,17 @@ the frozen outline. ``flow/spares.tcl`` finds each unit's region from the
 places of its registers after global placement. It splits them into as many
 slices as the unit gets groups, along the unit's longer side, and puts a
 group at the centre of each slice, on the nearest two free rows. Grid
-groups sit at the centres of the grid's cells, and channel groups at a
+groups sit at the centres of the grid's cells, the partition's last group
+in the middle of the rows between its two stacked SRAMs, and channel groups at a
 quarter and three quarters of each partition's width, off the rows of the
 clock trunk and its taps. The groups are fixed before timing repair, so
 every later step (repair, the clock tree, fill, the ECO) places around them.
 
 The farthest logic cell of the partition is 19.5 um (Manhattan) from its
-nearest group, and every group holds every type. The top's farthest cell in
+nearest group (r16), and every group holds every type. In release 2.0 the
+SRAMs' clock gates drew the collar registers, and with them the capture
+group, about 4 um west, which left tap-update logic between the SRAMs
+20.8 um from a group, so that space got a group of its own (r22). The top's farthest cell in
 the west block and the channel is 31.6 um from one. The port strip over the
 partitions, which holds only the sample ports' buffers, is up to 125 um
 from the channel's groups, and a change there would take a repeater from
@@ -1195,164 +1294,9 @@ Wiring follows from what a metal fix has to cut and join:
   leaves them as they are, and each stage's report counts the spares and
   their ties.
 
-The T3 fix of release 1.3 is made this way in the top's west block (Second
-window in metal, below). In the partition the band control's three groups
-and the grid would give the same change inside the band, should it ever be
-made there.
-
-Second window in metal
-----------------------
-
-Release 1.3 changes the unlock rule (MSE and lock, above) as a metal-only
-ECO of release 1.2's routed top, so that the base layers already made stay
-as they are. The partition does not change. The RTL, model and bench of
-release 1.2 stay in ``rtl/``, ``model/`` and ``tb/``, so that make rebuilds
-the base. ``eco/second_window.patch`` holds the changes, and make applies it
-to a copy of the project (``build/eco/src``). The copy's synthesis is the
-reference for the ECO's equivalence. ``eco/second_window.tcl`` is the ECO,
-a script on the base's routed database, and ``signoff/tabla_eq_eco.toml``
-is its sign-off configuration, with the same limits.
-
-The base
-~~~~~~~~
-
-``eco/base.sha256`` holds the content hash of each level's routed layout
-and of the partition's views from the release run of 1.2 (r16). Make
-rebuilds both levels from these sources and stops before the ECO if any
-file differs (``make eco-base``). GDS files carry their creation date, so
-they are compared by ``scripts/gds_hash.py``, which hashes the records with
-the dates set to zero. A rebuild of 2a083e5 from an empty build folder gave
-the same DEFs, views and GDS contents as r16 (r17).
-
-The logic, sized from the 1.2 netlist
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The new rule needs one register a band, ``over[b]``, which holds whether the
-last live window of band ``b`` was over the unlock threshold while the band
-was locked. In the 1.2 netlist the unlock term is not one net: synthesis
-folded it into each ``locked[b]`` register's next-state cone. The cone
-reads ``sum_above`` (through its buffer) at exactly one gate a band, and
-nothing else in the cone of ``locked[b]`` depends on it, since in the RTL
-``sum_above`` reaches ``locked`` only through the unlock term. Feeding that
-one pin with ``sum_above & over[b]`` in place of ``sum_above`` therefore
-gives the new unlock term exactly, whatever the cone's structure. The
-register's next state needs the band's live-window strobe, which is already
-a net, the enable of the band's MSE clock gate (``mse_write[b] | !rst_n``,
-called ``E`` below):
-
-    ``over[b]`` next = ``E ? (rst_n & sum_above & !acquiring[b] & locked[b]) : over[b]``
-
-With ``rst_n`` low, ``E`` is high and the register clears, so the reset is a
-gate in front of ``D`` like every other register's. ``acquiring[b]`` is
-``running[b] | queued[b]`` of the sequencer, built from their registers'
-inverted outputs. Each band then takes these spares:
-
-.. list-table:: Spares of one band
-   :header-rows: 1
-
-   * - Spare
-     - Function
-   * - ``SDFHx1``
-     - ``over[b]``
-   * - ``NAND2x1``
-     - ``acquiring[b]``, from ``running[b]`` and ``queued[b]`` inverted
-   * - ``NOR2x1``
-     - ``!acquiring[b] & locked[b]``
-   * - ``NAND2x1``
-     - the live window's value inverted, with ``rst_n & sum_above``
-   * - ``INVx2``
-     - ``E`` inverted
-   * - ``OAI22x1``
-     - load on ``E``, else hold (``!E`` or the value inverted, and ``E`` or
-       ``over[b]`` inverted)
-   * - ``INVx2``
-     - ``over[b]``
-   * - ``AOI22x1``
-     - ``sum_above & over[b]`` inverted into the unlock term's pin, its
-       other pair on the group's tie
-
-Two gates are shared: a ``NOR2x1`` of the inverted reset and inverted
-``sum_above`` gives ``rst_n & sum_above``, and a ``NOR2x1`` with both inputs
-on the inverted ``sum_above`` gives ``sum_above``. A tie-high as the
-inverter's constant was the first choice, but an unused tie-high has no
-connection at all in the base, and sign-off's ``frozen`` check counts a
-cell that gains its first connection as added. The fix takes 6 flops and
-44 gates. A band needs an ``OAI22x1`` and an ``AOI22x1``, and a group has one
-of each, so each band takes a group of its own. The west block has six
-groups, and the script assigns them by the least total distance from each
-band's sources (its ``locked`` register, its two sequencer registers, its
-clock gate and its unlock pin):
-
-.. list-table:: Groups of the fix (r19)
-   :header-rows: 1
-
-   * - Band
-     - Group
-     - Distance
-   * - 0
-     - ``spare_bist_0``
-     - 9.0 um
-   * - 1
-     - ``spare_tap_0``
-     - 8.9 um
-   * - 2
-     - ``spare_lock_0`` (and the reset term)
-     - 16.0 um
-   * - 3
-     - ``spare_reg_port_0``
-     - 42.8 um
-   * - 4
-     - ``spare_lock_1`` (and the ``sum_above`` inverter)
-     - 10.3 um
-   * - 5
-     - ``spare_sequencer_0``
-     - 7.0 um
-
-Band 3 is the one beyond the plan's 35 um reach, since the register port's
-group is the sixth. Its paths have over 300 ps of setup slack at SS (r19),
-so the 60 um of wire costs nothing that matters. Every group keeps a flop,
-its ``BUFx4`` and its ``XOR2x2``, and four keep a ``NOR2x1``, for a later
-fix or a hold repair.
-
-Scan
-~~~~
-
-Full scan holds: each new register joins a chain in metal. The script looks
-for a link between two registers that hang on the same clock leaf as the
-spare flop and takes the shortest, so that the two new links see the same
-clock as the one they replace and shift-mode hold at FF is that of any bare
-link on one leaf. ``SE`` comes from the enable net of the register after
-it. The spare flop has only ``QN``, like every scan flop here, so the chain
-gains one flop and one inversion, and the chain description that the ECO
-writes (``build/tabla_eq_eco/scan_chains.rpt``) raises that chain's length
-by one and lists the spare between its two registers. Chains 0, 3 and 5
-take one flop each and chain 1 takes three. The scan flush runs on the
-ECO's netlist and chain description, and fails, as it must, on a copy with
-one spare bypassed.
-
-Masks
-~~~~~
-
-Every spare pin is on M1 and is held by its group's tie through a ``V1``
-via, so cutting a pin changes V1 and M1 (a via counts on each layer it
-joins) and the M2 above it. The groups lie within 43 um of the pins they
-join and the west block's M2 and M3 have room for about 90 short nets, so
-the fix may change M1, V1, M2, V2 and M3. Every other mask, V3 to M9 and the
-base layers, is kept, and ``signoff/tabla_eq_eco.toml`` lists them in
-``frozen.layers``.
-
-The stock incremental router reroutes neighbours and clock trunks, so the
-changed nets are routed in a scratch session from the DEF
-(``eco/route_changed.tcl``) in which every other net is special and its
-wires are held as special wiring, with obstructions that keep the clock
-nets' wider spacing. A net of the base keeps its wiring: the via onto each
-pin that it lost goes, with whatever then led nowhere
-(``eco/splice_def.py cut``), and it gains a branch to each new pin, routed
-from a pin placed on its own M2 or M3 wire. One link of a scan chain whose
-lost pin's own shape joined two of its wires is routed again whole, within
-M3. The new nets are routed whole, and the router keeps to M2 and M3.
-``eco/splice_def.py splice`` then writes the branches and the new nets into
-the DEF and fails unless every changed net joins all its pins.
+Release 1.3 made the T3 fix this way in the top's west block, with 50
+spare cells of six groups (``doc/releases.rst``). Release 2.0 carries that
+rule in the RTL, so its top has all 18 groups unused again.
 
 Power grid and IR drop
 ----------------------
@@ -1606,8 +1550,43 @@ must be at least 1.3 times the sustained run's. At the top, each partition
 counts with its own run's power, so the ratio is six times the partition's
 figure plus the top's own, for each workload.
 
-Each SRAM counts as 4 mW, the estimate at one access per cycle. Its Liberty
-gives 1.345 pJ on each clock edge, rising and falling, and 0.13 mW of
-leakage, about 3.8 mW at 1.35 GHz with its clock running, so sign-off adds
-only the difference through ``power.macro_mw``. The exact figure is taken from the sign-off power report
-of the partition.
+Each SRAM is estimated at 4 mW at one access per cycle, so at 4 mW times
+its access rate in a workload. The figure is an estimate, like the SRAM's
+typical-only timing model. Sign-off charges each SRAM its Liberty power on
+the clock edges that it sees, 1.345 pJ on each rising and each falling
+edge, its leakage of 0.129 mW, and the 0.225 mW that ``power.macro_mw``
+adds (set in release 1.0, when the clock ran on every cycle and this
+brought 3.775 mW to 4 mW). Since release 2.0 the SRAM's clock runs only in
+cycles with an access, so the charge is about
+0.354 + 2 x 1.345 pJ x 1.35 GHz x rate = 0.354 + 3.63 x rate mW (plus a
+little on its outputs), which is at least 4 mW x rate for every rate up to
+0.95 and within 0.4% of 4 mW at one access per cycle. No workload here
+comes near that rate.
+
+The rate is counted from the power run's own activity: the duty of the
+SRAM's enable pin (``ce_in``) over the window that power is taken from.
+The bench cannot count it, since it judges at the ports. A replay reads
+each SRAM every fourth cycle, but short trials pause after every 128
+symbols, so the virus's rate is 0.216, not 0.25. The power script
+(``scripts/power_ratio.py``, key ``sram_estimate``) compares each SRAM's
+charge with the estimate in both workloads:
+
+.. list-table:: SRAM charge against the estimate (r22, partition, each SRAM)
+   :header-rows: 1
+
+   * - Workload
+     - Access rate
+     - Estimate
+     - Charged by sign-off
+   * - virus
+     - 0.216
+     - 0.866 mW
+     - 1.152 mW
+   * - sustained
+     - 0
+     - 0
+     - 0.354 mW
+   * - release 1.3, either workload (clock on every cycle)
+     - as above
+     - as above
+     - 3.99 to 4.00 mW

@@ -62,7 +62,7 @@ gives its views. The README names the current release.
      - r21 (``runs/r21_release.rst``)
      - Review row T3 fixed as a metal-only ECO of the top: a band unlocks
        only on the second live window in a row over ``UNLOCK_THRESH``
-       (``plan.rst``, MSE and lock, Second window in metal). 50 of the west
+       (``plan.rst``, MSE and lock). 50 of the west
        block's spare cells are wired by ``eco/second_window.tcl`` on release
        1.2's routed top, rebuilt and held to r16 by hash; no cell is added,
        removed, resized or moved. The masks that change are M1, V1, M2, V2
@@ -85,3 +85,14 @@ What to take again was found by comparing every file of ``make handoff`` at
 ``make handoff-since-1.1``, which does the same against a build of ce0b403,
 and for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
 rebuilt 1.2 top (GDS by its date-free hash).
+
+An earlier release is built again from its own commit: a clean checkout
+of that commit, with ``build/`` empty or a link to an empty folder, and
+``make signoff`` there. For release 1.3 that is commit 115a7e1, whose make
+rebuilds release 1.2's top, checks it against r16's hashes, applies
+``eco/second_window.patch`` to a copy and runs the metal ECO
+(``eco/second_window.tcl``) with its own sign-off configuration; the
+ECO's scripts, patch and make steps are only at that commit. Release 2.0's
+``make since-1.3`` and ``make handoff-since-1.3`` compare with 1.3's
+figures and hand-off hashes from r21, kept in ``runs/release_1.3/``, so
+they need no build of 1.3.
