@@ -43,6 +43,52 @@ foreach pattern $abutting_inputs {
     }
   }
 }
+
+# clock gates' test enables
+# The test enable is constant under the flow's function mode, so repair
+# passes its net over, but sign-off judges its slew in shift too, where 39
+# gates on one net read 0.38 ns against 0.32. Each net's gates are taken in
+# groups of at most test_enable_group that lie near each other, each group
+# behind a buffer of its own at the group's centre.
+set test_enable_group 8
+set test_enable_loads [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    dict lappend test_enable_loads [$net getName] $iterm
+  }
+}
+set bin_size [expr {30 * $micron}]
+dict for {net_name iterms} $test_enable_loads {
+  if {[llength $iterms] <= $test_enable_group} {
+    continue
+  }
+  set keyed {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend keyed [list [expr {int($x / $bin_size)}] [expr {int($y / $bin_size)}] $x $y $iterm]
+  }
+  set keyed [lsort -integer -index 1 [lsort -integer -index 0 $keyed]]
+  for {set first 0} {$first < [llength $keyed]} {incr first $test_enable_group} {
+    set group [lrange $keyed $first [expr {$first + $test_enable_group - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 4]
+      lappend pins [get_pins [[$iterm getInst] getName]/SE]
+      set sum_x [expr {$sum_x + [lindex $entry 2]}]
+      set sum_y [expr {$sum_y + [lindex $entry 3]}]
+    }
+    set buffer [insert_buffer -net $net_name -buffer_cell $port_buffer -load_pins $pins]
+    [$block findInst [get_full_name $buffer]] setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
+  puts "test enable $net_name: [llength $iterms] clock gates in groups of at most $test_enable_group"
+}
 detailed_placement
 
 # Each port keeps its buffer alone on its net: timing repair once hung the
