@@ -127,6 +127,7 @@ proc clock_gate_driver {net} {
 }
 
 set late_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -158,6 +159,8 @@ foreach inst [$block getInsts] {
       }
       lassign [$iterm getAvgXY] found pin_x pin_y
       $gate setLocation $pin_x $pin_y
+      $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+      lappend sram_gates $gate
       set held [$gate findITerm CLK]
       set net [$held getNet]
     }
@@ -214,6 +217,56 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# SRAM clock gates, an earlier tap
+# The gate's own delay would clock the SRAM that much after the registers
+# of its leaf, and the partition's timing view would carry it as the
+# latest clock-tree path, which the top balances against. Each gate's
+# clock input moves to the tree net, within sram_gate_reach of it, whose
+# arrival at SS is nearest to the leaf's less the gate's delay.
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+estimate_parasitics -placement
+foreach gate $sram_gates {
+  set name [$gate getName]
+  set leaf_arrival [late_arrival [get_pins $name/CLK]]
+  set gate_delay [expr {[late_arrival [get_pins $name/GCLK]] - $leaf_arrival}]
+  set target [expr {$leaf_arrival - $gate_delay}]
+  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  set best ""
+  foreach buffer [$block getInsts] {
+    if {[[$buffer getMaster] getName] ne $clock_buffer} {
+      continue
+    }
+    set output [$buffer findITerm Y]
+    lassign [$output getAvgXY] found x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
+    if {$distance > $sram_gate_reach} {
+      continue
+    }
+    set miss [expr {abs([late_arrival [get_pins [$buffer getName]/Y]] - $target)}]
+    if {$best eq "" || $miss < $best_miss} {
+      set best [$output getNet]
+      set best_miss $miss
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "$name: no clock net within $sram_gate_reach um"
+  }
+  set clock_in [$gate findITerm CLK]
+  $clock_in disconnect
+  $clock_in connect $best
+  puts [format "%s/CLK on %s, %.1f um away: gate %.1f ps, leaf %.1f ps, tap %.1f ps from its target" \
+    $name [$best getName] $best_distance $gate_delay $leaf_arrival $best_miss]
+}
+estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # repair

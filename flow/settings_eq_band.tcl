@@ -73,6 +73,11 @@ set abutting_input_cells {HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The SRAMs' clock pins join the register tree after it is built: on a
 # macro tree of their own they were clocked well ahead of the flops.
 set late_clock_masters {fakeram_*}
+# The SRAM's clock gate is sized up in the clock-tree stage: an ICGx2
+# drives the macro's 25 fF clock pin in about 106 ps at SS, this cell in
+# about 40.
+set sram_gate_cell ICGx8DC_ASAP7_75t_R
+set sram_gate_reach 30.0
 
 # outline at RTL freeze, commit 935836c: 63% of (5,108.8 um2 of cells +
 # 444.3 um2 for scan + 1,404.5 um2 of SRAM)
