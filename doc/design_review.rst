@@ -316,11 +316,15 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
        the SRAM pins' hold.
      - medium
      - The gate sits at the SRAM's clock pin; its clock input is held off
-       the tree with the registers of its net and joins their nearest leaf
-       (``flow/cts.tcl``). The SRAM pins' hold and the BIST path are timed
+       the tree with the registers of its net, and once the tree stands it
+       joins the tree net one gate delay ahead of their leaf, with the gate
+       sized up to ``ICGx8DC`` (``flow/cts.tcl``), so the SRAM is clocked
+       with its registers. The SRAM pins' hold and the BIST path are timed
        again by sign-off.
      - sign-off ``slack`` in ``func``, ``mbist`` and ``shift`` at both
-       levels, bench runs ``bist`` on the RTL and in ``gatesim``
+       levels, ``make flat-timing``, bench runs ``bist`` on the RTL and in
+       ``gatesim``; ``runs/r23_record.rst`` (the gate on the leaf clocked
+       the SRAM 106 ps late and broke the top's setup)
    * - P3
      - A missed power target listed as a sign-off item fails the release
        bars, and a goal on ``power_mw`` is read by the virus run too.

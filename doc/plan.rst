@@ -1045,7 +1045,19 @@ gate that drives each SRAM's clock pin, places it at that pin, takes its
 clock input off the net before the tree is built, and joins it afterwards
 to the nearest leaf of the registers that shared the net, the collar's
 among them. Left to the tree builder, the SRAM would go on a macro tree of
-its own and be clocked about 150 ps before its registers, as r14 found. At the top, ``flow/clock_trunk.tcl`` lays out the trunk and finds its
+its own and be clocked about 150 ps before its registers, as r14 found.
+
+On that leaf the gate's own delay clocked the SRAM late instead: an
+``ICGx2`` drives the macro's 25 fF clock pin in 106 ps at SS. Sign-off of
+the partition still passed, but its timing view then gave the SRAM's pin
+as the latest clock-tree path (287 ps against 216 in release 1.3), the
+top's taps balanced the bands' pins against it, and the top missed setup by
+89 ps from the scan lockup latches into the bands' scan inputs and by 8 ps
+into the sample pins (r23). The stage therefore sizes the gate up to
+``ICGx8DC`` (about 50 ps into the pin) and, once the tree stands, moves its
+clock input to the tree net within 30 um whose arrival at SS is nearest to
+the leaf's less the gate's delay, one or two levels up. The SRAMs are then
+clocked at 190 to 205 ps at SS, with the registers' 180 to 202. At the top, ``flow/clock_trunk.tcl`` lays out the trunk and finds its
 sinks by query:
 
 - a root buffer by the ``clk`` pin on the west edge, and a feeder of buffers
@@ -1145,10 +1157,10 @@ run (Test, below), and fails on ``tests/faults/late_wake.patch``, which
 wakes the region stage one cycle late.
 
 The SRAM's clock structure is the gate at the collar, its clock input on
-the collar's leaf, and the SRAM alone on its output (Clock tree, above). The
-gate's delay moves the SRAM's clock about 20 ps after the collar's
-registers, which sign-off times in every mode: hold at the SRAM's pins,
-and the BIST read-compare path from the SRAM's output to the fail flag.
+the tree one gate delay ahead of the collar's leaf, and the SRAM alone on
+its output (Clock tree, above). Sign-off times what the gate moves in every
+mode: hold at the SRAM's pins, and the BIST read-compare path from the
+SRAM's output to the fail flag.
 Each gate's enable is timed as a clock-gating check, setup at SS and hold
 at FF, in every mode. BIST runs at the core clock through the SRAM's gate
 (the bench's ``bist`` runs, on the RTL and on both netlists), and the
