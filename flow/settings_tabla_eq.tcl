@@ -33,7 +33,9 @@ set west_block_modules {u_reg_port u_tap u_bridge u_lock u_sequencer u_bist u_ar
   u_core_reset_sync u_port_reset_sync}
 set group_max_fanout 24
 
-# pins
+# pins, at the places, layers and shapes of release 1.1's abstract, which
+# chip integration holds
+set frozen_abstract signoff/tabla_eq_1.1_abstract.def
 set pins_west {clk rst_n reg_* tck tms tdi tdo trst_n scan_* test_mode}
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
