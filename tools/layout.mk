@@ -37,7 +37,7 @@ layout-force:
   build/%/floorplan.def build/%/pdn.def build/%/placed.def
 
 # floorplan, pins, taps and scan flops
-build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tcl \
+build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/pins_abstract.tcl flow/settings_%.tcl \
     flow/taps.tcl flow/scan_cells.tcl flow/scan_swap.tcl $(layout_common) \
     build/%/synth.v constraints/%.func.sdc constraints/%.common.sdc layout-force
 	$(layout_stamp)
@@ -45,6 +45,7 @@ build/%/floorplan.stamp: flow/floorplan_%.tcl flow/pins_%.tcl flow/settings_%.tc
 build/tabla_eq/floorplan.stamp: $(layout_views) build/eq_band/views/eq_band_grid.lef flow/groups.tcl
 
 build/eq_band/floorplan.stamp: signoff/eq_band_1.0_abstract.def
+build/tabla_eq/floorplan.stamp: signoff/tabla_eq_1.1_abstract.def
 
 build/%/floorplan.def: build/%/floorplan.stamp
 	$(call layout_run,$*,flow/floorplan_$*.tcl,floorplan)
