@@ -24,9 +24,7 @@ while {[gets $handle line] >= 0} {
       error "pin $name of $frozen_abstract is in $orientation, not N"
     }
     lassign $shape layer x1 y1 x2 y2
-    lappend abstract_pins [list $name $layer \
-      [expr {($x + ($x1 + $x2) / 2.0) / 1000.0}] [expr {($y + ($y1 + $y2) / 2.0) / 1000.0}] \
-      [expr {($x2 - $x1) / 1000.0}] [expr {($y2 - $y1) / 1000.0}]]
+    lappend abstract_pins [list $name $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $status]
     set name ""
   }
 }
@@ -43,8 +41,21 @@ if {$abstract_names ne [lsort $design_pins]} {
   error "the ports differ from the pins of $frozen_abstract"
 }
 
+# Each pin is made from the abstract's own rectangle, in database units,
+# since a pin placed by its centre moved an odd width by one nanometre.
+# Every pin is locked, which the DEF writes as fixed, as place_pin did.
+if {[$block getDbUnitsPerMicron] != 1000} {
+  error "the abstract's units are nanometres, the database's are not"
+}
+set tech [[ord::get_db] getTech]
 foreach pin $abstract_pins {
-  lassign $pin name layer x y width height
-  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lassign $pin name layer x1 y1 x2 y2 status
+  set bterm [$block findBTerm $name]
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus LOCKED
 }
 puts "pins: [llength $abstract_pins] placed from $frozen_abstract"
