@@ -24,5 +24,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 set_dont_use $dont_use
+if {[info exists repair_max_fanout]} {
+  set_max_fanout $repair_max_fanout [current_design]
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]

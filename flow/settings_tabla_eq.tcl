@@ -33,6 +33,12 @@ set west_block_modules {u_reg_port u_tap u_bridge u_lock u_sequencer u_bist u_ar
   u_core_reset_sync u_port_reset_sync}
 set group_max_fanout 24
 
+# Repair keeps every net to 16 loads here. The scan enable is constant in
+# the flow's function mode, so repair sized its splitting buffers by fanout
+# alone, and a BUFx2 took 39 flops of one spine stage, 0.35 ns of slew at
+# sign-off against 0.32.
+set repair_max_fanout 16
+
 # pins, at the places, layers and shapes of release 1.1's abstract, which
 # chip integration holds
 set frozen_abstract signoff/tabla_eq_1.1_abstract.def
