@@ -312,10 +312,31 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0 / n/a
      - 0
      - 6,073 / 1,461
+   * - r22
+     - a9b080c to 8dc0fb6
+     - both, one build a fix
+     - routed, sign-off power of each fix
+     - see record
+     -
+     -
+     -
+     -
+     - see record
+   * - r23
+     - f5af05f (record 67a49c4)
+     - both
+     - whole sign-off, record
+     - +20.5 / +42.2
+     - 0
+     - +10.5 / +10.3
+     - 0 / n/a
+     - 0
+     - 6,094 / 1,448
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
 ``r06_top_drc.rst``, ``r07_band_whole_signoff.rst``, ``r08_top_grid.rst``,
 ``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
 ``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``, ``r16_release.rst``,
-``r17_base.rst``, ``r18_t3_cases.rst``, ``r19_eco.rst``, ``r20_record.rst``, ``r21_release.rst``.
+``r17_base.rst``, ``r18_t3_cases.rst``, ``r19_eco.rst``, ``r20_record.rst``, ``r21_release.rst``,
+``r22_breakdown.rst``, ``r23_record.rst``, ``r24_release.rst``.
