@@ -5,8 +5,8 @@ Tabla-EQ is handed over as one hard block, ``tabla_eq``, with the six
 ``eq_band`` partitions already placed inside it. This note covers what chip
 integration needs to place, connect, feed, time and test it. Ports and
 registers are in ``interface.rst``; the design itself is in ``plan.rst``.
-Figures come from release 1.2's run r16 (``runs/r16_release.rst``, commit
-2a083e5) unless they name another. ``releases.rst`` lists what changed
+Figures come from release 2.0's run r24 (``runs/r24_release.rst``, commit
+67a49c4) unless they name another. ``releases.rst`` lists what changed
 from release to release and which views to take again.
 
 Views and corners
@@ -94,10 +94,11 @@ What the chip's grid must give
 - 0.7 V at every bump pad of the block at the typical corner: sign-off
   takes each bump as an ideal supply, so the drop in the package, the bumps
   and the chip's grid above them is not in the block's budget.
-- The block's current: 290.9 mW at the virus workload, 416 mA on each rail
-  and about 20 mA for each bump on average (520 mA and 25 mA at 1.25 times
-  the virus power); 239.4 mW and 342 mA in sustained traffic. The six
-  partitions take 98% of it.
+- The block's current: 245.77 mW at the virus workload, 351 mA on
+  each rail (439 mA at 1.25 times the virus power); 182.05 mW
+  and 260 mA in sustained traffic. The six partitions take 99%
+  of it. Release 1.3 drew 290.9 and 239.4 mW, so a grid sized for it has
+  room.
 - Nothing over the block: the abstract obstructs M1 to M9.
 
 Shares of the drop
@@ -108,16 +109,19 @@ the virus power. Static drop is linear in current, so that is 2.4% at the
 virus power itself, which sign-off measures, and it is shared at the virus
 power as 0.7% inside each partition (from its M6 pins) and 1.7% from the
 bumps to the partition pins and in the top's logic. At virus power the
-partition reads 0.499% (VDD) and 0.522% (VSS) and the top 0.600% and
-0.679%, so partition and top together read 1.201%, or 1.501% at 1.25 times
-the virus power, against 3%. The partitions' supply pins are M6 rows cut
+partition reads 0.469% VDD, 0.489% VSS and the top 0.569% VDD, 0.654% VSS, so partition and top
+together read 1.143%, or 1.429% (0.489% + 0.654%, scaled by 1.25) at 1.25 times the virus power,
+against 3%. The partitions' supply pins are M6 rows cut
 into 5.4 um pieces, one for each of the partition's M5 straps. The top's
 worst spots are clock buffers in the channel and sample-port buffers in the
 port strip (``plan.rst``, Power grid and IR drop).
 
-The SRAMs count at 4 mW each, an estimate at one access per cycle, and
-their model is typical only, so every power and drop figure rests on an
-estimate for 8 mW of each partition's 47.60 mW.
+The SRAMs count at 4 mW times their access rate, an estimate, and their
+model is typical only. Since release 2.0 an SRAM's clock runs only in
+cycles with an access, so sign-off charges each 1.15 mW at the virus
+(rate 0.216) and 0.354 mW in sustained traffic, and every power
+and drop figure rests on that estimate for about 2.3 mW of each
+partition's 40.42 mW.
 
 Clocks and resets
 -----------------
@@ -202,35 +206,29 @@ the design, and the spares' leakage is in the power figures. A metal-only
 fix keeps every cell where it is, and a later release holds it to the base
 layers with sign-off's ``frozen`` check.
 
-Release 1.3: the top changed in metal
+Release 2.0: both levels built again
 -------------------------------------
 
-Release 1.3 changes the lock rule of the top (a band unlocks on the second
-live window in a row over ``UNLOCK_THRESH``) with 50 of the top's spare
-cells, in metal alone (``plan.rst``, Second window in metal). No cell was
-added, removed, moved or resized, and the partition is the same: its GDS,
-LEF, netlist, parasitics and timing views are the files of release 1.2, by
-hash. At the top only M1, V1, M2, V2 and M3 change, and every other mask of
-release 1.2 stays, which sign-off's ``frozen`` check holds to the rebuilt
-1.2 top. The clock tree is release 1.2's: no register's clock arrival moved
-by more than 0.3 ps at SS or FF.
+Release 2.0 is a full-layer respin. Release 1.3's unlock rule, made in
+metal there, is ordinary logic of the top, and clock gates cut the block's
+power (``plan.rst``, Clock gating). Every port shows the same value in every
+cycle as in release 1.3. Every mask of both levels changes. For the chip
+this means:
 
-For the chip this means:
+- Every GDS, netlist, parasitics file and timing view is new, and so are
+  both spare lists: the top's 18 groups are all unused again, and the
+  partition has a 42nd group between its SRAMs. ``tabla_eq.lef``, the
+  three pin orders and the four SDC files are the same files as in 1.3
+  (``make handoff-since-1.3`` compares every file by hash with r21's).
+- Scan chains are those of release 1.2 in number and stitching rule; their
+  lengths follow the new netlist and the test program takes them from each
+  level's chain description (``build/LEVEL/scan_chains.rpt``). Every clock
+  gate is open in shift through ``test_mode | scan_en``.
+- The block's power falls to 182.05 mW in sustained traffic and
+  245.77 mW at the virus (What the chip's grid must give, above).
 
-- The top's GDS, netlist, parasitics and Liberty views are new; its LEF,
-  the three pin orders and the SDC files are 1.2's (``make
-  handoff-since-1.2`` compares every file by hash).
-- Scan chains 0, 3 and 5 are one flop longer and chain 1 three flops
-  longer. Every scan flop inverts, the six new ones too, so a chain's
-  inversion count is still its length. The test program takes the lengths
-  from the ECO's chain description (``build/tabla_eq_eco/scan_chains.rpt``).
-- ``tabla_eq_spares.csv`` has two more columns: ``used_as``, what a used
-  spare now does (``spare_bist_0_flop0`` is ``over`` of band 0, for
-  example), and ``scan``, the link a used flop was stitched into.
-  ``tabla_eq_spare_groups.csv`` gives the spares left in each group, by
-  kind: every west-block group keeps a flop, its ``BUFx4`` and its
-  ``XOR2x2``, and the channel groups are untouched. The partition's lists
-  are as in 1.2.
+Release 1.3 changed the top in metal alone, with 50 spare cells, and
+``releases.rst`` keeps what it changed.
 
 BIST and TAP
 ------------

@@ -1364,7 +1364,7 @@ power itself, which sign-off measures. Drops add across the hierarchy, so we
 give 0.7% to the partition (from its M6 pins) and 1.7% to the top (from the
 bumps to the partition pins and in its own logic).
 
-.. list-table:: Static drop by level and rail, sign-off at virus power (r16, release 1.2, commit 2a083e5)
+.. list-table:: Static drop by level and rail, sign-off at virus power (r24, release 2.0, commit 67a49c4)
    :header-rows: 1
 
    * - Level, rail
@@ -1372,38 +1372,40 @@ bumps to the partition pins and in its own logic).
      - At 1.25 times, scaled
      - Share, at virus power
    * - ``eq_band``, VDD
-     - 0.499%
-     - 0.624%
+     - 0.469%
+     - 0.586%
      - 0.7%
    * - ``eq_band``, VSS
-     - 0.522%
-     - 0.653%
+     - 0.489%
+     - 0.611%
      - 0.7%
    * - ``tabla_eq``, VDD
-     - 0.600%
-     - 0.750%
+     - 0.569%
+     - 0.711%
      - 1.7%
    * - ``tabla_eq``, VSS
-     - 0.679%
-     - 0.848%
+     - 0.654%
+     - 0.818%
      - 1.7%
    * - worst partition plus worst top
-     - 1.201%
-     - 1.501%, against 3%
+     - 1.143%
+     - 1.429%, against 3%
      - 2.4%
 
 Static drop is linear in current, so the figures at 1.25 times the virus
 power are the measured ones scaled by 1.25. The partition's drop is taken
 from its pins, the top's from the bumps to the partition pins' pieces and
-in its own logic. The sustained workload reads lower at both levels: 0.456%
-(VDD) and 0.463% (VSS) in the partition, 0.548% and 0.614% at the top, where
-each partition counts with its own sustained run (``runs/r16_release.rst``).
-Release 1.1 read 0.471% and 0.505% in the partition and 0.690% and 0.649% at
+in its own logic. The sustained workload reads lower at both levels: 0.430%
+(VDD) and 0.449% (VSS) in the partition, 0.503% and 0.577% at the top, where
+each partition counts with its own sustained run (``runs/r24_release.rst``).
+Release 1.2 and 1.3 read 0.499% and 0.522% in the partition and 0.600% and
+0.679% at the top (r16, r21); the clock gates lowered every figure with the
+power. Release 1.1 read 0.471% and 0.505% in the partition and 0.690% and 0.649% at
 the top at virus power (r14), release 1.0 0.511% and 0.488% and 0.587% and
 0.718% (r12); r16 explains what the spares moved. Every power and drop figure
-rests on the SRAMs' estimate of 4 mW each, 8 mW of the partition's 47.60 mW
-at virus power, and
-on the SRAM's typical-only model, so each is an estimate in that part.
+rests on the SRAMs' estimate, 2.3 mW of the partition's 40.42 mW at virus
+power since release 2.0 (8 mW of 47.60 before), and on the SRAM's
+typical-only model, so each is an estimate in that part.
 
 Hot spots
 ~~~~~~~~~
@@ -1535,10 +1537,12 @@ Virus margin
 
 ``scripts/power_ratio.py`` takes each level's switching power from
 sign-off's runs of both workloads and counts the top as six partitions plus
-its own logic. At release 1.2 (r16), the virus gives 6 x 16.444 + 1.286 = 99.95 mW of
-switching power and the sustained run 6 x 12.103 + 1.256 = 73.88 mW, a
-ratio of 1.353 against at least 1.3 (1.353 at release 1.1, r14, and 1.355
-at release 1.0, r12). The bench's virus run checks,
+its own logic. At release 2.0 (r24), the virus gives 6 x 15.938 + 0.934 =
+96.56 mW of switching power and the sustained run 6 x 11.406 + 0.901 =
+69.34 mW, a ratio of 1.393 against at least 1.3 (1.353 at releases 1.2 and
+1.3, r16 and r21, and 1.355 at release 1.0, r12). Every clock gate of
+release 2.0 saves at least as much in sustained traffic as at the virus,
+so the ratio rose with each (``runs/r22_breakdown.rst``). The bench's virus run checks,
 over the whole span that power is taken from, that each band's window sums
 stay at their acquisition level and equal the model's, that at least 75% of
 the sample bits toggle in every cycle, and that every band is still in a
@@ -1561,6 +1565,17 @@ acquisition level. Each run prints the window that power is taken over
 must be at least 1.3 times the sustained run's. At the top, each partition
 counts with its own run's power, so the ratio is six times the partition's
 figure plus the top's own, for each workload.
+
+Release 2.0 recovers power at both workloads. Its targets are for the
+whole block, from the top's runs that count each partition with its own
+run: at most 191.54 mW in sustained traffic (80% of release 1.3's
+239.43 mW) and at most 261.82 mW at the virus (90% of 290.91 mW). They stand
+in the power script (keys ``power_sustained`` and ``power_virus``), not as
+sign-off goals, because a goal on ``power_mw`` would be read by both
+workloads' runs. Release 2.0 draws 182.05 and 245.77 mW (r24); the
+partition draws 29.82 and 40.42 mW of it, against 39.03 and 47.60 at 1.3.
+Setup slack at SS stays at +10 ps or more at both levels, where recovery
+would stop.
 
 Each SRAM is estimated at 4 mW at one access per cycle, so at 4 mW times
 its access rate in a workload. The figure is an estimate, like the SRAM's

@@ -79,12 +79,32 @@ gives its views. The README names the current release.
        inside the top's) are the same as 1.2's (``make
        handoff-since-1.2``, ``make eco-base``).
 
+   * - 2.0
+     - 67a49c4
+     - 2026-12-23
+     - r24 (``runs/r24_release.rst``)
+     - A full-layer respin of both levels. Release 1.3's unlock rule is RTL
+       of the top (``plan.rst``, MSE and lock), and clock gates recover
+       power (``plan.rst``, Clock gating): each SRAM's clock runs only for
+       an access, and registers that hold their value or recompute one
+       that nobody reads load through gates. The function is 1.3's, port
+       for port and cycle for cycle (``make port-compare``). Every mask of
+       both levels changes; the outlines, pins and pin orders are those of
+       1.0's and 1.1's abstracts (sign-off's ``frozen`` check). The block
+       draws 182.05 mW in sustained traffic and 245.77 mW at the
+       virus, against 239.43 and 290.91 mW.
+     - Every GDS, netlist, parasitics file and timing view, and both spare
+       lists (the top's groups all unused again, a 42nd group in the
+       partition). ``tabla_eq.lef``, the three pin orders and the four SDC
+       files are the same files as in 1.3 (``make handoff-since-1.3``).
+
 Release 1.0 has no tag on ``main``; its commit above is the reference.
 What to take again was found by comparing every file of ``make handoff`` at
 2c3540d and at ce0b403 by its SHA-256 hash, and for 1.2 by
 ``make handoff-since-1.1``, which does the same against a build of ce0b403,
-and for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
-rebuilt 1.2 top (GDS by its date-free hash).
+for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
+rebuilt 1.2 top (GDS by its date-free hash), and for 2.0 by ``make
+handoff-since-1.3``, against the hashes of r21's hand-off.
 
 An earlier release is built again from its own commit: a clean checkout
 of that commit, with ``build/`` empty or a link to an empty folder, and
