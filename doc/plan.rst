@@ -1496,7 +1496,7 @@ fix was followed by timing at SS and FF in every mode:
      - r12, r14, r16
      - below (r16)
 
-.. list-table:: Sign-off's slack by mode and corner at release 1.2 (r16, ps, setup / hold, port paths included; ``scripts/slack_table.py``)
+.. list-table:: Sign-off's slack by mode and corner at release 2.0 (r24, ps, setup / hold, port paths included; ``scripts/slack_table.py``)
    :header-rows: 1
 
    * - Level, corner
@@ -1504,32 +1504,35 @@ fix was followed by timing at SS and FF in every mode:
      - ``shift``
      - ``mbist``
    * - ``eq_band``, SS
-     - +28.3 / +22.6
-     - +4,771.0 / +22.6
-     - +28.3 / +22.6
+     - +20.5 / +24.5
+     - +4,696.1 / +24.5
+     - +20.5 / +24.5
    * - ``eq_band``, TT
-     - +210.9 / +14.3
-     - +4,840.5 / +14.3
-     - +210.9 / +14.3
+     - +154.2 / +17.6
+     - +4,783.8 / +17.6
+     - +154.2 / +17.6
    * - ``eq_band``, FF
-     - +248.0 / +8.6
-     - +4,877.7 / +8.6
-     - +248.0 / +8.6
+     - +202.7 / +10.5
+     - +4,832.4 / +10.5
+     - +202.7 / +10.5
    * - ``tabla_eq``, SS
-     - +32.2 / +33.3
-     - +2,300.7 / +33.3
-     - +32.2 / +33.3
+     - +42.2 / +31.3
+     - +2,309.5 / +31.3
+     - +42.2 / +31.3
    * - ``tabla_eq``, TT
-     - +138.1 / +19.8
-     - +2,363.0 / +19.8
-     - +138.1 / +19.8
+     - +137.2 / +17.8
+     - +2,369.4 / +17.8
+     - +137.2 / +17.8
    * - ``tabla_eq``, FF
-     - +192.7 / +10.6
-     - +2,397.1 / +10.6
-     - +192.7 / +10.6
+     - +184.5 / +10.3
+     - +2,401.9 / +10.3
+     - +184.5 / +10.3
 
 The top's shift setup is set by ``tdo``, launched on the falling edge
-against its 2.5 ns output delay. Release 1.1's figures are in r14, and
+against its 2.5 ns output delay. Release 1.2's figures (r16, also 1.3's)
+were +28.3 / +8.6 ps in the partition and +32.2 / +10.6 ps at the top; the
+partition's worst setup at SS is now the error power's adder, whose
+placement the clock gates moved. Release 1.1's figures are in r14, and
 release 1.0's table (r12) held only the register-to-register setup items.
 
 Virus margin

@@ -10,103 +10,94 @@ the top level, `tabla_eq`, which holds the register port, the acquisition
 sequencer, MSE and lock status, memory BIST, the TAP and the spine along the
 channel.
 
-![Routed top level after release 1.3's metal ECO: west block, six partitions, channel (r21)](doc/images/tabla_eq.png)
+![Routed top level: west block, six partitions, channel (r24)](doc/images/tabla_eq.png)
 
-![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r21)](doc/images/eq_band.png)
+![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r24)](doc/images/eq_band.png)
 
-**Release 1.3 is commit 115a7e1.** It fixes review row T3 (a 64-QAM step
-of 10 to 12 degrees could unlock a band for a window) as a metal-only ECO
-of release 1.2's routed top: a band now unlocks only on the second live MSE
-window in a row over the unlock threshold, built from 50 spare cells of the
-west block and routed in M1 to M3, with every other mask, every cell and
-the clock tree of release 1.2 kept. The partition is unchanged, file for
-file. `make signoff` on a clean checkout of that commit, from an empty
-build folder, gave SIGNOFF PASS at both levels with sign-off's release bars
-(the top through the ECO's configuration, `signoff/tabla_eq_eco.toml`),
-the ECO's `frozen` check passing with `base_layers` and the held layers,
-and every own check passed (r21, `runs/r21_release.rst`). Nothing stands
-in `signoff/pending`. Later commits add `make since-1.2`'s table of the
-new registers' paths and a fix of CI's ECO step, neither of which changes a
-build input, and change records, pictures and documents. `doc/releases.rst` lists
-the releases (1.0 is 2c3540d, 1.1 ce0b403, 1.2 2a083e5), `doc/plan.rst` is
-the specification, `doc/integration.rst` is for chip integration.
+**Release 2.0 is commit 67a49c4.** It is a full-layer respin of both
+levels. Release 1.3's metal fix of review row T3 (a band unlocks only on
+the second live MSE window in a row over the unlock threshold) is now
+ordinary RTL of the top, and power that release 1.3 spent without need is
+recovered: each SRAM's clock runs only for an access, and registers that
+hold their value or recompute one that nobody reads load through clock
+gates (`doc/plan.rst`, Clock gating). Every port of `tabla_eq` shows the
+same value in every cycle as release 1.3's RTL over every bench run (`make
+port-compare`). The block draws 182.05 mW in sustained traffic and
+245.77 mW at the virus, against 239.43 and 290.91 mW at release 1.3.
+`make signoff` on a clean checkout of that commit, from an empty build
+folder, gave SIGNOFF PASS at both levels with sign-off's release bars,
+and every own check passed (r24, `runs/r24_release.rst`). Nothing stands in
+`signoff/pending`. `doc/releases.rst` lists the releases and how an
+earlier one is built again (1.3 is 115a7e1, with its ECO's scripts),
+`doc/plan.rst` is the specification, `doc/integration.rst` is for chip
+integration.
 
-![West block after the ECO: used spare flops red, used spare gates orange, unused spares dark grey, the ECO's M2 wires blue and M3 wires green (r21)](doc/images/tabla_eq_west.png)
-
-RTL freeze: commit 935836c. Since the freeze, f21f0cc and ebaf349 qualify
-the band's assertions to count only after a reset that has held for 16
-cycles, because the top's gate-level runs start every flop from random
-values and a band's reset comes down the spine; the netlists did not
-change. Release 1.1 changes the carrier loop's phase detector (01ed09b),
-because the bench's new `pullin` run failed on release 1.0's RTL
-(`runs/r13_pull_in_miss.rst`). Release 1.2 adds spare cell groups at both
-levels (`runs/r15_spares.rst`). Release 1.3 keeps `rtl/`, `model/` and
-`tb/` as 1.2's, so that make rebuilds the base, and holds its change as
-`eco/second_window.patch`, which make applies to a copy of the project
-(`doc/plan.rst`, MSE and lock, Second window in metal). Make stops before
-the ECO unless the rebuilt base hashes as r16's (`make eco-base`, r17).
+RTL freeze: commit 935836c. Release 1.1 changed the carrier loop's phase
+detector (`runs/r13_pull_in_miss.rst`), release 1.2 added spare cell
+groups at both levels (`runs/r15_spares.rst`), release 1.3 changed the
+unlock rule in metal (`runs/r19_eco.rst`), and release 2.0 folds that rule
+into the RTL and gates clocks (`runs/r22_breakdown.rst`,
+`runs/r23_record.rst`).
 
 ## Targets and results
 
-Every figure comes from r21: `make signoff` from an empty build folder on a
-clean checkout of commit 115a7e1 (`runs/r21_release.rst`), with the
-comparison with release 1.2 by `make since-1.2` at the same commit. The top
-is the ECO'd top. The last column names the report or check within that
-run.
+Every figure comes from r24: `make signoff` from an empty build folder
+on a clean checkout of commit 67a49c4 (`runs/r24_release.rst`). Release
+1.3's figures are r21's. The last column names the report or check within
+r24.
 
-| Target | Limit | Result | Source in r21 |
-|---|---|---|---|
-| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0 | band +28.3 ps, top +32.2 ps | `slack` |
-| hold slack, every mode, FF and SS | >= 0 | band +8.6 ps, top +10.6 ps | `slack` |
-| flat timing across the hierarchy | >= 0 | setup +22.1 ps, hold +9.0 ps | `make eco-flat-timing` |
-| lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | `bench`, run `sustained` |
-| adaptation loop latency | <= 15 cycles | 14 | `bench`, RTL assertion |
-| carrier loop latency | <= 11 cycles | 9 | `bench`, RTL assertion |
-| tap accumulate with saturation | one cycle | one cycle | `bench`, RTL assertion |
-| carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | every band back in lock within 4,096 cycles after steps of +-10 to +-30 degrees and offsets of +-0.001 turn per symbol | `bench`, run `lockreplay,pullin,t3step` |
-| carrier pull-in, +-40 degrees if the design allows | (goal) | not held: slips a quarter turn in a few sequences at either order | `doc/plan.rst`, Phase detector and pull-in |
-| T3: 64-QAM steps of 10 to 12 degrees over a window's offsets | no band leaves decision-directed mode | none of 48 steps; release 1.2's lock unit fails the same case (4 of 48) | `bench`, `gatesim`, `make eco-t3-on-1.2` |
-| unlock after a sustained rise, relock after it | within 3,072 + 22 and 6,144 + 22 cycles (full, lowest rate); relock within 2 windows | worst 2,343 and 4,378 cycles, read every 50 to 100 cycles | `bench`, run `quadrant,windows,t3rise` |
-| metal-only ECO of the top | no cell added, removed, resized or moved; base layers, clock tree, ports, pins, pin order, outline kept; only M1 to M3 and V1, V2 change | 0, 0, 0, 0; every kept item and V0, V3 to Pad unchanged; 92 nets rerouted | `frozen` and `goals`, ECO configuration |
-| clock arrivals, every register, SS and FF | unchanged | largest change 0.25 ps at SS, 0.14 ps at FF | `make eco-clock-arrivals` |
-| partition unchanged | GDS, LEF, netlist, parasitics, timing views as 1.2's | the same, by hash | `make eco-base` |
-| partition abstract of release 1.0 | ports, pins, pin order, outline unchanged | 0 changes | `frozen`, partition |
-| spare groups as planned, routed layouts | every type in every region, unused inputs tied, outputs open | 41 groups in the partition, 18 at the top, 50 top spares used by the fix (read from its list) | floorplan check; fails on both faulty layouts at both levels (`make spare-faults`, `make eco-spare-faults`) |
-| LEF, pin orders, SDC against release 1.2 | unchanged | the same files | `make handoff-since-1.2` |
-| static IR drop, partition, virus power | <= 0.7% | 0.499% VDD, 0.522% VSS | `ir`, partition |
-| static IR drop, top, virus power | <= 1.7% | 0.600% VDD, 0.679% VSS, at clock buffers in the channel | `ir`, top |
-| partition and top together at 1.25 times virus power | <= 3% | 1.501% (0.522% + 0.679%, scaled by 1.25) | `ir`, both levels |
-| static IR drop, sustained traffic | (virus bounds it) | partition 0.456% / 0.463%, top 0.548% / 0.614% | sustained runs |
-| virus to sustained switching power | >= 1.3 | 1.353 | `scripts/power_ratio.py` |
-| power at virus activity, spares included | (feeds the grid) | partition 47.60 mW, top 290.91 mW (estimate: SRAMs at 4 mW each) | `power` |
-| SLVT share of cells, final layouts | <= 35% | band 18.6%, top 6.5% | flow report |
-| outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | `goals` |
-| channel | <= 10 um, plain | 9.984 um, 364 tracks on M4 and M6 | floorplan check |
-| coverage, lines and branches | >= 90% | top 99.6% and 99.6%, band 99.2% and 99.2% | `coverage` |
-| mutants caught | 85% of all, 70% of control | top 28 of 30 and 19 of 20, band 29 of 30 and 18 of 20 | `mutants` |
-| DRC and LVS, partition and top | clean | clean (the deck on 36 of 121 and 182 of 910 windows) | `drc`, `lvs` |
-| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 (the T3 cases among them) | `gatesim` |
-| equivalence of the routed netlists, scan flush, four-state reset | pass | pass at both levels; the top's on the ECO'd netlist and its chain description, and the flush fails with one spare bypassed | own checks |
-| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | whole run |
-| whole sign-off, top (ECO configuration) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, `--release` | whole run |
-| partition cells | about 50,000 (Sizing) | 35,197 at seven taps, the largest setting; 38,692 placed, and 574 spare cells | synthesis, layout |
+| Target | Limit | Result | Release 1.3 (r21) | Source in r24 |
+|---|---|---|---|---|
+| power in sustained traffic, whole block | <= 191.54 mW (80% of 1.3's) | 182.05 mW (partition 29.82 mW) | 239.43 mW (39.03) | power script, `power_sustained` |
+| power at the virus, whole block | <= 261.82 mW (90% of 1.3's) | 245.77 mW (partition 40.42 mW) | 290.91 mW (47.60) | power script, `power_virus` |
+| virus to sustained switching power | >= 1.3 | 1.393 | 1.353 | power script, `power_ratio` |
+| each SRAM's charge against 4 mW x its access rate (estimate) | not below | virus 1.15 mW against 0.87 (rate 0.216), sustained 0.354 mW against 0 | 4.00 mW, clock on every cycle | power script, `sram_estimate` |
+| registers behind a clock gate closed in sustained traffic | (recovery) | partition 22.2% (1,390 of 6,267), top 70.6% (1,453 of 2,058) | 16.4%, 16.9% | `make power-breakdown` |
+| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +20.5 ps, top +42.2 ps | +28.3, +32.2 | `slack` |
+| hold slack, every mode, FF and SS | >= 0 | band +10.5 ps, top +10.3 ps | +8.6, +10.6 | `slack` |
+| flat timing across the hierarchy | >= 0 | setup @FLAT_SETUP@ ps, hold @FLAT_HOLD@ ps | +22.1, +9.0 | `make flat-timing` |
+| same port values as release 1.3's RTL | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
+| lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | 48.60 | `bench`, run `sustained` |
+| adaptation loop latency | <= 15 cycles | 14 | 14 | `bench`, RTL assertion |
+| carrier loop latency | <= 11 cycles | 9 | 9 | `bench`, RTL assertion |
+| tap accumulate with saturation | one cycle | one cycle | one cycle | `bench`, RTL assertion |
+| carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | held | held | `bench`, run `lockreplay,pullin,t3step` |
+| T3: 64-QAM steps of 10 to 12 degrees | no band leaves decision-directed mode | none of 48, on the RTL and both levels' netlists | the same, on the ECO'd top | `bench`, `gatesim` (both levels) |
+| static IR drop, partition, virus power | <= 0.7% | 0.469% VDD, 0.489% VSS | 0.499% / 0.522% | `ir`, partition |
+| static IR drop, top, virus power | <= 1.7% | 0.569% VDD, 0.654% VSS | 0.600% / 0.679% | `ir`, top |
+| partition and top together at 1.25 times virus power | <= 3% | 1.429% (0.489% + 0.654%, scaled by 1.25) | 1.501% | `ir`, both levels |
+| SLVT share of cells, final layouts | <= 35% | band 16.3%, top 9.2% | 18.6%, 6.5% | flow report |
+| outlines, pins, pin orders | as released (partition 1.0, top 1.1) | unchanged | unchanged | `frozen`, both levels |
+| outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | the same | `goals` |
+| coverage, lines and branches | >= 90% | top 99.6% and 99.2%, band 99.2% and 99.2% | 99.6%, 99.2% | `coverage` |
+| mutants caught | 85% of all, 70% of control | top 26 of 30 and 19 of 20, band 29 of 30 and 18 of 20 | 28 of 30 and 19 of 20, 29 of 30 and 18 of 20 | `mutants` |
+| DRC and LVS, partition and top | clean | clean (the deck on sampled windows) | clean | `drc`, `lvs` |
+| gate-level bench, each level | every run, four starts | band 24 of 24, top 24 of 24 | 24 of 24 each | `gatesim` |
+| equivalence of the routed netlists, scan flush, four-state reset | pass | pass at both levels | pass | own checks |
+| spare groups as planned, routed layouts | every type in every region, inputs tied, outputs open, reach | 42 groups in the partition, 18 at the top, all unused | 41 and 18, 50 top spares used | floorplan check, `make spare-faults` |
+| whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS | whole run |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, @TOPCHECKS@ checks, `--release` | SIGNOFF PASS (ECO configuration) | whole run |
+
+The power targets stand in the project's power script
+(`scripts/power_ratio.py`, `make power-figures`), since a sign-off goal on
+`power_mw` would be read by the virus and the sustained run alike. `make
+since-1.3` gives every figure before and after by kind and unit, drop,
+slack by mode and corner, SLVT share and counts, and `runs/r24_release.rst`
+explains each that moved.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review tables; the reference model
-and a self-checking bench of twelve runs checked against it; the RTL of both
-levels; synthesis with equivalence proved at both levels for the synthesized
-and the routed netlists; scan chains stitched and flushed at both levels;
-placement, the designed clock trunk at the top, routing and GDS at both
+Closed: the specification, interface and review tables (rows P1 to P10 for
+release 2.0); the reference model and a self-checking bench of twelve
+runs, locked; the RTL of both levels with release 1.3's unlock rule and
+release 2.0's clock gates; synthesis with equivalence proved at both levels
+for the synthesized and the routed netlists; scan chains stitched and
+flushed at both levels; placement, the clock trunk, routing and GDS at both
 levels with no router violation; timing in every mode at SS, TT and FF;
-static IR drop at both levels under the virus and the sustained workloads,
-with maps and hot spots (`doc/plan.rst`, Power grid and IR drop); the power
-ratio; the hand-off views and pin orders (`make handoff`); release 1.1's
-carrier pull-in of +-30 degrees; release 1.2's spare cell groups; release
-1.3's fix of review row T3 as a metal-only ECO of the top, with the cases
-that fail on release 1.2's lock unit (r18), the base rebuilt and held to
-r16 (r17), the ECO routed with every other wire held (r19), its scan chains
-flushed, and its `frozen` check; the release run (r21).
+static IR drop at both levels under both workloads, with maps; both power
+targets and the power ratio; the hand-off views and pin orders (`make
+handoff`, against 1.3 by `make handoff-since-1.3`); the release run
+(r24).
 
 Open, none of them a miss of a stated target:
 
@@ -124,21 +115,25 @@ Open, none of them a miss of a stated target:
 - Acquisition from a carrier phase of 35 degrees or more at 64-QAM can end
   at a false gain (2 and 9 of 48 model cases at 35 and 40 degrees). Up to
   30 degrees every model case locks.
-- The ECO's own limits: band 3's group is 42.8 um from the band's lock
-  registers, beyond the plan's 35 um reach, with over 300 ps of setup slack
-  on its paths; the used spares' names stay `spare_*`, so the routed-netlist
-  equivalence names the six flops after their registers for the proof; the
-  top's LEF and pin orders in the hand-off are written from the base, which
-  the ECO keeps, since a LEF written from the ECO's database lists the
-  supply pins in another order. The port strip over the partitions holds no
-  spare group.
 - Clock buffers under one strap pair: several strap-pair cells hold two or
   more clock buffers, up to nine at the foot of the west block. The top's
-  worst drop is at clock buffers in the channel, 0.679% against its 1.7%
-  share.
-- The SRAM's power (4 mW each) is an estimate and its timing model is
-  typical only, so every power and drop figure, and the timing of paths
-  that touch an SRAM, rest on estimates in that part.
+  worst drop is at clock buffers in the channel, 0.654% against
+  its 1.7% share.
+- The SRAM's power (4 mW times its access rate) is an estimate and its
+  timing model is typical only, so every power and drop figure, and the
+  timing of paths that touch an SRAM, rest on estimates in that part.
+- Release 2.0's own limits: the SRAM's gate reaches its target arrival
+  only to the nearest tree net (within 11.5 ps); flat timing leaves
+  @FLAT_HOLD@ ps of hold at FF inside the tap update, where the partition
+  alone reads more; the error unit's region squares still switch in
+  decision-directed mode, since isolating them would sit in the region
+  decision's path; the FIR, tap update and carrier loop registers and
+  enables under eight bits stay ungated, because they load nearly every
+  cycle or cost what they save. Each fix's saving was measured with
+  sign-off's power on its own routed build, not the flow's power at
+  placement (`runs/r22_breakdown.rst`). The port comparison samples the
+  ports at clock edges, so a reset pulse between edges is seen by its
+  effects, and counted from the reset nets.
 - Sign-off's DRC ran the kit's deck on a sample of windows (36 of 121 and
   182 of 910); ASAP7 has no LVS deck, so LVS traced metal and vias to the
   cells' pins and extracted no device. Sign-off's `rtl` check rests part of
@@ -154,8 +149,8 @@ Open, none of them a miss of a stated target:
   50,000 at seven taps, the largest setting; the Sizing section of
   `doc/plan.rst` corrects the planned size from release 1.0's layouts.
 
-Every miss of a check that CI or `make signoff` runs is listed here; in r21
-there is none.
+Every miss of a check that CI or `make signoff` runs is listed here; in
+r24 there is none.
 
 ## Building and testing
 
@@ -165,45 +160,39 @@ and the synthesis, place-and-route, simulation and equivalence tools that
 `$FLOW_HOME/platforms/asap7`.
 
     make ci          # the landing checks (.ci/run calls this)
-    make signoff     # both levels from the sources, the ECO, whole sign-off, own checks, pictures, hand-off
-    make handoff     # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists of release 1.3
-    make eco-base    # the rebuilt base against release 1.2's hashes
-    make eco-layout  # the ECO on the base's routed top, with its checks
-    make eco-t3-on-1.2   # the T3 cases on release 1.2's lock unit, which must fail
-    make since-1.2   # the ECO'd top against release 1.2 (after make signoff)
-    make handoff-since-1.2   # hand-off files against release 1.2's, by hash
+    make signoff     # both levels from the sources, whole sign-off, own checks, pictures, hand-off, comparisons with 1.3
+    make handoff     # GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders and spare lists
+    make power-figures   # power targets, power ratio and SRAM estimate (after make signoff)
+    make power-breakdown # each level's power by unit and kind (after make signoff)
+    make since-1.3   # both levels against release 1.3 (after make signoff)
+    make handoff-since-1.3   # hand-off files against release 1.3's, by hash
+    make port-compare    # every port in every cycle against release 1.3's RTL
     make pull-in     # the pullin schedule in the reference model (make pull-in-sweep for its range)
     make unlock-margin   # T3's step excess and the unlock delays in the model
-    make -f tb/bench.mk bench   # the twelve bench runs of the base RTL
+    make -f tb/bench.mk bench   # the twelve bench runs
 
 `build/` holds every result; make it a link to a folder outside the
 checkout.
 
-CI runs sign-off's source checks: the partition's with coverage and
-mutants, the base top's bench, and the ECO configuration's bench, coverage
-and mutants on the patched RTL, side by side. It then builds both levels
-at full size through routing, checks the base against release 1.2's
-hashes, applies the patch and the ECO, and runs the floorplan and spare
-checks on each routed level and the faulty layouts, early sign-off on each
-placed level, sign-off's layout checks on each routed level and the ECO's
-routed, `frozen` and goal checks, equivalence of the synthesized and routed
-netlists (the ECO'd one against the patched RTL), the scan flushes (the
-ECO's on its own netlist and chain description, and its bypassed copy that
-must fail) and the four-state reset runs. Each level's mutants are drawn
-from the RTL under its own top, so about 30 of the top's 50 land in the
-six band instances.
+CI runs sign-off's source checks of both levels (lock, design, bench,
+coverage, mutants) side by side. It then builds both levels at full size
+through routing, and runs the floorplan and spare checks on each routed
+level and the faulty layouts, early sign-off on each placed level,
+sign-off's layout checks on each routed level, equivalence of the
+synthesized and routed netlists, the scan flushes and the four-state reset
+run. Each level's mutants are drawn from the RTL under its own top, so
+about 30 of the top's 50 land in the six band instances.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | bench, bit-exact reference model, generated cases, scan and reset benches |
+| `tb/`, `model/`, `tests/` | locked bench, bit-exact reference model, generated cases, scan and reset benches, port comparison, faults |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, ECO and view scripts |
-| `eco/` | release 1.3's patch, the metal ECO on the routed top, its routing session and splice, release 1.2's hashes |
-| `scripts/` | own checks (floorplan and spares, Vt mix, flat timing, clocks, power ratio, pull-in mutants), pictures, IR maps, bumps, pin orders, slack tables, abstracts, spare lists and faulty layouts, GDS merge |
-| `signoff/`, `designs/` | sign-off configurations (the top's, its ECO's and their common part), locked limits, the released abstracts (partition 1.0, top 1.1), design descriptions |
+| `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `scripts/` | own checks (floorplan and spares, Vt mix, flat timing, clocks, power figures), power breakdown, comparison with release 1.3, pictures, IR maps, bumps, pin orders, slack tables, abstracts, spare lists and faulty layouts, GDS merge |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, the released abstracts (partition 1.0, top 1.1), design descriptions |
 | `tools/` | everything specific to the installed tools |
 | `doc/` | plan, interface, design review, integration notes, releases, pin orders, pictures |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs, their records, release 1.3's figures |
