@@ -332,6 +332,16 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0 / n/a
      - 0
      - 6,094 / 1,448
+   * - r24
+     - 67a49c4
+     - both
+     - release 2.0: make signoff, empty build
+     - +20.5 / +42.2
+     - 0
+     - +10.5 / +10.3
+     - 0 / n/a
+     - 0
+     - 6,094 / 1,448
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,

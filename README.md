@@ -55,7 +55,7 @@ r24.
 | registers behind a clock gate closed in sustained traffic | (recovery) | partition 22.2% (1,390 of 6,267), top 70.6% (1,453 of 2,058) | 16.4%, 16.9% | `make power-breakdown` |
 | setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +20.5 ps, top +42.2 ps | +28.3, +32.2 | `slack` |
 | hold slack, every mode, FF and SS | >= 0 | band +10.5 ps, top +10.3 ps | +8.6, +10.6 | `slack` |
-| flat timing across the hierarchy | >= 0 | setup @FLAT_SETUP@ ps, hold @FLAT_HOLD@ ps | +22.1, +9.0 | `make flat-timing` |
+| flat timing across the hierarchy | >= 0 | setup +15.8 ps, hold +1.7 ps | +22.1, +9.0 | `make flat-timing` |
 | same port values as release 1.3's RTL | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
 | lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | 48.60 | `bench`, run `sustained` |
 | adaptation loop latency | <= 15 cycles | 14 | 14 | `bench`, RTL assertion |
@@ -76,7 +76,7 @@ r24.
 | equivalence of the routed netlists, scan flush, four-state reset | pass | pass at both levels | pass | own checks |
 | spare groups as planned, routed layouts | every type in every region, inputs tied, outputs open, reach | 42 groups in the partition, 18 at the top, all unused | 41 and 18, 50 top spares used | floorplan check, `make spare-faults` |
 | whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, `--release` | SIGNOFF PASS | whole run |
-| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, @TOPCHECKS@ checks, `--release` | SIGNOFF PASS (ECO configuration) | whole run |
+| whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 32 checks, `--release` | SIGNOFF PASS (ECO configuration) | whole run |
 
 The power targets stand in the project's power script
 (`scripts/power_ratio.py`, `make power-figures`), since a sign-off goal on
@@ -124,7 +124,7 @@ Open, none of them a miss of a stated target:
   timing of paths that touch an SRAM, rest on estimates in that part.
 - Release 2.0's own limits: the SRAM's gate reaches its target arrival
   only to the nearest tree net (within 11.5 ps); flat timing leaves
-  @FLAT_HOLD@ ps of hold at FF inside the tap update, where the partition
+  +1.7 ps of hold at FF inside the tap update, where the partition
   alone reads more; the error unit's region squares still switch in
   decision-directed mode, since isolating them would sit in the region
   decision's path; the FIR, tap update and carrier loop registers and
