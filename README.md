@@ -27,7 +27,9 @@ port-compare`). The block draws 182.05 mW in sustained traffic and
 `make signoff` on a clean checkout of that commit, from an empty build
 folder, gave SIGNOFF PASS at both levels with sign-off's release bars,
 and every own check passed (r24, `runs/r24_release.rst`). Nothing stands in
-`signoff/pending`. `doc/releases.rst` lists the releases and how an
+`signoff/pending`. Later commits add a fault patch for one surviving
+mutant (`tests/faults/blind_pin_term.patch`), records, pictures and
+documents; none of them changes a build input. `doc/releases.rst` lists the releases and how an
 earlier one is built again (1.3 is 115a7e1, with its ECO's scripts),
 `doc/plan.rst` is the specification, `doc/integration.rst` is for chip
 integration.
