@@ -64,10 +64,12 @@ ci-layout-eq_band ci-layout-tabla_eq: ci-layout-%:
 .PHONY: ci-bench-eq_band ci-bench-tabla_eq ci-layout-eq_band ci-layout-tabla_eq
 
 # Carrier pull-in in the reference model: the bench's pullin schedule on
-# three seeds at each order, and the range of single phase steps
+# three seeds at each order, and 96 random 64-QAM captures at 20 to 30
+# degrees; pull-in-sweep gives the range of single phase steps
 .PHONY: pull-in pull-in-sweep
 pull-in:
 	$(PYTHON) model/pull_in.py --seeds 3
+	$(PYTHON) model/pull_in.py --capture-draws 16 --workers 6
 
 pull-in-sweep:
 	$(PYTHON) model/pull_in.py --sweep --seeds 3 --workers 8

@@ -63,6 +63,24 @@ def slice_rail(z, qam16):
     return max(-112, min(112, ((z >> 5) << 5) + 16))
 
 
+def region_rail(z, qam16, level_mean):
+    """Level of the blind error's region, against boundaries of 1/2, 1 and 3/2 of the mean rail magnitude."""
+    middle = level_mean >> 9
+    low = level_mean >> 10
+    magnitude = abs(z)
+    if qam16:
+        level = 96 if magnitude >= middle else 32
+    elif magnitude >= middle + low:
+        level = 112
+    elif magnitude >= middle:
+        level = 80
+    elif magnitude >= low:
+        level = 48
+    else:
+        level = 16
+    return level if z >= 0 else -level
+
+
 def llr_rail(v, qam16):
     fields = [sat(v >> 3, 4), sat((64 - abs(v)) >> 3, 4)]
     if qam16:
@@ -116,6 +134,7 @@ class Band:
         self.integrator = 0
         self.radius_mean = self.k["RADIUS_QAM16"] if self.qam16 else self.k["RADIUS_QAM64"]
         self.smoother = self.k["SMOOTH_RESTART"]
+        self.level_mean = self.k["LEVEL_MEAN_RESTART"]
         self.tap_pending = {}
         self.phase_pending = {}
 
@@ -186,11 +205,12 @@ class Band:
                 e = sat(((z - d) << k["DD_GAIN"]) >> shift, 12)
             else:
                 q = z >> 2
-                r = d >> 2
+                r = region_rail(z, qam16, self.level_mean) >> 2
                 g = sat(q * q - r * r, 12)
                 e = sat((z * g) >> shift, 12)
             error.append(e)
         e_i, e_q = error
+        self.level_mean += abs(z_i) + abs(z_q) - (self.level_mean >> k["LEVEL_MEAN_SHIFT"])
         u_i = sat((e_i * c - e_q * s + 128) >> 8, 12)
         u_q = sat((e_q * c + e_i * s + 128) >> 8, 12)
 

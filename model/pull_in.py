@@ -40,6 +40,13 @@ OFFSET_TURNS = 0.001
 # the top switches decision-directed mode about this many symbols after a window closes
 SWITCH_DELAY = 30
 
+# capture draws: symbols at 0.78 of the levels, so that no turned corner clips,
+# and the live stream back about 4,500 symbols after the first captured one
+DRAW_GAIN = 0.78
+DRAW_SEED = 2800
+DRAW_RESUME = 4500
+CAPTURE_LIMIT = 16384
+
 
 class Source:
     def __init__(self, seed, qam16, num_taps):
@@ -206,6 +213,60 @@ def capture_sweep(constants, seeds, workers):
     return sum(len(value) for value in failing.values())
 
 
+def gaussian_stream(rng, count, degrees, snr_db, gain):
+    """Symbols at the given gain and carrier phase, each as itself then the mean of it and the next, with noise."""
+    levels = np.array(QAM64_LEVELS)
+    symbols = levels[rng.integers(0, 8, count + 1)] + 1j * levels[rng.integers(0, 8, count + 1)]
+    symbols = gain * symbols * np.exp(1j * np.deg2rad(degrees))
+    sigma = np.sqrt(np.mean(np.abs(symbols) ** 2) / 10.0 ** (snr_db / 10.0) / 2.0)
+    noise = sigma * (rng.standard_normal((count, 2)) + 1j * rng.standard_normal((count, 2)))
+    pairs = np.stack([symbols[:-1], (symbols[:-1] + symbols[1:]) / 2.0], axis=1) + noise
+    rails = np.clip(np.round(np.stack([pairs.real, pairs.imag], axis=-1)), -128, 127).astype(int)
+    return [((int(p[0][0]), int(p[0][1])), (int(p[1][0]), int(p[1][1]))) for p in rails]
+
+
+def draw_locks(job):
+    """One 64-QAM band from the first captured symbol: locked within CAPTURE_LIMIT symbols."""
+    constants, seed, degrees, snr_db = job
+    rng = np.random.default_rng(seed)
+    band = Band(constants)
+    stream = gaussian_stream(rng, CAPTURE_LIMIT, degrees, snr_db, DRAW_GAIN)
+    sets = [[(round(tap_i / DRAW_GAIN), tap_q) for tap_i, tap_q in taps] for taps in default_start_sets(band.num_taps)]
+    acquire(band, stream[:WINDOW], sets, 1)
+    locked = False
+    window = 0
+    switch_at = None
+    sums = []
+    for count, sample in enumerate(stream[DRAW_RESUME:], start=1):
+        if switch_at is not None and count >= switch_at:
+            band.dd_mode = locked
+            switch_at = None
+        window += band.clock(sample)["power"]
+        if count % WINDOW == 0:
+            sums.append(window)
+            locked = locked or window < LOCK
+            window = 0
+            switch_at = count + SWITCH_DELAY
+    return locked and band.dd_mode, sums[-1]
+
+
+def capture_draws(constants, draws, workers):
+    """Random 64-QAM captures from 20 to 30 degrees of either sign at 32 to 36 dB, six bands a draw."""
+    rng = np.random.default_rng(DRAW_SEED)
+    jobs = []
+    for number in range(6 * draws):
+        degrees = int(rng.integers(20, 31)) * (1 if rng.integers(0, 2) else -1)
+        jobs.append((constants, DRAW_SEED + 1 + number, degrees, float(rng.uniform(32.0, 36.0))))
+    with multiprocessing.Pool(workers) as pool:
+        results = pool.map(draw_locks, jobs)
+    failing = [(job[2], last) for job, (good, last) in zip(jobs, results) if not good]
+    print(
+        "64-QAM captures at 20 to 30 degrees, %d bands: %d never lock within %d symbols%s"
+        % (len(jobs), len(failing), CAPTURE_LIMIT, "; (degrees, last window) %s" % failing if failing else "")
+    )
+    return len(failing)
+
+
 def sweep(constants, seeds, workers):
     """Largest step, in whole degrees, up to which every step of either sign passes."""
     jobs = [
@@ -288,6 +349,7 @@ def main():
     parser.add_argument("--sweep", action="store_true", help="single steps of 1 to 45 degrees of either sign")
     parser.add_argument("--capture-sweep", action="store_true", help="acquisition from carrier phases of 0 to 85 degrees")
     parser.add_argument("--tracking", action="store_true", help="tracking at low SNR beside release 1.0's detector")
+    parser.add_argument("--capture-draws", type=int, help="this many draws of six random 64-QAM captures at 20 to 30 degrees")
     parser.add_argument("--workers", type=int, default=4)
     args = parser.parse_args()
     constants = read_constants()
@@ -300,6 +362,8 @@ def main():
     if args.tracking:
         tracking_table(constants, args.seeds, args.workers)
         return 0
+    if args.capture_draws:
+        return 1 if capture_draws(constants, args.capture_draws, args.workers) else 0
     if args.capture_sweep:
         return 1 if capture_sweep(constants, args.seeds, args.workers) else 0
     steps = [int(step) for step in args.steps.split(",")]

@@ -1,5 +1,7 @@
 // Slicer, error and step size. The slicer stage decides each rail and forms the region term
-// g = q*q - r*r. The next two stages form the blind or the decision-directed error and shift it by
+// g = q*q - r*r, where r is the rail's level decided against boundaries scaled by the running
+// mean of |z|, so that the blind error pulls the gain back towards nominal from any gain.
+// The next two stages form the blind or the decision-directed error and shift it by
 // the step index, and beside them the error power and the cost term, which feed no loop. The smoother takes a token's error
 // magnitude one stage after the slicer and holds the new h one cycle later, just after that token's
 // error has read m and the carrier loop has read the pull-in flag, and just in time for the next token.
@@ -70,6 +72,44 @@ module eq_error
     return 11'(deviation >>> 6);
   endfunction
 
+  function automatic logic [Y_W-1:0] absolute(logic signed [Y_W-1:0] value);
+    return value[Y_W-1] ? 10'(-value) : 10'(value);
+  endfunction
+
+  // Square of the region radius (r = d / 4) for a rail magnitude, against the
+  // boundaries 1/2, 1 and 3/2 of the mean rail magnitude (64 at nominal gain)
+  function automatic logic [9:0] region_square(logic [Y_W-1:0] magnitude, logic qam16_mode,
+                                               logic [Y_W-1:0] middle, logic [Y_W-1:0] low,
+                                               logic [Y_W:0] high);
+    if (qam16_mode)
+      return (magnitude >= middle) ? 10'd576 : 10'd64;
+    else if (11'(magnitude) >= high)
+      return 10'd784;
+    else if (magnitude >= middle)
+      return 10'd400;
+    else if (magnitude >= low)
+      return 10'd144;
+    else
+      return 10'd16;
+  endfunction
+
+  // level mean, 256 times the mean of |z_i| + |z_q| over recent tokens
+  logic [18:0] level_mean;
+  logic [Y_W-1:0] boundary_middle;
+  logic [Y_W-1:0] boundary_low;
+  logic [Y_W:0] boundary_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart)
+      level_mean <= 19'(LEVEL_MEAN_RESTART);
+    else if (z_valid)
+      level_mean <= level_mean + 19'(absolute(z_i)) + 19'(absolute(z_q)) - (level_mean >> LEVEL_MEAN_SHIFT);
+  end
+
+  assign boundary_middle = level_mean[18:9];
+  assign boundary_low = 10'(level_mean[18:10]);
+  assign boundary_high = 11'(boundary_middle) + 11'(boundary_low);
+
   // slicer stage
   logic signed [3:0] level_i;
   logic signed [3:0] level_q;
@@ -77,8 +117,8 @@ module eq_error
   logic signed [Y_W-1:0] resid_q;
   logic signed [7:0] square_i;
   logic signed [7:0] square_q;
-  logic signed [5:0] radius_i;
-  logic signed [5:0] radius_q;
+  logic [9:0] radius_square_i;
+  logic [9:0] radius_square_q;
 
   always_comb begin
     level_i = decide(z_i, qam16);
@@ -87,8 +127,8 @@ module eq_error
     resid_q = z_q - (10'(level_q) <<< 4);
     square_i = z_i[9:2];
     square_q = z_q[9:2];
-    radius_i = {level_i, 2'b00};
-    radius_q = {level_q, 2'b00};
+    radius_square_i = region_square(absolute(z_i), qam16, boundary_middle, boundary_low, boundary_high);
+    radius_square_q = region_square(absolute(z_q), qam16, boundary_middle, boundary_low, boundary_high);
   end
 
   logic slice_cost;
@@ -135,8 +175,8 @@ module eq_error
   always_ff @(posedge region_clk) begin
     region_z_i <= z_i;
     region_z_q <= z_q;
-    region_i <= sat_12(18'(square_i * square_i) - 18'(radius_i * radius_i));
-    region_q <= sat_12(18'(square_q * square_q) - 18'(radius_q * radius_q));
+    region_i <= sat_12(18'(square_i * square_i) - 18'(radius_square_i));
+    region_q <= sat_12(18'(square_q * square_q) - 18'(radius_square_q));
   end
 
   // statistics: squares one stage after the slicer, sums the next
@@ -214,10 +254,6 @@ module eq_error
   logic signed [Y_W-1:0] error_resid_q;
   logic [7:0] magnitude;
   logic magnitude_valid;
-
-  function automatic logic [9:0] absolute(logic signed [Y_W-1:0] value);
-    return value[Y_W-1] ? 10'(-value) : 10'(value);
-  endfunction
 
   eq_clock_gate u_product_gate (
     .clk         (clk),

@@ -19,6 +19,8 @@ package eq_pkg;
   localparam int STEP_T1 = 768;
   localparam int STEP_T2 = 384;
   localparam int SMOOTH_RESTART = 4095;
+  localparam int LEVEL_MEAN_SHIFT = 8;
+  localparam int LEVEL_MEAN_RESTART = 32768;
 
   // carrier loop
   localparam int LOOP_KP = 4;
