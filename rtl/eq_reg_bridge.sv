@@ -174,17 +174,18 @@ module eq_reg_bridge
     end
   end
 
+  // The read data has no reset. The register port may still be taking it
+  // through its synchronizer when a core reset clears the acknowledge, so it
+  // stays as it is until the next access is decoded after the drain.
   eq_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (state == DECODE || (state == REPLY && reply_seen) || !rst_n),
+    .enable      (state == DECODE || (state == REPLY && reply_seen)),
     .test_enable (test_enable),
     .gated_clk   (rdata_clk)
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (!rst_n) begin
-      core_rdata <= '0;
-    end else if (state == DECODE) begin
+    if (state == DECODE) begin
       core_rdata <= top_block && !access_we ? top_rdata : '0;
     end else if (state == REPLY && reply_seen) begin
       core_rdata <= west_data;
