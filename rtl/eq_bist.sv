@@ -47,6 +47,7 @@ module eq_bist
   logic       op_pattern;
   logic       last_addr;
   logic       last_op;
+  logic       first_march;
 
   // TAP request, four-phase
   eq_sync #(
@@ -145,8 +146,14 @@ module eq_bist
     bist_addr <= addr;
   end
 
-  // The fail vector follows the spine during the return wait. It settles long
-  // before done rises, and the TAP cannot capture done with a stale vector.
+  // status
+  // The TAP takes busy, done and fail through one synchronizer a bit. busy
+  // changes alone, and done and fail change only while busy has been high for
+  // two cycles and stays high for two more, so a capture that lands on a
+  // change reads busy. A start clears done and fail in the first march cycle,
+  // and done rises two cycles before busy falls.
+  assign first_march = state == MARCH && element == 3'd0 && addr == 8'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -154,15 +161,39 @@ module eq_bist
       fail <= '0;
     end else if (go) begin
       busy <= 1'b1;
+    end else if (first_march) begin
       done <= 1'b0;
       fail <= '0;
     end else if (state == RETURN) begin
-      fail <= west_fail;
+      if (wait_count < 6'(BIST_RETURN_CYCLES - 3)) begin
+        fail <= west_fail;
+      end
+      if (wait_count == 6'(BIST_RETURN_CYCLES - 3)) begin
+        done <= 1'b1;
+      end
       if (wait_count == 6'(BIST_RETURN_CYCLES - 1)) begin
         busy <= 1'b0;
-        done <= 1'b1;
       end
     end
   end
+
+  // Assertions count from the first reset on. Only they read these registers.
+  logic reset_seen = 1'b0;
+  logic [1:0] busy_history = '0;
+  logic [12:0] result_history [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    busy_history <= {busy_history[0], busy};
+    result_history[0] <= {done, fail};
+    result_history[1] <= result_history[0];
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    busy != busy_history[0] |-> {done, fail} == result_history[0] && result_history[0] == result_history[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    {done, fail} != result_history[0] |-> busy && busy_history == 2'b11);
 
 endmodule

@@ -136,8 +136,14 @@ reason = "asynchronous TAP reset as IEEE 1149.1 requires; released only while th
 # handshake levels between clk, reg_clk and tck, each through two stages
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_bist.tap_ack", "u_bridge.core_ack", "u_bridge.core_busy", "u_reg_port.port_req", "u_tap.bist_req"]
-reason = "four-phase request and acknowledge levels, and BIST status that changes only while busy"
+from = ["u_bist.tap_ack", "u_bridge.core_ack", "u_bridge.core_busy", "u_reg_port.port_req", "u_tap.bist_req"]
+reason = "four-phase request and acknowledge levels"
+
+# BIST status into tck, one synchronizer a bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.busy", "u_bist.done", "u_bist.fail"]
+reason = "busy changes alone and two or more clk cycles away from any change of done or fail, which change only while busy is high, so a capture reads a status that the controller had or busy high; assertions in eq_bist check the order"
 
 # access fields, held stable from before the request level rises until its
 # acknowledge is seen
@@ -151,7 +157,7 @@ reason = "loaded one reg_clk cycle before the request rises and held until the a
 scheme = "qualified"
 from = ["u_bridge.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "held from before the core raises its acknowledge until the request falls; taken when the synchronized acknowledge rises"
+reason = "loaded the cycle before the core raises its acknowledge and held, through a core reset too, until the core decodes its next access, after the request has fallen or after the reset's drain (over 25 clk cycles, longer than the port needs to take it); taken when the synchronized acknowledge rises"
 
 [power]
 # the span printed by each workload's run: replay in the virus, the
