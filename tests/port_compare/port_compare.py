@@ -31,21 +31,27 @@ def run_name(entry):
 
 
 # sources of both sides
-def reference_sources(reference, folder):
+def reference_sources(reference, patch, folder):
     archive = subprocess.run(["git", "archive", "--format=tar", reference, "rtl"], check=True,
                              capture_output=True).stdout
     with tarfile.open(fileobj=io.BytesIO(archive)) as tar:
         tar.extractall(folder, filter="data")
+    if patch:
+        apply_patch(patch, folder)
+
+
+def apply_patch(patch, folder):
+    with open(patch) as handle:
+        result = subprocess.run(["patch", "-p1", "-d", folder], stdin=handle, capture_output=True, text=True)
+    sys.stdout.write(result.stdout)
+    if result.returncode != 0:
+        sys.exit(f"port compare: {patch} does not apply\n{result.stderr}")
 
 
 def working_sources(rtl, patch, folder):
     shutil.copytree(rtl, os.path.join(folder, "rtl"))
     if patch:
-        with open(patch) as handle:
-            result = subprocess.run(["patch", "-p1", "-d", folder], stdin=handle, capture_output=True, text=True)
-        sys.stdout.write(result.stdout)
-        if result.returncode != 0:
-            sys.exit(f"port compare: {patch} does not apply\n{result.stderr}")
+        apply_patch(patch, folder)
 
 
 def build(folder, jobs):
@@ -226,7 +232,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", default="e44533d")
     parser.add_argument("--rtl", default="rtl")
-    parser.add_argument("--patch", default="")
+    parser.add_argument("--patch", default="", help="patch applied to the working RTL")
+    parser.add_argument("--reference-patch", default="", help="patch applied to the reference RTL")
     parser.add_argument("--out", default="build/port_compare")
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--runs", default="", help="runs added to those of tb/bench.mk, as in BENCH_RUNS")
@@ -240,7 +247,7 @@ def main():
 
     # sources and builds
     started = time.time()
-    reference_sources(args.reference, folders[0])
+    reference_sources(args.reference, args.reference_patch, folders[0])
     working_sources(args.rtl, args.patch, folders[1])
     build_jobs = max(1, args.jobs // 2)
     with concurrent.futures.ThreadPoolExecutor(2) as pool:
