@@ -64,10 +64,14 @@ def slice_rail(z, qam16):
 
 
 def region_rail(z, qam16, level_mean):
-    """Level of the blind error's region, against boundaries of 1/2, 1 and 3/2 of the mean rail magnitude."""
+    """Level of the blind error's region, against boundaries of 1/2, 1 and 3/2 of the mean rail magnitude.
+
+    A negative rail's magnitude is its ones' complement, so that a rail on a
+    boundary falls where the slicer puts it.
+    """
     middle = level_mean >> 9
     low = level_mean >> 10
-    magnitude = abs(z)
+    magnitude = z if z >= 0 else ~z
     if qam16:
         level = 96 if magnitude >= middle else 32
     elif magnitude >= middle + low:

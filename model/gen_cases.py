@@ -221,7 +221,7 @@ def acq16_cases(constants):
     sets = [sets[0], sets[1], collapsed]
 
     # main cursor in the earlier slot of the next symbol, which set 1 sees
-    responses = {1: [0.15, 1.0, 0.2, -0.05j], 4: [0.1j, 1.0, 0.25, 0.05]}
+    responses = {1: [0.15, 1.0, 0.2, -0.05j], 4: [0.1j, 1.0, 0.25, 0.1]}
     phases = {1: 3, 4: 5}
     passes = {1: 1, 4: 2}
     cases = {}

@@ -77,7 +77,9 @@ module eq_error
   endfunction
 
   // Square of the region radius (r = d / 4) for a rail magnitude, against the
-  // boundaries 1/2, 1 and 3/2 of the mean rail magnitude (64 at nominal gain)
+  // boundaries 1/2, 1 and 3/2 of the mean rail magnitude (64 at nominal gain).
+  // The magnitude of a negative rail is its ones' complement, so that a rail on
+  // a boundary falls where the slicer puts it.
   function automatic logic [9:0] region_square(logic [Y_W-1:0] magnitude, logic qam16_mode,
                                                logic [Y_W-1:0] middle, logic [Y_W-1:0] low,
                                                logic [Y_W:0] high);
@@ -127,8 +129,8 @@ module eq_error
     resid_q = z_q - (10'(level_q) <<< 4);
     square_i = z_i[9:2];
     square_q = z_q[9:2];
-    radius_square_i = region_square(absolute(z_i), qam16, boundary_middle, boundary_low, boundary_high);
-    radius_square_q = region_square(absolute(z_q), qam16, boundary_middle, boundary_low, boundary_high);
+    radius_square_i = region_square(z_i[Y_W-1] ? ~z_i : z_i, qam16, boundary_middle, boundary_low, boundary_high);
+    radius_square_q = region_square(z_q[Y_W-1] ? ~z_q : z_q, qam16, boundary_middle, boundary_low, boundary_high);
   end
 
   logic slice_cost;
