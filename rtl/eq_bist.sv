@@ -48,6 +48,7 @@ module eq_bist
   logic       last_addr;
   logic       last_op;
   logic       first_march;
+  logic       done_before;
 
   // TAP request, four-phase
   eq_sync #(
@@ -151,14 +152,22 @@ module eq_bist
   // changes alone, and done and fail change only while busy has been high for
   // two cycles and stays high for two more, so a capture that lands on a
   // change reads busy. A start clears done and fail in the first march cycle,
-  // and done rises two cycles before busy falls.
+  // and done rises two cycles before busy falls. A reset clears done at once
+  // and fail only once done has read low for two cycles, so that no capture
+  // shows done with a fail vector that the reset has partly cleared.
   assign first_march = state == MARCH && element == 3'd0 && addr == 8'd0;
+
+  always_ff @(posedge clk) begin
+    done_before <= done;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
+      if (!done && !done_before) begin
+        fail <= '0;
+      end
     end else if (go) begin
       busy <= 1'b1;
     end else if (first_march) begin
@@ -195,5 +204,7 @@ module eq_bist
     busy != busy_history[0] |-> {done, fail} == result_history[0] && result_history[0] == result_history[1]);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     {done, fail} != result_history[0] |-> busy && busy_history == 2'b11);
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    rst_n !== 1'b1 && fail != result_history[0][11:0] |-> !result_history[0][12] && !result_history[1][12]);
 
 endmodule
