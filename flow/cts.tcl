@@ -232,6 +232,32 @@ proc late_arrival {pin} {
   return $late
 }
 
+# Only a buffer of the free tree qualifies: one behind another clock gate
+# would gate the SRAM's clock with that gate's enable too.
+proc behind_gate {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 estimate_parasitics -placement
 foreach gate $sram_gates {
   set name [$gate getName]
@@ -247,7 +273,7 @@ foreach gate $sram_gates {
     set output [$buffer findITerm Y]
     lassign [$output getAvgXY] found x y
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($micron)}]
-    if {$distance > $sram_gate_reach} {
+    if {$distance > $sram_gate_reach || [behind_gate $buffer]} {
       continue
     }
     set miss [expr {abs([late_arrival [get_pins [$buffer getName]/Y]] - $target)}]
