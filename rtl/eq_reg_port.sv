@@ -1,9 +1,7 @@
 // Register port side of the bridge, in reg_clk. A rising reg_req loads the
 // access into hold registers, and a cycle later we raise the request level
 // towards the core. The core answers with an acknowledge level and held read
-// data. We drop the request level as soon as we see the acknowledge, so that
-// a core reset right after it cannot make the core take the access again, and
-// drop reg_ack once the master has dropped reg_req and the core its levels.
+// data, and we drop reg_ack only once the core has dropped its levels again.
 module eq_reg_port
   import eq_pkg::*;
 (
@@ -96,12 +94,12 @@ module eq_reg_port
         WAIT: begin
           if (ack_seen) begin
             reg_ack <= 1'b1;
-            port_req <= 1'b0;
             state <= HOLD;
           end
         end
         HOLD: begin
           if (!req_sampled) begin
+            port_req <= 1'b0;
             state <= DROP;
           end
         end
