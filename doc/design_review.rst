@@ -7,7 +7,9 @@ followed (rows S1 to S5), a third one covered release 1.1's change of
 the carrier loop's phase detector (rows T1 to T4), and a fourth one the plan
 of release 1.3, which fixes T3 as a metal-only ECO of the top (rows E1 to
 E14), and a fifth one the plan of release 2.0, which folds that fix into the
-RTL and recovers power at both workloads (rows P1 to P10). Every finding
+RTL and recovers power at both workloads (rows P1 to P10), and a sixth one
+the plan of release 2.1, which mends three faults of release 2.0 (rows V1
+to V7). Every finding
 below was fixed in the plan or, where the fix column says so, kept as a
 stated limit, and the last column names the test or run that covers it.
 The E rows' make steps are those of release 1.3's commit (115a7e1).
@@ -185,9 +187,11 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
      - The bench started every band at phase 0 at one SNR, so it could not
        see T1.
      - low
-     - The ``pullin`` run captures at 0, 40, -40, 30, 35 and -20 degrees;
-       low SNR is covered in the model.
-     - bench run ``pullin``
+     - The ``pullin`` run captures its 64-QAM bands at 0, 30 and -30
+       degrees and its 16-QAM bands at 40, -40 and 30, and the ``acq30``
+       run captures all six bands at 64-QAM from 20 to 30 degrees of either
+       sign at 32 to 36 dB; low SNR is covered in the model.
+     - bench runs ``lockreplay,pullin,t3step`` and ``acq30``
    * - E1
      - The plan put the change on main's RTL, so make would synthesize a new
        top rather than rebuild the base.
@@ -379,3 +383,62 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
      - low
      - The ECO's steps leave CI.
      - CI
+   * - V1
+     - After a run that failed, a core reset cleared done and fail on one
+       edge, so a ``tck`` capture between their arrivals read busy 0,
+       done 1 and fail 0: a failed run read as a pass.
+     - medium
+     - Reset clears done at once and fail two cycles later (``doc/plan.rst``,
+       The top level).
+     - RTL assertion in ``eq_bist``, bench runs that reset the core
+   * - V2
+     - The port held its request level until the master dropped
+       ``reg_req``. After a core reset that followed an acknowledge the port
+       had caught, a master still holding ``reg_req`` when the core left
+       the drain had the access taken again: a write of ``LOCK_THRESH``
+       ended at the written value instead of the reset value.
+     - medium
+     - Kept as a stated limit (``interface.rst``, Collisions): a master that
+       holds ``reg_req`` past the drain has the access taken again. Dropping
+       the port's request at the acknowledge moved the core's handshake
+       earlier, and the bench's ``reset_reg`` and ``reset_tap`` runs then
+       failed on band 5's LLRs for a cause not yet found.
+     - open (README)
+   * - V3
+     - The pull-in table and the gating section still gave results measured
+       before the region change (every acquisition up to 30 degrees locks,
+       false gains at 35 and 40 degrees, every port as in 1.3).
+     - medium
+     - Model figures measured again (``model/pull_in.py``), the comparison
+       with 1.3 takes the mends as a patch.
+     - ``make pull-in``, ``make port-compare``
+   * - V4
+     - The reset row said both that an access is held, not acknowledged,
+       and that a caught read is acknowledged at once.
+     - low
+     - One rule for an access whose acknowledge the port caught, then the
+       rest.
+     - bench run ``reset_core,reset_ack``
+   * - V5
+     - A negative rail exactly on a boundary (-32, -64, -96) took the outer
+       region, where the slicer takes the inner one, so at nominal gain the
+       region decision was not the slicer's.
+     - low
+     - A negative rail's magnitude is its ones' complement, which matches
+       the slicer at every value.
+     - model (bit-exact), every bench run with blind adaptation
+   * - V6
+     - The plan did not say whether the level mean ``L`` is gated or
+       restarted.
+     - low
+     - ``L`` loads on every valid token, ungated, and every restart sets it.
+     - bench runs ``acq16``, ``acq30`` (restarts between trials)
+   * - V7
+     - The TAP text promised that a capture straight after the starting
+       Update-DR reads busy 0, but it can already read 1, and a start in a
+       core reset is served after the drain. The plan gave done at 37 and at
+       38 cycles.
+     - low
+     - The interface says the capture can still read busy 0 and names the
+       reset case; done rises at 38 cycles, busy falls at 40.
+     - bench runs ``bist``, ``reset_tap``

@@ -267,10 +267,12 @@ Known limits
   locked with a good MSE, so the quadrant must be checked again by the FEC
   decoder's frame synchronization after a large phase event
   (``plan.rst``, Phase detector and pull-in).
-- At 64-QAM, acquisition from a carrier phase of 35 degrees or more can end
-  at a false gain and never lock (2 and 9 of 48 model cases at 35 and 40
-  degrees). Up to 30 degrees every model case locked, and at 16-QAM up to
-  44 degrees.
+- Acquisition is stated from a carrier phase of up to +-30 degrees at both
+  orders, and every such acquisition locks within 16,384 symbols of the
+  first captured symbol. The bench captures 64-QAM at 0 and +-30 degrees and
+  six bands at 20 to 30 degrees of either sign. In the model every
+  acquisition from 0 to 85 degrees locked at both orders (8 seeds for each 5
+  degrees), but only +-30 degrees is stated.
 - Since release 1.3 a 64-QAM step of 10 to 12 degrees no longer unlocks a
   band at the bench's thresholds (0x4000, 0x8000). At the reset thresholds
   a step in the last 80 or so symbols of a window still can (4 of 3,072

@@ -139,7 +139,9 @@ Samples: ``smp_bN_data[15:0]`` is the earlier sample of the symbol and
 LLR1 and LLR2 of the I rail, then LLR0, LLR1 and LLR2 of the Q rail, each a
 4-bit two's complement value, positive for a zero bit. At 16-QAM both LLR2
 fields are zero. ``llr_bN_valid`` is high for every valid symbol once the
-band has resumed after acquisition, and low during acquisition and reset.
+band has resumed after acquisition, and low during acquisition and reset. A
+step command that reaches a live band ends its output at once, and symbols
+still in the pipeline then get no LLR.
 The LLRs of a symbol leave a fixed number of cycles after its samples enter;
 the latency is given under Pipeline latencies below. The sample and LLR ports
 of the top connect straight to the partition's pins, whose boundary registers
@@ -157,15 +159,19 @@ once ``reg_ack`` is low. Every access, top register or band register, is
 acknowledged exactly once. An access to an unmapped address is acknowledged,
 reads zero and writes nothing.
 
-A top register access takes 7 ``reg_clk`` cycles from ``reg_req`` to
-``reg_ack``. A band register access adds the spine's round trip, under
-30 core cycles, for 8 to 10 ``reg_clk`` cycles in all.
+Counted from the ``reg_clk`` edge that raises ``reg_req`` to the edge that
+raises ``reg_ack``, a top register access and a band register write take 6
+cycles, and a band register read takes 8 to 10, since it waits for the
+spine's round trip (under 30 core cycles). The master sees ``reg_ack`` high
+one edge later, at the 7th edge or the 9th to 11th. A band register write is
+acknowledged once it is on the spine, and every later access sees it.
 
 Register map
 ~~~~~~~~~~~~
 
 ``reg_addr[11:8]`` selects the block: 0 is the top, 1 to 6 are bands 0 to 5,
-and ``reg_addr[7:0]`` is the register within it.
+and ``reg_addr[7:0]`` is the register within it. Bits outside a register's
+listed fields (``MODE[31:7]``, for example) read zero and ignore writes.
 
 .. list-table:: Top registers (``reg_addr[11:8] = 0``)
    :header-rows: 1
@@ -194,7 +200,8 @@ and ``reg_addr[7:0]`` is the register within it.
      - ``LOCK_STATUS``
      - RO
      - 0
-     - [5:0] locked, [13:8] decision-directed
+     - [5:0] locked, [13:8] decision-directed (the last command sent to the
+       band, so it follows the locked bit by a cycle or more)
    * - 0x004
      - ``LOCK_THRESH``
      - RW
@@ -211,11 +218,14 @@ and ``reg_addr[7:0]`` is the register within it.
      - RW
      - 0
      - write [0] = 1 starts BIST; read [0] busy, [1] done, [2] any fail
+       (done and fail are those of the last finished run, and hold no result
+       while busy is 1)
    * - 0x007
      - ``BIST_FAIL``
      - RO
      - 0
-     - [11:0] fail flag of SRAM k of band b at bit 2b + k
+     - [11:0] fail flag of SRAM k of band b at bit 2b + k, of the last
+       finished run (no result while busy is 1)
    * - 0x010 + b
      - ``MSE_Bb``
      - RO
@@ -227,7 +237,9 @@ acquiring ignores the start. Starting a band clears its acquired, locked,
 decision-directed and loss-of-input bits. A band is acquired once it has
 resumed, or has ended its capture with loss of input (its loss bit then
 set). In one-band-at-a-time mode the sequencer runs the named bands from
-band 0 up, each after the previous one has finished.
+band 0 up, each after the previous one has finished. A band named in such a
+start is acquiring from the write on, and a loss of input while it waits for
+its turn is not reported.
 
 .. list-table:: Band registers (``reg_addr[11:8] = b + 1``)
    :header-rows: 1
@@ -289,7 +301,10 @@ Taps k at or above ``NUM_TAPS`` read zero and ignore writes. The starting sets
 reset to a single tap of gain one (4096) at the centre position
 ``NUM_TAPS / 2`` for set 0, at the position one earlier for set 1, and at the
 position one later for set 2. The step field of ``STATUS`` is 0 idle, 1
-capture, 2 trial, 3 load, 4 live.
+capture, 2 trial, 3 load, 4 live. It returns to 0 when a step ends, and
+after ``RESUME`` it stays 4 until the next step command. The loss bit is set
+by a capture that ends with loss of input and by a loss of input in live
+mode, and is cleared by the next ``CAPTURE`` and by reset.
 
 Collisions
 ~~~~~~~~~~
@@ -298,8 +313,12 @@ Collisions
   its set in the cycle after its drain, so the write counts if the band has
   taken it before that cycle, and otherwise counts from the next acquisition.
 - A write to ``MODE`` during acquisition lands at once. The number of passes
-  is taken at the start of each trial, the constellation and quadrant at
-  once.
+  is taken when a trial loads its set, in the cycle after its drain, not at
+  the command. The quadrant acts at once.
+- The constellation bit of ``MODE`` must be changed only while the band has
+  no input in flight. A change acts on each pipeline stage as it lands, so
+  symbols in the pipeline at that time are sliced, corrected and demapped
+  with different orders.
 - A write to ``LOCK_THRESH`` or ``UNLOCK_THRESH`` counts from the next window
   sum that arrives. A window already judged over the old unlock threshold
   stays the first of two, so a band can unlock on the first window judged
@@ -310,9 +329,17 @@ Collisions
 - ``ACQ_START`` for a band that is acquiring is ignored for that band.
 - Both the TAP and the register port can start BIST. A start while BIST is
   busy is ignored, so two starts that meet give one run.
-- An access to any core register while ``rst_n`` is low, or during the
-  24-cycle drain after it, is held without acknowledge and completes after
-  the drain.
+- An acquisition must not be started while BIST runs. The collars hold the
+  SRAMs, so the capture stores nothing, the trials replay the BIST patterns,
+  and the band still reports acquired.
+- An access whose acknowledge the core has raised when ``rst_n`` falls is
+  acknowledged once, with the value read before the reset, if the port
+  catches that acknowledge, and is otherwise held. Any access held while
+  ``rst_n`` is low, or during the 24-cycle drain after it, completes after
+  the drain. Either way a read returns the register's value. A master
+  that still holds ``reg_req`` when the core leaves the drain, about 21 ns
+  after ``rst_n`` falls, has that access taken again, so an acknowledged
+  write then lands a second time, after the reset.
 - An acquisition-done message, a window sum, a loss-of-input message and a
   read reply of different bands can meet on the westbound spine. Traffic from
   the east goes first, and each stage queues its own band's messages (one
@@ -340,6 +367,18 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, captured as
    * - ``BYPASS``
      - 1111 and every other code
      - one bit, captures 0
+
+The BIST register captures the status through two ``tck`` synchronizer
+stages, one a bit. A Capture-DR reached straight from the Update-DR that
+starts BIST (through Select-DR alone) can still read busy 0 with the
+previous run's done and fail, so at least one other TAP state must lie
+between that Update-DR and a capture that is to show the run. A start while
+the core is in reset or its drain is served after the drain. The controller changes busy
+alone: at a start busy rises two core cycles before done and fail clear, and
+at the end done rises with the final fail vector two cycles before busy
+falls. A core reset clears done at once and fail two cycles later. A
+capture that meets a change therefore reads either state, busy 1 or done 0,
+and fail counts only when done reads 1 and busy 0.
 
 Band partition ports
 --------------------
@@ -452,6 +491,9 @@ nothing.
    * - 7
      - decision-directed on; code 0 switches it off
 
+A step command (1 to 6) that reaches the partition while a step runs is
+ignored. Decision-directed on and off act at any time, during a trial too.
+
 .. list-table:: ``sts_kind``
    :header-rows: 1
 
@@ -464,6 +506,7 @@ nothing.
    * - 1
      - step done
      - [2:0] the ``acq_cmd`` that finished, [3] loss of input, [5:4] best set
+       so far
    * - 2
      - window sum, not live
      - sum
@@ -534,6 +577,9 @@ Pipeline latencies
      - 3
    * - BIST operation at the partition's input pin to ``bist_fail``
      - 4
+   * - ``bist_clear`` at the partition's input pin to the cleared
+       ``bist_fail``
+     - 3
 
 The sample and LLR ports of the top connect straight to the partition's pins,
 so the first figure also holds from ``smp_bN_valid`` to ``llr_bN_valid``.

@@ -79,11 +79,19 @@ What each reset does alone:
    * - Reset
      - Effect
    * - ``rst_n``
-     - Clears every core register of both levels: taps to zero, acquisition
-       idle, lock and loss of input cleared, BIST idle with its fail flags
-       clear, configuration registers to their reset values. A register
-       access that is waiting or in progress is held, not acknowledged, until
-       the core has left reset and drained, and then completes. A BIST
+     - Clears every core register of both levels but the bridge's read
+       data: taps to zero, acquisition idle, lock and loss of input
+       cleared, BIST idle with its fail flags clear, configuration registers
+       to their reset values. An access whose acknowledge the register port
+       has caught before the reset clears it is acknowledged: a read returns
+       the value read before the reset, since the read data register has no
+       reset and stays stable until the port has taken it. The port holds
+       its request level until the master drops ``reg_req``, so if the
+       master still holds it when the core leaves the drain (about 21 ns
+       after ``rst_n`` falls) the core takes the access again, and a write
+       is then done a second time after the reset. Any other access that is
+       waiting or in progress is held, not acknowledged, until the core has
+       left reset and drained, and then completes. A BIST
        request from the TAP that was not served is served after the reset.
    * - ``reg_rst_n``
      - Clears the register port's side of the bridge. ``reg_ack`` is low
@@ -218,9 +226,23 @@ The slicer decides each rail alone. At 64-QAM the decision is
 Error unit
 ~~~~~~~~~~
 
-In the slicer stage each rail also forms ``q = z >> 2`` and the region's
-modulus ``r = d >> 2`` (the region decision: the modulus is that of the
-decided level on that rail), then ``g = sat_12(q*q - r*r)``.
+In the slicer stage each rail also forms ``q = z >> 2``, the region's
+modulus ``r = v >> 2`` and ``g = sat_12(q*q - r*r)``. The region decision
+``v`` is the level of the rail's magnitude against boundaries that scale
+with the mean rail magnitude ``M = L >> 9``, where ``L`` is 256 times the
+running mean of ``|zI| + |zQ|``. At 64-QAM ``|v|`` is 112 when
+``|z| >= M + (L >> 10)``, 80 when ``|z| >= M``, 48 when ``|z| >= L >> 10``
+and 16 below, and at 16-QAM 96 when ``|z| >= M`` and 32 below, with the sign
+of ``z``. At the nominal gain ``M`` is 64 at both orders, and the boundaries
+are the slicer's (32, 64 and 96).
+
+``L`` moves for every valid token, ``L = L + |zI| + |zQ| - (L >> 8)``, in 19
+bits, after the token's own decision. Reset and every restart set it to
+32,768 (``M`` = 64). With fixed boundaries the blind error has a false
+equilibrium at about 0.85 of the nominal gain: the outer level then arrives
+near 95, inside the region of the next level, and the error holds it there.
+Boundaries that follow the gain decide every level into its own region, so
+the error pulls the gain back to nominal from any gain.
 
 - Blind (multi-modulus) error: ``e = sat_12((z * g) >> (SHIFT_BLIND + m))``.
 - Decision-directed error: ``e = sat_12(((z - d) << DD_GAIN) >> (SHIFT_BLIND + m))``.
@@ -262,8 +284,9 @@ Restart
 ~~~~~~~
 
 A restart (at each trial and at the load of the best taps) loads the taps,
-clears the delay line, the NCO phase and the loop integrator, and sets the
-smoother to 4095 (the largest step). The band control starts it only after
+clears the delay line, the NCO phase and the loop integrator, sets the
+smoother to 4095 (the largest step), the mean square radius ``R`` to that of
+the constellation and the level mean ``L`` to 32,768. The band control starts it only after
 the pipeline has drained, so no token is in flight.
 
 A restart in the same cycle as a token clears the delay line before the
@@ -451,16 +474,18 @@ both at every band (Test).
      - 43 degrees
      - 12 and 19 degrees
    * - the bench's schedule with steps of 10 to 40 degrees, 28 seeds
-     - 40-degree steps slip in 2
+     - a -40-degree step slips in 1
      - all pass
      - 16-QAM fails from 20 degrees
-   * - acquisition from a carrier phase of up to 30 degrees
-     - all lock (56 seeds of each sign)
-     - all lock up to 44 degrees (24 seeds of each sign)
-     - fails at most phases from 20 to 70 degrees
-   * - acquisition from 35 and 40 degrees, 48 cases each
-     - 2 and 9 hold at a false gain
+   * - acquisition from a carrier phase of 0 to 85 degrees in steps of 5,
+       8 seeds
      - all lock
+     - all lock
+     - fails at most phases from 20 to 70 degrees
+   * - 96 random acquisitions from 20 to 30 degrees of either sign, 0.78
+       of the levels, 32 to 36 dB (``--capture-draws 16``)
+     - all lock
+     -
      -
 
 The step sweep locks one band on each of three seeds at each order, as the
@@ -469,13 +494,17 @@ number of degrees from 1 to 45 of either sign. A step passes when the band is
 locked in decision-directed mode with its window below the lock threshold
 4,096 symbols later, and then stays locked with at most one wrong decision in
 1,000 over 2,048 symbols. The capture sweeps turn the input from the first
-captured symbol on and ask for lock within 16,384 symbols. Release 1.0's
+captured symbol on and ask for lock within 16,384 symbols. The random
+acquisitions send each symbol and then the mean of it and the next, with
+Gaussian noise, and resume about 4,500 symbols after the first captured one.
+With the slicer's fixed boundaries in the blind error, 18 of those 96 never
+locked (Error unit). Release 1.0's
 figures come from the same model with ``PULL_IN_T`` above the range of
 ``h``.
 
 A pull-in of +-40 degrees is not held at either order. Single 40-degree
 steps pass in the sweep, but in the bench's schedule, after the steps before
-it, a 40-degree step slips a quarter turn in 2 of 28 model seeds at 64-QAM,
+it, a 40-degree step slips a quarter turn in 1 of 28 model seeds at 64-QAM,
 and the bench saw one slip at 64-QAM and one at 16-QAM among its sequences.
 Traced in the model, the tracking detector, whose mean is reversed near 36
 and 41 degrees, and the loop's integrator turn the NCO a few degrees the
@@ -485,9 +514,6 @@ until the corner points cross the quadrant's edge. Three changes were tried
 and none held 40 degrees: the ring at the running mean (the design), holding
 the decision-directed tap updates while in pull-in (2 of 28 slipped), and a
 pull-in flag from a smoother four and eight times faster (3 of 28).
-Acquisition from a carrier phase of 35 degrees or more at 64-QAM can end at a
-false gain, because the multi-modulus error adapts the taps on the turned
-constellation before the loop has turned it back.
 
 Tracking stays that of release 1.0 wherever ``h`` stays below the threshold.
 Below the SNRs that lock, noise lifts ``h`` to it now and then, and the
@@ -610,7 +636,10 @@ the live input, and every such token adapts. Before the first acquisition,
 during capture, drains and the gap before ``RESUME`` the equalizer gets no
 input and its LLRs are not valid. Every accepted step command clears the live
 and decision-directed flags, and ``RESUME`` sets live again, so a band always
-resumes in blind mode.
+resumes in blind mode. A step command that reaches a live band ends its
+output at once. Symbols still in the pipeline get no LLR, a window that they
+would complete is not sent, and the taps take the updates still in flight
+and are defined again only at the next restart.
 
 Each step sends an acquisition-done message, and the sequencer sends the next
 step when it sees it. One acquisition with one pass per trial takes about
@@ -634,7 +663,9 @@ MSE windows and loss of input
 The band sums the error power ``(zI - dI)^2 + (zQ - dQ)^2`` over windows of
 1,024 valid symbols (32-bit saturating), so that missing samples do not lower
 the result, and sends each sum to the top. A window that began before the
-last ``RESUME`` is marked as not live, and the top ignores it for lock. A
+last ``RESUME`` is marked as not live, and the top ignores it for lock. The
+window count starts again at every accepted step command, so no window spans
+a step, and the windows of a trial are sent as not live. A
 separate counter counts windows of 1,024 cycles from ``RESUME`` on, so a
 window never spans acquisition. One with fewer than 512 valid symbols sends
 a loss-of-input message, which forces the
@@ -789,10 +820,23 @@ down r1 w0; up r0``) on all twelve SRAMs at once. The controller broadcasts
 one operation per cycle east on the spine, with the address and an all-zero
 or all-one data pattern. Each collar compares its SRAM's read data with the
 pattern in the next cycle and sets its sticky fail flag on a mismatch. The
-flags return west on a 12-bit vector. The controller reports done 40 cycles
-after the last operation, which covers the round trip to ``u_band5``
-(6 + 1 + 2 + 1 + 6 registers) with margin, so a fault in the last band's
-SRAM shows before done. Both the TAP and the register port can start it.
+flags return west on a 12-bit vector. The controller takes the returning fail
+vector until 37 cycles after the last operation, which covers the round trip
+to ``u_band5`` (6 + 1 + 2 + 1 + 6 registers) with margin, so a fault in the
+last band's SRAM shows before done. It raises done 38 cycles after the last
+operation and drops busy two cycles later, at 40. Both the TAP and the
+register port can start it.
+
+The TAP synchronizes busy, done and fail into ``tck`` one bit each, so the
+controller changes busy alone and at least two cycles away from any change
+of done or fail. A start raises busy and clears done and fail in the first
+March cycle, two cycles later. A core reset clears busy and done at once and
+fail two cycles later, so a capture that meets it reads done 0 or the state
+before it. Two cycles cover the crossing's maximum delay
+of one ``clk`` period, so the arrival windows of the two changes at the first
+``tck`` stage never overlap, and a capture that meets a change reads the
+state before or after it, or busy 1. Assertions in ``eq_bist`` check this
+order in every run that starts BIST.
 
 Test
 ----
@@ -822,8 +866,9 @@ The bench's ``pullin`` run checks the pull-in of every band after lock. Bands
 0, 2 and 4 run 64-QAM and bands 1, 3 and 5 16-QAM, on random symbols at three
 quarters of the nominal levels, so that a turned corner point stays inside
 the 8-bit sample, with uniform noise of -2 to 2 on each rail (an SNR of about
-32 dB). From capture on the carrier phases of bands 0 to 5 are 0, 40, -20,
--40, 20 and 30 degrees (``+capture=`` sets one phase for every band). Every
+32 dB). From capture on the carrier phases of bands 0 to 5 are 0, 40, 30,
+-40, -30 and 30 degrees (``+capture=`` sets one phase for every band), so the
+64-QAM bands capture at the stated limit of either sign. Every
 starting set has its tap at 5,461 (4,096 / 0.75), and the lock and unlock
 thresholds are 0x4000 and 0x8000. After acquisition every band must lock in decision-directed mode within 16,384 cycles, and 1,024 cycles
 later the bench finds each band's quarter turn and LLR lag from the bits, as
@@ -1150,11 +1195,13 @@ fresh values whenever a blind error is formed. The cost stages load
 exactly when their stage holds a valid cost token, which is the only case
 in which the band control reads the cost term.
 
-Every gated register holds the value that it held in release 1.3 whenever
-it is read, so every port of ``tabla_eq`` shows the same value in every
-cycle as in release 1.3. ``make port-compare`` shows that over every bench
-run (Test, below), and fails on ``tests/faults/late_wake.patch``, which
-wakes the region stage one cycle late.
+Every gated register holds the value that it would hold ungated whenever
+it is read, so the gates change no port of ``tabla_eq`` in any cycle.
+``make port-compare`` shows that over every bench run against release 1.3's
+RTL with release 2.1's mends applied (``tests/port_compare/reference_mends.patch``),
+and fails on ``tests/faults/late_wake.patch``, which wakes the region stage
+one cycle late. The level mean ``L`` of the region decision is not gated,
+since it loads on every valid token.
 
 The SRAM's clock structure is the gate at the collar, its clock input on
 the tree one gate delay ahead of the collar's leaf, and the SRAM alone on
