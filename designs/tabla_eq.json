@@ -86,8 +86,8 @@
     "plusargs": [
       "+test=sustained",
       "+test=virus",
-      "+test=acq16",
-      "+test=reset_core",
+      "+test=acq16,acq30",
+      "+test=reset_core,reset_ack",
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=collide",

@@ -218,6 +218,76 @@ module tabla_eq_tb;
   real source_frequency [NUM_BANDS];
   logic [31:0] noise_state [NUM_BANDS];
 
+  // Gaussian 64-QAM source: the symbol, then the mean of it and the next
+  // symbol, scaled and turned by a constant phase, with complex Gaussian
+  // noise on each sample. The noise power is set against the mean power of
+  // the scaled symbols.
+  localparam real QAM64_RAIL_POWER = 5376.0;
+  real gaussian_gain [NUM_BANDS];
+  real gaussian_cos [NUM_BANDS];
+  real gaussian_sin [NUM_BANDS];
+  real gaussian_sigma [NUM_BANDS];
+  int gaussian_next_i [NUM_BANDS];
+  int gaussian_next_q [NUM_BANDS];
+
+  function automatic void gaussian_draw(int band, output int level_i, output int level_q);
+    random_state[band] = xorshift(random_state[band]);
+    level_i = level(int'(random_state[band][2:0]), 1'b0);
+    level_q = level(int'(random_state[band][10:8]), 1'b0);
+  endfunction
+
+  function automatic void gaussian_setup(int band, real gain, int degrees, int snr_db, logic [31:0] seed);
+    real angle;
+    real power;
+    angle = RADIANS_PER_TURN * real'(degrees) / 360.0;
+    gaussian_gain[band] = gain;
+    gaussian_cos[band] = $cos(angle);
+    gaussian_sin[band] = $sin(angle);
+    power = gain * gain * 2.0 * QAM64_RAIL_POWER;
+    gaussian_sigma[band] = $sqrt(power / $pow(10.0, real'(snr_db) / 10.0) / 2.0);
+    random_state[band] = seed + 32'(band) * 32'h0101_0101;
+    noise_state[band] = (seed ^ 32'h9E37_79B9) + 32'(band) * 32'h0101_0101;
+    gaussian_draw(band, gaussian_next_i[band], gaussian_next_q[band]);
+  endfunction
+
+  // Box-Muller on two draws, one complex noise value
+  function automatic void gaussian_noise(int band, output real noise_i, output real noise_q);
+    real radius;
+    real angle;
+    noise_state[band] = xorshift(noise_state[band]);
+    radius = gaussian_sigma[band] * $sqrt(-2.0 * $ln((real'(longint'(noise_state[band])) + 1.0) / 4294967296.0));
+    noise_state[band] = xorshift(noise_state[band]);
+    angle = RADIANS_PER_TURN * (real'(longint'(noise_state[band])) / 4294967296.0);
+    noise_i = radius * $cos(angle);
+    noise_q = radius * $sin(angle);
+  endfunction
+
+  function automatic logic [15:0] gaussian_sample(int band, real value_i, real value_q);
+    real turned_i;
+    real turned_q;
+    real noise_i;
+    real noise_q;
+    turned_i = value_i * gaussian_cos[band] - value_q * gaussian_sin[band];
+    turned_q = value_i * gaussian_sin[band] + value_q * gaussian_cos[band];
+    gaussian_noise(band, noise_i, noise_q);
+    return {rail_byte(sat(int'($floor(turned_q + noise_q + 0.5)), 8)),
+            rail_byte(sat(int'($floor(turned_i + noise_i + 0.5)), 8))};
+  endfunction
+
+  function automatic logic [31:0] gaussian_word(int band);
+    int symbol_i;
+    int symbol_q;
+    logic [15:0] earlier;
+    logic [15:0] later;
+    symbol_i = gaussian_next_i[band];
+    symbol_q = gaussian_next_q[band];
+    gaussian_draw(band, gaussian_next_i[band], gaussian_next_q[band]);
+    earlier = gaussian_sample(band, gaussian_gain[band] * real'(symbol_i), gaussian_gain[band] * real'(symbol_q));
+    later = gaussian_sample(band, gaussian_gain[band] * (0.5 * real'(symbol_i + gaussian_next_i[band])),
+                            gaussian_gain[band] * (0.5 * real'(symbol_q + gaussian_next_q[band])));
+    return {later, earlier};
+  endfunction
+
   // every llr_valid, checked or not
   longint llr_seen [NUM_BANDS];
   longint llr_first [NUM_BANDS];
@@ -650,6 +720,10 @@ module tabla_eq_tb;
           if (virus_invert[b]) data = ~data;
           send = 1'b1;
         end
+        SOURCE_GAUSSIAN: begin
+          data = gaussian_word(b);
+          send = 1'b1;
+        end
         default: begin
           send = 1'b0;
         end
@@ -790,7 +864,8 @@ module tabla_eq_tb;
 
   // register port master
   // Callers take turns in the order they asked, so that the lock watch's
-  // reads interleave with a test's own.
+  // reads interleave with a test's own. The master changes its outputs on
+  // the reg_clk edge, or launch_ns after it when that is given.
   int reg_timeout = 4000;
   int last_reg_cycles;
   int reg_tickets = 0;
@@ -798,13 +873,21 @@ module tabla_eq_tb;
   longint reg_request_cycle;
   longint reg_ack_cycle;
 
-  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+  // acknowledges seen against accesses made
+  int reg_accesses = 0;
+  int reg_ack_rises = 0;
+
+  always @(posedge reg_ack) reg_ack_rises++;
+
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
+                            input realtime launch_ns = 0.0);
     int waited;
     int ticket;
     ticket = reg_tickets;
     reg_tickets++;
     while (reg_serving != ticket) @(posedge reg_clk);
     @(posedge reg_clk);
+    if (launch_ns > 0.0) #(launch_ns);
     reg_we <= write;
     reg_addr <= addr;
     reg_wdata <= wdata;
@@ -821,8 +904,10 @@ module tabla_eq_tb;
     end while (reg_ack !== 1'b1);
     last_reg_cycles = waited;
     reg_ack_cycle = cycle;
+    reg_accesses++;
     rdata = reg_rdata;
     if (!write && $isunknown(rdata)) fail($sformatf("read of %03h returned unknown bits %h", addr, rdata));
+    if (launch_ns > 0.0) #(launch_ns);
     reg_req <= 1'b0;
     waited = 0;
     do begin
@@ -841,8 +926,8 @@ module tabla_eq_tb;
     reg_access(1'b1, addr, wdata, unused);
   endtask
 
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
-    reg_access(1'b0, addr, '0, rdata);
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata, input realtime launch_ns = 0.0);
+    reg_access(1'b0, addr, '0, rdata, launch_ns);
   endtask
 
   task automatic reg_expect(logic [11:0] addr, logic [31:0] value, string what);
@@ -1279,6 +1364,8 @@ module tabla_eq_tb;
       "pullin": test_pullin();
       "t3step": test_t3step();
       "t3rise": test_t3rise();
+      "reset_ack": test_reset_ack();
+      "acq30": test_acq30();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -28,6 +28,7 @@ package tabla_eq_tb_pkg;
   localparam int SOURCE_CLEAN = 2;
   localparam int SOURCE_VIRUS = 3;
   localparam int SOURCE_TIMED = 4;
+  localparam int SOURCE_GAUSSIAN = 5;
 
   // case file layout
   localparam int STREAM_WORDS = 4096;

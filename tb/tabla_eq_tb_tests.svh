@@ -701,6 +701,108 @@
     tms <= 1'b0;
   endtask
 
+  // Core resets during a read of ID, with the register port running on. The
+  // reset falls a set time after reg_req rises and stays low for two to seven
+  // core cycles. Offsets are in half nanoseconds. From 13.5 to 21.5 ns the
+  // reset lands while the acknowledge crosses back to the port, and we try
+  // every length there; elsewhere the shortest and the longest.
+  localparam int RESET_ACK_FROM = 27;
+  localparam int RESET_ACK_TO = 43;
+  localparam int RESET_ACK_OUTSIDE [12] = '{1, 8, 16, 20, 22, 24, 26, 44, 46, 48, 52, 60};
+  localparam int RESET_ACK_SHORTEST = 2;
+  localparam int RESET_ACK_LONGEST = 7;
+
+  // The master launches its outputs 1 ns after the reg_clk edge, as a
+  // registered master would, so the port takes reg_req on the next edge and
+  // the offsets count from a rise that the port has not yet seen.
+  localparam realtime RESET_ACK_LAUNCH_NS = 1.0;
+
+  // One read with a reset in it. Every case starts with the core drained and
+  // the port idle, and leaves them so, since the two reads after it complete
+  // only after the drain. LOCK_THRESH is written first so that its read shows
+  // the reset.
+  task automatic reset_ack_case(int offset, int low_cycles, inout int at_once, inout int after_drain);
+    logic [31:0] value;
+    logic [31:0] unused;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    realtime fell_ns;
+    longint released;
+    int accesses;
+    int acknowledges;
+    string what;
+    string when;
+    accesses = reg_accesses;
+    acknowledges = reg_ack_rises;
+    reg_access(1'b1, ADDR_LOCK_THRESH, 32'h0000_3000 + 32'(offset), unused, RESET_ACK_LAUNCH_NS);
+    fork
+      reg_read(ADDR_ID, value, RESET_ACK_LAUNCH_NS);
+      begin
+        @(posedge reg_req);
+        requested_ns = $realtime;
+        #(0.5 * real'(offset));
+        fell_ns = $realtime;
+        rst_n = 1'b0;
+        repeat (low_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        released = cycle;
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge reg_ack);
+        acknowledged_ns = $realtime;
+      end
+    join
+
+    // An acknowledge before the drain's end carries the value read before the reset.
+    if (reg_ack_cycle < released + CORE_DRAIN_CYCLES) begin
+      what = "at once";
+      at_once++;
+    end else begin
+      what = "after the drain";
+      after_drain++;
+    end
+    when = $sformatf("rst_n low at %0.1f ns for %0d cycles", fell_ns - requested_ns, low_cycles);
+    $display("RESETACK %s: reg_ack %0.1f ns after reg_req, %s, reg_rdata %08h", when, acknowledged_ns - requested_ns, what, value);
+    if (value != CHIP_ID) begin
+      fail($sformatf("reset_ack: read of ID with %s returned %08h, acknowledged %0.1f ns after reg_req",
+                     when, value, acknowledged_ns - requested_ns));
+    end
+
+    // the next accesses
+    reg_read(ADDR_ID, value, RESET_ACK_LAUNCH_NS);
+    check_equal($sformatf("ID after a read with %s", when), value, CHIP_ID);
+    reg_read(ADDR_LOCK_THRESH, value, RESET_ACK_LAUNCH_NS);
+    check_equal($sformatf("LOCK_THRESH after a read with %s", when), value, LOCK_THRESH_RESET);
+    if (reg_ack_rises - acknowledges != reg_accesses - accesses) begin
+      fail($sformatf("reset_ack: %0d rises of reg_ack for %0d accesses around a read with %s",
+                     reg_ack_rises - acknowledges, reg_accesses - accesses, when));
+    end
+  endtask
+
+  task automatic test_reset_ack();
+    int at_once;
+    int after_drain;
+    watchdog_cycles = cycle + 60000;
+    at_once = 0;
+    after_drain = 0;
+    for (int offset = RESET_ACK_FROM; offset <= RESET_ACK_TO; offset++) begin
+      for (int low_cycles = RESET_ACK_SHORTEST; low_cycles <= RESET_ACK_LONGEST; low_cycles++) begin
+        reset_ack_case(offset, low_cycles, at_once, after_drain);
+      end
+    end
+    foreach (RESET_ACK_OUTSIDE[i]) begin
+      reset_ack_case(RESET_ACK_OUTSIDE[i], RESET_ACK_SHORTEST, at_once, after_drain);
+      reset_ack_case(RESET_ACK_OUTSIDE[i], RESET_ACK_LONGEST, at_once, after_drain);
+    end
+    $display("RESETACK %0d reads: %0d acknowledged at once, %0d after the drain", at_once + after_drain, at_once, after_drain);
+    if (at_once == 0 || after_drain == 0) begin
+      fail($sformatf("reset_ack: %0d reads acknowledged at once and %0d after the drain, so the sweep missed one side",
+                     at_once, after_drain));
+    end
+  endtask
+
   // register collisions and westbound traffic
   task automatic test_collide();
     logic [31:0] value;
@@ -930,7 +1032,7 @@
 
   // carrier phase of each band's source from capture on, in degrees;
   // +capture=N sets every band's
-  localparam int PULLIN_CAPTURE_DEGREES [NUM_BANDS] = '{0, 40, -20, -40, 20, 30};
+  localparam int PULLIN_CAPTURE_DEGREES [NUM_BANDS] = '{0, 40, 30, -40, -30, 30};
 
   function automatic string band_label(int band);
     return $sformatf("band %0d %s", band, source_qam16[band] ? "16-QAM" : "64-QAM");
@@ -1143,6 +1245,99 @@
       end
     end
     if (missed != "") fail($sformatf("pullin %s: bands%s missed", name, missed));
+  endtask
+
+  // 64-QAM acquisition from a carrier phase of 20 to 30 degrees in every
+  // band, on Gaussian symbols at 0.78 of the nominal levels. The sources start
+  // once every band is capturing and send a symbol in every cycle, so the
+  // first symbol sent is the first captured. Each band must lock within
+  // 16,384 symbols of it, as LOCK_STATUS reads at the register port. With
+  // this seed, region boundaries fixed at the slicer's (release 2.0) leave
+  // bands 0, 1 and 4 at a false gain, with window sums of 150,000 to 175,000.
+  localparam real ACQ30_GAIN = 0.78;
+  localparam int ACQ30_SYMBOLS = 16384;
+  localparam logic [31:0] ACQ30_SEED = 32'hACE1_000A;
+  localparam int ACQ30_DEGREES [NUM_BANDS] = '{30, -30, 26, -23, 28, -21};
+  localparam int ACQ30_SNR_DB [NUM_BANDS] = '{33, 35, 34, 32, 36, 34};
+
+  // 4,096 / 0.78
+  localparam int ACQ30_TAP = 5251;
+
+  task automatic test_acq30();
+    logic [31:0] value;
+    logic [31:0] mse;
+    longint first;
+    longint locked_after [NUM_BANDS];
+    int waiting;
+    string missed;
+    string text;
+    watchdog_cycles = cycle + 4 * ACQ30_SYMBOLS;
+
+    // bands, starting sets and thresholds
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      ignore_llr[b] = 1'b1;
+      live[b] = 1'b0;
+      source[b] = SOURCE_IDLE;
+      reg_write(band_addr(b, BAND_MODE), mode_word(1'b0, 1, 1'b0, 0));
+      for (int set = 0; set < 3; set++) begin
+        for (int k = 0; k < NUM_TAPS; k++) begin
+          if (default_set_tap(set, k) != 0) write_set(b, set, k, 32'(ACQ30_TAP));
+        end
+      end
+    end
+    reg_write(ADDR_LOCK_THRESH, PULLIN_LOCK_THRESH);
+    reg_write(ADDR_UNLOCK_THRESH, PULLIN_UNLOCK_THRESH);
+
+    // every band capturing, then all sources at once
+    reg_write(ADDR_ACQ_START, ALL_BANDS);
+    poll_step(ALL_BANDS, STEP_CAPTURE, 6000);
+    @(negedge clk);
+    first = cycle;
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      gaussian_setup(b, ACQ30_GAIN, ACQ30_DEGREES[b], ACQ30_SNR_DB[b], ACQ30_SEED);
+      count_llr_from_now(b);
+      locked_after[b] = -1;
+      source[b] = SOURCE_GAUSSIAN;
+    end
+
+    // A read counts when its acknowledge comes within the budget.
+    waiting = ALL_BANDS;
+    while (waiting != 0 && cycle - first < ACQ30_SYMBOLS) begin
+      reg_read(ADDR_LOCK_STATUS, value);
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (waiting[b] && value[b] && reg_ack_cycle - first <= ACQ30_SYMBOLS) begin
+          locked_after[b] = reg_ack_cycle - first;
+          waiting[b] = 1'b0;
+        end
+      end
+    end
+
+    missed = "";
+    for (int b = 0; b < NUM_BANDS; b++) begin
+      reg_read(ADDR_MSE + 12'(b), mse);
+      text = $sformatf("ACQ30 band %0d %s deg %0d dB:", b, signed_text(ACQ30_DEGREES[b]), ACQ30_SNR_DB[b]);
+      for (int set = 0; set < 3; set++) begin
+        reg_read(band_addr(b, BAND_COST + 8'(set)), value);
+        text = {text, $sformatf(" COST%0d %0d", set, value)};
+      end
+      reg_read(band_addr(b, BAND_STATUS), value);
+      text = {text, $sformatf(", best set %0d,", value[4:3])};
+      if (locked_after[b] >= 0) begin
+        text = {text, $sformatf(" locked %0d symbols after the first captured one", locked_after[b])};
+      end else begin
+        text = {text, $sformatf(" never locked in %0d symbols", ACQ30_SYMBOLS)};
+        missed = {missed, $sformatf(" %0d", b)};
+      end
+      if (llr_seen[b] > 0) begin
+        text = {text, $sformatf(", resumed at symbol %0d", llr_first[b] - LLR_LATENCY - 1 - first)};
+      end else begin
+        text = {text, ", never resumed"};
+      end
+      $display("%s, last live window sum (MSE_B%0d) %0d", text, b, mse);
+    end
+    if (missed != "") begin
+      fail($sformatf("acq30: bands%s never locked within %0d symbols of their first captured symbol", missed, ACQ30_SYMBOLS));
+    end
   endtask
 
   // Lock rule runs, on impaired 64-QAM in every band at the pullin run's
