@@ -191,7 +191,7 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
        degrees and its 16-QAM bands at 40, -40 and 30, and the ``acq30``
        run captures all six bands at 64-QAM from 20 to 30 degrees of either
        sign at 32 to 36 dB; low SNR is covered in the model.
-     - bench runs ``lockreplay,pullin,t3step`` and ``acq30``
+     - bench runs ``lockreplay,pullin,t3step`` and ``acq16,acq30``
    * - E1
      - The plan put the change on main's RTL, so make would synthesize a new
        top rather than rebuild the base.
@@ -398,8 +398,9 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
        the drain had the access taken again: a write of ``LOCK_THRESH``
        ended at the written value instead of the reset value.
      - medium
-     - Kept as a stated limit (``interface.rst``, Collisions): a master that
-       holds ``reg_req`` past the drain has the access taken again. Dropping
+     - Kept as a stated limit (``interface.rst``, Collisions): while the
+       port's request is still up at the end of the drain, the access is
+       taken again, from a prompt master too. Dropping
        the port's request at the acknowledge moved the core's handshake
        earlier, and the bench's ``reset_reg`` and ``reset_tap`` runs then
        failed on band 5's LLRs for a cause not yet found.
@@ -432,7 +433,7 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
        restarted.
      - low
      - ``L`` loads on every valid token, ungated, and every restart sets it.
-     - bench runs ``acq16``, ``acq30`` (restarts between trials)
+     - bench run ``acq16,acq30`` (restarts between trials)
    * - V7
      - The TAP text promised that a capture straight after the starting
        Update-DR reads busy 0, but it can already read 1, and a start in a

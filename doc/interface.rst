@@ -336,10 +336,12 @@ Collisions
   acknowledged once, with the value read before the reset, if the port
   catches that acknowledge, and is otherwise held. Any access held while
   ``rst_n`` is low, or during the 24-cycle drain after it, completes after
-  the drain. Either way a read returns the register's value. A master
-  that still holds ``reg_req`` when the core leaves the drain, about 21 ns
-  after ``rst_n`` falls, has that access taken again, so an acknowledged
-  write then lands a second time, after the reset.
+  the drain. Either way a read returns the register's value. The port
+  holds its request to the core until it has seen ``reg_req`` low, two
+  ``reg_clk`` edges after the master drops it. If that request is still up
+  when the core leaves the drain, about 21 ns after ``rst_n`` falls, the
+  core takes the access again, so an acknowledged write can land a second
+  time, after the reset, even from a master that drops ``reg_req`` at once.
 - An acquisition-done message, a window sum, a loss-of-input message and a
   read reply of different bands can meet on the westbound spine. Traffic from
   the east goes first, and each stage queues its own band's messages (one

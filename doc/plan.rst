@@ -86,10 +86,11 @@ What each reset does alone:
        has caught before the reset clears it is acknowledged: a read returns
        the value read before the reset, since the read data register has no
        reset and stays stable until the port has taken it. The port holds
-       its request level until the master drops ``reg_req``, so if the
-       master still holds it when the core leaves the drain (about 21 ns
-       after ``rst_n`` falls) the core takes the access again, and a write
-       is then done a second time after the reset. Any other access that is
+       its request level until it has seen ``reg_req`` low, two ``reg_clk``
+       edges after the master drops it, so if the level is still high when
+       the core leaves the drain (about 21 ns after ``rst_n`` falls) the
+       core takes the access again, and a write is then done a second time
+       after the reset. Any other access that is
        waiting or in progress is held, not acknowledged, until the core has
        left reset and drained, and then completes. A BIST
        request from the TAP that was not served is served after the reset.
@@ -830,13 +831,13 @@ register port can start it.
 The TAP synchronizes busy, done and fail into ``tck`` one bit each, so the
 controller changes busy alone and at least two cycles away from any change
 of done or fail. A start raises busy and clears done and fail in the first
-March cycle, two cycles later. A core reset clears busy and done at once and
-fail two cycles later, so a capture that meets it reads done 0 or the state
-before it. Two cycles cover the crossing's maximum delay
-of one ``clk`` period, so the arrival windows of the two changes at the first
-``tck`` stage never overlap, and a capture that meets a change reads the
-state before or after it, or busy 1. Assertions in ``eq_bist`` check this
-order in every run that starts BIST.
+March cycle, two cycles later. Two cycles cover the crossing's maximum
+delay of one ``clk`` period, so the arrival windows of the two changes at
+the first ``tck`` stage never overlap, and a capture that meets a change
+reads the state before or after it, or busy 1. A core reset clears busy and
+done at once and fail two cycles later, so a capture that meets it reads
+done 0 or the state before it. Assertions in ``eq_bist`` check this order
+in every run that starts BIST.
 
 Test
 ----
@@ -881,7 +882,12 @@ the band locked in decision-directed mode with its last MSE window below the
 lock threshold 4,096 cycles later. Over the next 2,048 cycles it must stay
 locked, and at most one decoded symbol in 1,000 may differ from the sent
 bits at the turn and lag found at first lock, so a quarter-turn slip fails.
-``+steps=`` runs a chosen list of step sizes alone. In the bench's list the
+``+steps=`` runs a chosen list of step sizes alone. The ``acq30`` test,
+in one simulation with ``acq16``, starts all six bands at 64-QAM on random
+symbols at 0.78 of the levels, each sent as itself and then as the mean of
+it and the next, with Gaussian noise of 32 to 36 dB and carrier phases of
++30, -30, +26, -23, +28 and -21 degrees, from starting taps of 5,251, and
+every band must lock within 16,384 symbols of its first captured symbol. In the bench's list the
 run follows ``lockreplay`` in one simulation, since sign-off takes at most
 twelve runs. ``model/pull_in.py`` runs
 the same schedule in the reference model, and ``--sweep`` measures the
