@@ -351,6 +351,29 @@
     tap_instruction(IR_BIST);
     tap_shift(1'b0, 14, 64'd0, captured);
     check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
+    if (fail_mask != 0) bist_core_reset(fail_mask);
+  endtask
+
+  // A core reset after a failing run clears the result. The capture taken
+  // while the reset and its drain are under way may still show the run, but
+  // only as busy 0 and done 1 with the whole fail vector.
+  task automatic bist_core_reset(logic [11:0] fail_mask);
+    logic [63:0] captured;
+    fork
+      begin
+        core_reset_pulse(12);
+        wait_cycles(CORE_DRAIN_CYCLES + 2 * NUM_BANDS);
+      end
+      tap_shift(1'b0, 14, 64'd0, captured);
+    join
+    if ($isunknown(captured[13:0]) || captured[0] || (captured[1] && captured[13:2] != fail_mask)) begin
+      fail($sformatf("TAP BIST register %014b during the core reset", captured[13:0]));
+    end
+
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL after the core reset");
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the core reset");
+    tap_shift(1'b0, 14, 64'd0, captured);
+    check_equal("TAP BIST register after the core reset", captured[13:0], 14'd0);
   endtask
 
   task automatic register_map_edges();
