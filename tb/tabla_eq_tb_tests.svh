@@ -352,6 +352,35 @@
     tap_shift(1'b0, 14, 64'd0, captured);
     check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
     if (fail_mask != 0) bist_core_reset(fail_mask);
+    else bist_start_ignored();
+  endtask
+
+  // Starts from the register port and the TAP during the March are ignored.
+  // One run ends BIST_RETURN_CYCLES after the March, and a restart would end
+  // about one March later, so the limit allows only for polling latency.
+  task automatic bist_start_ignored();
+    logic [31:0] value;
+    logic [63:0] captured;
+    longint start;
+    reg_write(ADDR_BIST_CTRL, 32'd1);
+    start = reg_ack_cycle;
+    wait_cycles(300);
+    reg_expect(ADDR_BIST_CTRL, 32'd1, "BIST_CTRL in the March");
+
+    // second starts
+    reg_write(ADDR_BIST_CTRL, 32'd1);
+    tap_shift(1'b0, 14, 64'd1, captured);
+    if (cycle - start > MARCH_OPERATIONS - 500) fail($sformatf("second BIST start %0d cycles after the first, not inside the March", cycle - start));
+
+    do begin
+      reg_read(ADDR_BIST_CTRL, value);
+      if (cycle - start > MARCH_OPERATIONS + BIST_RETURN_CYCLES + 100) begin
+        fail($sformatf("BIST started again during the March: busy %0d done %0d %0d cycles after the first start", value[0], value[1], cycle - start));
+        return;
+      end
+    end while (!value[1] || value[0]);
+    check_equal("BIST_CTRL after the run with a second start", value, 32'h0000_0002);
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the run with a second start");
   endtask
 
   // A core reset after a failing run clears the result. The capture taken
