@@ -352,7 +352,64 @@
     tap_shift(1'b0, 14, 64'd0, captured);
     check_equal("TAP BIST register", captured[13:0], {fail_mask, 2'b10});
     if (fail_mask != 0) bist_core_reset(fail_mask);
-    else bist_start_ignored();
+    else begin
+      bist_start_ignored();
+      bist_starts_meet();
+    end
+  endtask
+
+  // Starts from the TAP and the register port that meet a few core cycles
+  // apart at the start of a run. Each pair must give one run that clears the
+  // last run's done in its first March cycle, two cycles after the first
+  // start. The core clock runs at about the register clock's period while
+  // the two starts cross, so that each step of one reg_clk period moves the
+  // register start by at most one core cycle against the TAP's, and the
+  // steps meet every distance within a few cycles. +meet_first_ns and
+  // +meet_steps set the window. In the window below the register start lands
+  // in the run's first March cycle at 164 ns.
+  localparam real MEET_PERIOD_NS = 4.1;
+  localparam real MEET_FIRST_NS = 160.0;
+  localparam int MEET_STEPS = 6;
+
+  task automatic bist_starts_meet();
+    logic [31:0] value;
+    logic [63:0] captured;
+    real core_period_ns;
+    real first_ns;
+    int steps;
+    longint start;
+    first_ns = MEET_FIRST_NS;
+    steps = MEET_STEPS;
+    void'($value$plusargs("meet_first_ns=%f", first_ns));
+    void'($value$plusargs("meet_steps=%d", steps));
+    watchdog_cycles = cycle + longint'(steps) * (MARCH_OPERATIONS + 800) + 2000;
+    core_period_ns = period_ns;
+    for (int step = 0; step < steps; step++) begin
+      reg_expect(ADDR_BIST_CTRL, 32'h0000_0002, $sformatf("BIST_CTRL before starts that meet, step %0d", step));
+      period_ns = MEET_PERIOD_NS;
+      @(posedge tck);
+      fork
+        tap_shift(1'b0, 14, 64'd1, captured);
+        begin
+          #(first_ns + 4.0 * real'(step));
+          reg_write(ADDR_BIST_CTRL, 32'd1);
+        end
+      join
+      wait_cycles(8);
+      period_ns = core_period_ns;
+      start = cycle;
+      reg_read(ADDR_BIST_CTRL, value);
+      $display("MEET step %0d (register start %0.1f ns after the TAP's first edge): BIST_CTRL %0h", step, first_ns + 4.0 * real'(step), value);
+      check_equal($sformatf("BIST_CTRL in the March after starts that meet, step %0d", step), value, 32'h0000_0001);
+      do begin
+        reg_read(ADDR_BIST_CTRL, value);
+        if (cycle - start > MARCH_OPERATIONS + BIST_RETURN_CYCLES + 100) begin
+          fail($sformatf("BIST after starts that meet not done, step %0d", step));
+          return;
+        end
+      end while (!value[1] || value[0]);
+      check_equal($sformatf("BIST_CTRL after starts that meet, step %0d", step), value, 32'h0000_0002);
+    end
   endtask
 
   // Starts from the register port and the TAP during the March are ignored.
