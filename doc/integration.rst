@@ -206,6 +206,25 @@ the design, and the spares' leakage is in the power figures. A metal-only
 fix keeps every cell where it is, and a later release holds it to the base
 layers with sign-off's ``frozen`` check.
 
+Release 2.1: three mends, both levels built again
+-------------------------------------------------
+
+Release 2.1 mends three faults of 2.0 in the RTL and builds both levels
+again on the same floorplans. For the chip this means:
+
+- Every GDS, netlist, parasitics file, timing view and spare list is new.
+  ``tabla_eq.lef``, the three pin orders and the four SDC files are the
+  same files as in 1.3 and 2.0 (``make handoff-since-1.3``).
+- 64-QAM bands now lock from every carrier phase up to the stated 30
+  degrees; LLRs, costs and window sums differ from 2.0's wherever a band
+  adapts blind on real input.
+- A register read acknowledged just before a core reset returns its value.
+  An access whose request the port still holds when the core leaves the
+  drain is taken again (``interface.rst``, Collisions), so software should
+  not rely on a write made just before a core reset.
+- The TAP's BIST register never reads a torn status; done and fail count
+  only when busy reads 0 (``interface.rst``, TAP).
+
 Release 2.0: both levels built again
 -------------------------------------
 

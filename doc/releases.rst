@@ -98,13 +98,30 @@ gives its views. The README names the current release.
        partition). ``tabla_eq.lef``, the three pin orders and the four SDC
        files are the same files as in 1.3 (``make handoff-since-1.3``).
 
+   * - 2.1
+     - ce4eca4
+     - 2026-12-24
+     - r26 (``runs/r26_release.rst``)
+     - Three faults of 2.0 mended in one new layout of both levels
+       (``runs/r25_mends.rst``): 64-QAM acquisition from 20 to 30 degrees
+       no longer ends at a false gain (the blind error's region boundaries
+       follow the mean rail magnitude, ``plan.rst``, Error unit); a read
+       acknowledged just before a core reset returns its value, not zero;
+       the BIST status crosses into ``tck`` one bit at a time. The function
+       changes where these act, so the ports differ from 1.3's and 2.0's in
+       the runs that use them (README). The outlines, pins and pin orders
+       are 1.0's and 1.1's (sign-off's ``frozen`` check).
+     - Every GDS, netlist, parasitics file, timing view and spare list.
+       ``tabla_eq.lef``, the three pin orders and the four SDC files are
+       the same files as in 1.3 and 2.0 (``make handoff-since-1.3``).
+
 Release 1.0 has no tag on ``main``; its commit above is the reference.
 What to take again was found by comparing every file of ``make handoff`` at
 2c3540d and at ce0b403 by its SHA-256 hash, and for 1.2 by
 ``make handoff-since-1.1``, which does the same against a build of ce0b403,
 for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
 rebuilt 1.2 top (GDS by its date-free hash), and for 2.0 by ``make
-handoff-since-1.3``, against the hashes of r21's hand-off.
+handoff-since-1.3``, against the hashes of r21's hand-off, as for 2.1.
 
 An earlier release is built again from its own commit: a clean checkout
 of that commit, with ``build/`` empty or a link to an empty folder, and

@@ -10,36 +10,49 @@ the top level, `tabla_eq`, which holds the register port, the acquisition
 sequencer, MSE and lock status, memory BIST, the TAP and the spine along the
 channel.
 
-![Routed top level: west block, six partitions, channel (r24)](doc/images/tabla_eq.png)
+![Routed top level: west block, six partitions, channel (r24, release 2.0; 2.1 keeps the floorplan)](doc/images/tabla_eq.png)
 
 ![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r24)](doc/images/eq_band.png)
 
-**Release 2.0 is commit 67a49c4.** It is a full-layer respin of both
-levels. Release 1.3's metal fix of review row T3 (a band unlocks only on
-the second live MSE window in a row over the unlock threshold) is now
-ordinary RTL of the top, and power that release 1.3 spent without need is
-recovered: each SRAM's clock runs only for an access, and registers that
-hold their value or recompute one that nobody reads load through clock
-gates (`doc/plan.rst`, Clock gating). Every port of `tabla_eq` shows the
-same value in every cycle as release 1.3's RTL over every bench run (`make
-port-compare`). The block draws 182.05 mW in sustained traffic and
-245.77 mW at the virus, against 239.43 and 290.91 mW at release 1.3.
-`make signoff` on a clean checkout of that commit, from an empty build
-folder, gave SIGNOFF PASS at both levels with sign-off's release bars,
-and every own check passed (r24, `runs/r24_release.rst`). Nothing stands in
-`signoff/pending`. Later commits add a fault patch for one surviving
-mutant (`tests/faults/blind_pin_term.patch`), records, pictures and
-documents; none of them changes a build input. `doc/releases.rst` lists the releases and how an
-earlier one is built again (1.3 is 115a7e1, with its ECO's scripts),
+**Release 2.1 is commit ce4eca4.** It mends three faults of release 2.0
+in one new layout of both levels (`runs/r25_mends.rst`). 64-QAM
+acquisition from a carrier phase of 20 to 30 degrees no longer ends at a
+false gain: the blind error's region boundaries follow the mean rail
+magnitude (`doc/plan.rst`, Error unit). A read acknowledged just before a
+core reset returns its value, not zero, since the read data register has
+no reset. The BIST status crosses into `tck` one bit at a time, so no TAP
+capture reads it torn. Each fault has a bench test that fails on release
+2.0 and passes now (runs `acq16,acq30`, `reset_core,reset_ack`,
+`lockreplay,pullin,t3step` and `bist`). `make signoff` on a clean checkout
+of that commit, from an empty build folder, is r26
+(`runs/r26_release.rst`). No ECO or metal change is carried: every
+layout is built from the RTL. `doc/releases.rst` lists the releases and
+how an earlier one is built again (2.0 is 67a49c4, 1.3 is 115a7e1),
 `doc/plan.rst` is the specification, `doc/integration.rst` is for chip
 integration.
+
+The mends change what the ports show. Against release 1.3's RTL
+(`make port-compare PORT_COMPARE_REF_PATCH=`), 8 of the 12 bench runs
+differ: `sustained`, `virus`, `acq16,acq30`, `collide`, `noinput`,
+`quadrant,windows,t3rise` and `lockreplay,pullin,t3step` in LLRs, costs
+and window sums, because the blind error's region decision changed
+wherever a band adapts on samples off the constellation points, and
+`reset_core,reset_ack` also in the read data of a read cut by a core
+reset. `reset_reg`, `reset_tap` and both `bist` runs are the same: their
+streams are clean, and the BIST status order moves done and fail by two
+core cycles, which no register read or TAP capture of these runs meets.
+With the three mends applied to 1.3's RTL as the reference (`make
+port-compare`, `tests/port_compare/reference_mends.patch`), every port is
+the same in every cycle, so release 2.0's clock gates still change no
+port.
 
 RTL freeze: commit 935836c. Release 1.1 changed the carrier loop's phase
 detector (`runs/r13_pull_in_miss.rst`), release 1.2 added spare cell
 groups at both levels (`runs/r15_spares.rst`), release 1.3 changed the
-unlock rule in metal (`runs/r19_eco.rst`), and release 2.0 folds that rule
+unlock rule in metal (`runs/r19_eco.rst`), release 2.0 folds that rule
 into the RTL and gates clocks (`runs/r22_breakdown.rst`,
-`runs/r23_record.rst`).
+`runs/r23_record.rst`), and release 2.1 mends three faults
+(`runs/r25_mends.rst`).
 
 ## Targets and results
 
@@ -111,12 +124,17 @@ Open, none of them a miss of a stated target:
   seen one window later, within the stated bound.
 - A pull-in of +-40 degrees, the goal beyond the stated +-30, is not held.
   Single 40-degree steps pass in the model, but after the steps before it a
-  40-degree step slips a quarter turn in 2 of 28 model schedules at 64-QAM,
+  -40-degree step slips a quarter turn in 1 of 28 model schedules at 64-QAM,
   and the bench saw one slip at each order in earlier sequences
   (`doc/plan.rst`, Phase detector and pull-in).
-- Acquisition from a carrier phase of 35 degrees or more at 64-QAM can end
-  at a false gain (2 and 9 of 48 model cases at 35 and 40 degrees). Up to
-  30 degrees every model case locks.
+- An access whose acknowledge the register port caught just before a core
+  reset is taken again when the core leaves the drain if the port's request
+  is still up then, so an acknowledged write can land a second time, from a
+  prompt master too (`doc/interface.rst`, Collisions; review row V2).
+  Dropping the port's request at the acknowledge moved the core's handshake
+  earlier, and the bench's `reset_reg` and `reset_tap` runs then failed on
+  band 5's LLRs after its second acquisition; that cause is not yet found,
+  so the change was taken out (`runs/r25_mends.rst`).
 - Clock buffers under one strap pair: several strap-pair cells hold two or
   more clock buffers, up to nine at the foot of the west block. The top's
   worst drop is at clock buffers in the channel, 0.654% against
@@ -141,7 +159,16 @@ Open, none of them a miss of a stated target:
   cells' pins and extracted no device. Sign-off's `rtl` check rests part of
   the partition's compare points on random cycles (r16: 1,268 of 18,702);
   the routed-netlist equivalence proves the whole partition.
-- Weaknesses found on the way: the scan flush runs in zero delay, so a
+- The stated acquisition range stays +-30 degrees. The model now locks
+  every capture from 0 to 85 degrees at both orders (8 seeds each 5
+  degrees), but the bench checks 64-QAM at 0, +-30 and 20 to 30 degrees
+  only, with one seed in `acq30`.
+- Weaknesses found on the way: the bench's register master drives
+  `reg_req` so that the port takes it on the edge that raises it, so its
+  accesses are one `reg_clk` edge shorter than the interface's count
+  (only `reset_ack` launches 1 ns after the edge); the meeting BIST starts
+  of the `bist` run find the first March cycle by a fixed window of
+  register offsets, set for the present RTL's latencies; the scan flush runs in zero delay, so a
   lockup latch of the wrong polarity would pass it (shift-mode hold timing
   covers it); the T3 cases read the design through the register port, so
   they place a change of the decision-directed state only to within about
