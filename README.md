@@ -10,9 +10,9 @@ the top level, `tabla_eq`, which holds the register port, the acquisition
 sequencer, MSE and lock status, memory BIST, the TAP and the spine along the
 channel.
 
-![Routed top level: west block, six partitions, channel (r24, release 2.0; 2.1 keeps the floorplan)](doc/images/tabla_eq.png)
+![Routed top level: west block, six partitions, channel (r26)](doc/images/tabla_eq.png)
 
-![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r24)](doc/images/eq_band.png)
+![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r26)](doc/images/eq_band.png)
 
 **Release 2.1 is commit ce4eca4.** It mends three faults of release 2.0
 in one new layout of both levels (`runs/r25_mends.rst`). 64-QAM
@@ -56,32 +56,32 @@ into the RTL and gates clocks (`runs/r22_breakdown.rst`,
 
 ## Targets and results
 
-Every figure comes from r24: `make signoff` from an empty build folder
-on a clean checkout of commit 67a49c4 (`runs/r24_release.rst`). Release
-1.3's figures are r21's. The last column names the report or check within
-r24.
+Every figure in the result column comes from r26: `make signoff` from an
+empty build folder on a clean checkout of commit ce4eca4
+(`runs/r26_release.rst`). Release 1.3's figures are r21's. Rows that r26
+did not measure again say which run gave them.
 
-| Target | Limit | Result | Release 1.3 (r21) | Source in r24 |
+| Target | Limit | Result | Release 1.3 (r21) | Source in r26 |
 |---|---|---|---|---|
-| power in sustained traffic, whole block | <= 191.54 mW (80% of 1.3's) | 182.05 mW (partition 29.82 mW) | 239.43 mW (39.03) | power script, `power_sustained` |
-| power at the virus, whole block | <= 261.82 mW (90% of 1.3's) | 245.77 mW (partition 40.42 mW) | 290.91 mW (47.60) | power script, `power_virus` |
-| virus to sustained switching power | >= 1.3 | 1.393 | 1.353 | power script, `power_ratio` |
+| power in sustained traffic, whole block | <= 191.54 mW (80% of 1.3's) | 184.89 mW (partition 30.28 mW) | 239.43 mW (39.03) | power script, `power_sustained` |
+| power at the virus, whole block | <= 261.82 mW (90% of 1.3's) | 249.38 mW (partition 41.01 mW) | 290.91 mW (47.60) | power script, `power_virus` |
+| virus to sustained switching power | >= 1.3 | 1.392 | 1.353 | power script, `power_ratio` |
 | each SRAM's charge against 4 mW x its access rate (estimate) | not below | virus 1.15 mW against 0.87 (rate 0.216), sustained 0.354 mW against 0 | 4.00 mW, clock on every cycle | power script, `sram_estimate` |
-| registers behind a clock gate closed in sustained traffic | (recovery) | partition 22.2% (1,390 of 6,267), top 70.6% (1,453 of 2,058) | 16.4%, 16.9% | `make power-breakdown` |
-| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +20.5 ps, top +42.2 ps | +28.3, +32.2 | `slack` |
-| hold slack, every mode, FF and SS | >= 0 | band +10.5 ps, top +10.3 ps | +8.6, +10.6 | `slack` |
-| flat timing across the hierarchy | >= 0 | setup +15.8 ps, hold +1.7 ps | +22.1, +9.0 | `make flat-timing` |
-| same port values as release 1.3's RTL | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
+| registers behind a clock gate closed in sustained traffic | (recovery) | partition 22.2% (1,390 of 6,267), top 70.6% (1,453 of 2,058), r24 | 16.4%, 16.9% | r24, `make power-breakdown` |
+| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +29.4 ps, top +30.8 ps | +28.3, +32.2 | `slack` |
+| hold slack, every mode, FF and SS | >= 0 | band +9.6 ps, top +5.2 ps | +8.6, +10.6 | `slack` |
+| flat timing across the hierarchy | >= 0 | setup +25.4 ps, hold +5.3 ps | +22.1, +9.0 | `make flat-timing` |
+| same port values as release 1.3's RTL with the 2.1 mends | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
 | lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | 48.60 | `bench`, run `sustained` |
 | adaptation loop latency | <= 15 cycles | 14 | 14 | `bench`, RTL assertion |
 | carrier loop latency | <= 11 cycles | 9 | 9 | `bench`, RTL assertion |
 | tap accumulate with saturation | one cycle | one cycle | one cycle | `bench`, RTL assertion |
 | carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | held | held | `bench`, run `lockreplay,pullin,t3step` |
 | T3: 64-QAM steps of 10 to 12 degrees | no band leaves decision-directed mode | none of 48, on the RTL and both levels' netlists | the same, on the ECO'd top | `bench`, `gatesim` (both levels) |
-| static IR drop, partition, virus power | <= 0.7% | 0.469% VDD, 0.489% VSS | 0.499% / 0.522% | `ir`, partition |
-| static IR drop, top, virus power | <= 1.7% | 0.569% VDD, 0.654% VSS | 0.600% / 0.679% | `ir`, top |
-| partition and top together at 1.25 times virus power | <= 3% | 1.429% (0.489% + 0.654%, scaled by 1.25) | 1.501% | `ir`, both levels |
-| SLVT share of cells, final layouts | <= 35% | band 16.3%, top 9.2% | 18.6%, 6.5% | flow report |
+| static IR drop, partition, virus power | <= 0.7% | 0.471% VDD, 0.449% VSS | 0.499% / 0.522% | `ir`, partition |
+| static IR drop, top, virus power | <= 1.7% | 0.542% VDD, 0.580% VSS | 0.600% / 0.679% | `ir`, top |
+| partition and top together at 1.25 times virus power | <= 3% | 1.314% (0.471% + 0.580%, scaled by 1.25) | 1.501% | `ir`, both levels |
+| SLVT share of cells, final layouts | <= 35% | band 18.4%, top 7.8% | 18.6%, 6.5% | flow report |
 | outlines, pins, pin orders | as released (partition 1.0, top 1.1) | unchanged | unchanged | `frozen`, both levels |
 | outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | the same | `goals` |
 | coverage, lines and branches | >= 90% | top 99.6% and 99.2%, band 99.2% and 99.2% | 99.6%, 99.2% | `coverage` |
@@ -97,13 +97,14 @@ The power targets stand in the project's power script
 (`scripts/power_ratio.py`, `make power-figures`), since a sign-off goal on
 `power_mw` would be read by the virus and the sustained run alike. `make
 since-1.3` gives every figure before and after by kind and unit, drop,
-slack by mode and corner, SLVT share and counts, and `runs/r24_release.rst`
-explains each that moved.
+slack by mode and corner, SLVT share and counts; `runs/r24_release.rst`
+explains each that moved at 2.0, and `runs/r26_release.rst` gives 2.1
+against 2.0.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (rows P1 to P10 for
-release 2.0); the reference model and a self-checking bench of twelve
+release 2.0, V1 to V7 for 2.1); the reference model and a self-checking bench of twelve
 runs, locked; the RTL of both levels with release 1.3's unlock rule and
 release 2.0's clock gates; synthesis with equivalence proved at both levels
 for the synthesized and the routed netlists; scan chains stitched and
@@ -111,8 +112,8 @@ flushed at both levels; placement, the clock trunk, routing and GDS at both
 levels with no router violation; timing in every mode at SS, TT and FF;
 static IR drop at both levels under both workloads, with maps; both power
 targets and the power ratio; the hand-off views and pin orders (`make
-handoff`, against 1.3 by `make handoff-since-1.3`); the release run
-(r24).
+handoff`, against 1.3 by `make handoff-since-1.3`); the three mends of
+release 2.1 with their tests (rows V1 to V7); the release run (r26).
 
 Open, none of them a miss of a stated target:
 
@@ -179,7 +180,7 @@ Open, none of them a miss of a stated target:
   `doc/plan.rst` corrects the planned size from release 1.0's layouts.
 
 Every miss of a check that CI or `make signoff` runs is listed here; in
-r24 there is none.
+r26 there is none.
 
 ## Building and testing
 
@@ -217,7 +218,7 @@ about 30 of the top's 50 land in the six band instances.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | locked bench, bit-exact reference model, generated cases, scan and reset benches, port comparison, faults |
+| `tb/`, `model/`, `tests/` | bench, bit-exact reference model, generated cases, scan and reset benches, port comparison, faults |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, pins, grid, scan, placement, clock tree, routing, ECO and view scripts |
 | `scripts/` | own checks (floorplan and spares, Vt mix, flat timing, clocks, power figures), power breakdown, comparison with release 1.3, pictures, IR maps, bumps, pin orders, slack tables, abstracts, spare lists and faulty layouts, GDS merge |
