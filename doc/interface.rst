@@ -140,8 +140,9 @@ LLR1 and LLR2 of the I rail, then LLR0, LLR1 and LLR2 of the Q rail, each a
 4-bit two's complement value, positive for a zero bit. At 16-QAM both LLR2
 fields are zero. ``llr_bN_valid`` is high for every valid symbol once the
 band has resumed after acquisition, and low during acquisition and reset. A
-step command that reaches a live band ends its output at once, and symbols
-still in the pipeline then get no LLR.
+step command that reaches a live band ends its output 5 cycles after the
+command reaches the partition's input pin (Pipeline latencies), so a symbol
+that entered fewer than 7 cycles before it gets no LLR.
 The LLRs of a symbol leave a fixed number of cycles after its samples enter;
 the latency is given under Pipeline latencies below. The sample and LLR ports
 of the top connect straight to the partition's pins, whose boundary registers
@@ -574,6 +575,9 @@ Pipeline latencies
    * - ``smp_valid`` at the partition's input pin to ``llr_valid`` at its
        output pin (live mode)
      - 11
+   * - step command on ``acq_cmd`` at the partition's input pin to the end
+       of ``llr_valid``
+     - 5
    * - ``cfg_valid`` at the partition's input pin to the read reply's
        ``sts_valid`` at its output pin
      - 3

@@ -229,16 +229,18 @@ Error unit
 
 In the slicer stage each rail also forms ``q = z >> 2``, the region's
 modulus ``r = v >> 2`` and ``g = sat_12(q*q - r*r)``. The region decision
-``v`` is the level of the rail's magnitude against boundaries that scale
-with the mean rail magnitude ``M = L >> 9``, where ``L`` is 256 times the
-running mean of ``|zI| + |zQ|``. At 64-QAM ``|v|`` is 112 when
-``|z| >= M + (L >> 10)``, 80 when ``|z| >= M``, 48 when ``|z| >= L >> 10``
-and 16 below, and at 16-QAM 96 when ``|z| >= M`` and 32 below, with the sign
-of ``z``. At the nominal gain ``M`` is 64 at both orders, and the boundaries
-are the slicer's (32, 64 and 96).
+``v`` is the level of the rail's magnitude ``a``, which is ``z`` for
+``z >= 0`` and ``-z - 1`` below, against boundaries that scale with the mean
+rail magnitude ``M = L >> 9``, where ``L`` is 256 times the running mean of
+``|zI| + |zQ|``. At 64-QAM ``|v|`` is 112 when ``a >= M + (L >> 10)``, 80
+when ``a >= M``, 48 when ``a >= L >> 10`` and 16 below, and at 16-QAM 96
+when ``a >= M`` and 32 below, with the sign of ``z``. At the nominal gain
+``M`` is 64 at both orders, and the boundaries are the slicer's (32, 64 and
+96) for both signs. For example, ``z = -32`` has ``a = 31`` and lies in the
+inner level, as the slicer decides.
 
 ``L`` moves for every valid token, ``L = L + |zI| + |zQ| - (L >> 8)``, in 19
-bits, after the token's own decision. Reset and every restart set it to
+bits, after the token's own decision. It sums the true magnitudes, not ``a``. Reset and every restart set it to
 32,768 (``M`` = 64). With fixed boundaries the blind error has a false
 equilibrium at about 0.85 of the nominal gain: the outer level then arrives
 near 95, inside the region of the next level, and the error holds it there.
@@ -638,7 +640,9 @@ during capture, drains and the gap before ``RESUME`` the equalizer gets no
 input and its LLRs are not valid. Every accepted step command clears the live
 and decision-directed flags, and ``RESUME`` sets live again, so a band always
 resumes in blind mode. A step command that reaches a live band ends its
-output at once. Symbols still in the pipeline get no LLR, a window that they
+output 5 cycles after the command reaches the partition's input pin
+(``interface.rst``, Pipeline latencies), so a symbol that entered fewer than 7 cycles
+before it gets no LLR. A window that the symbols still in the pipeline
 would complete is not sent, and the taps take the updates still in flight
 and are defined again only at the next restart.
 
