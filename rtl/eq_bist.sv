@@ -62,9 +62,12 @@ module eq_bist
 
   assign tap_start = tap_req_seen && !tap_ack;
 
+  // A core reset keeps an acknowledge that the TAP still holds its request
+  // against, so a start taken before the reset does not run again after it.
+  // A request that arrives during the reset is taken after the drain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tap_ack <= 1'b0;
+      tap_ack <= tap_ack && tap_req_seen;
     end else begin
       tap_ack <= tap_req_seen;
     end
@@ -188,7 +191,7 @@ module eq_bist
 
   // Assertions count from the first reset on. Only they read these registers.
   logic reset_seen = 1'b0;
-  logic [1:0] busy_history = '0;
+  logic [1:0] busy_history;
   logic [12:0] result_history [2];
 
   always_ff @(posedge clk) begin

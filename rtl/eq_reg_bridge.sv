@@ -127,12 +127,19 @@ module eq_reg_bridge
   assign reply_seen = west_valid && west_kind == STS_READ && west_band == spine_band;
 
   // access sequence
+  //
+  // A core reset ends an access that we have not yet acknowledged, and we
+  // take it again after the drain. An acknowledged access keeps its
+  // acknowledge through the reset until the request level falls, because the
+  // port may already have passed it on and must not get the access done twice.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      core_busy <= 1'b0;
-      core_ack <= 1'b0;
       spine_valid <= 1'b0;
+      if (state != ACK || !req_seen) begin
+        state <= IDLE;
+        core_busy <= 1'b0;
+        core_ack <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE: begin

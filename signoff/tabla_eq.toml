@@ -137,7 +137,7 @@ reason = "asynchronous TAP reset as IEEE 1149.1 requires; released only while th
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.tap_ack", "u_bridge.core_ack", "u_bridge.core_busy", "u_reg_port.port_req", "u_tap.bist_req"]
-reason = "four-phase request and acknowledge levels"
+reason = "four-phase request and acknowledge levels; an acknowledge that the core has raised stays up through a core reset until its request falls"
 
 # BIST status into tck, one synchronizer a bit
 [[crossing]]
@@ -157,7 +157,7 @@ reason = "loaded one reg_clk cycle before the request rises and held until the a
 scheme = "qualified"
 from = ["u_bridge.core_rdata"]
 to = ["u_reg_port.reg_rdata"]
-reason = "loaded the cycle before the core raises its acknowledge and held, through a core reset too, until the core decodes its next access, after the request has fallen or after the reset's drain (over 25 clk cycles, longer than the port needs to take it); taken when the synchronized acknowledge rises"
+reason = "loaded the cycle before the core raises its acknowledge and held, through a core reset too, until the core decodes its next access, which it does only after the request has fallen or, for an access it had not acknowledged, after the reset's drain; taken when the synchronized acknowledge rises"
 
 [power]
 # the span printed by each workload's run: replay in the virus, the
