@@ -87,7 +87,7 @@
       "+test=sustained",
       "+test=virus",
       "+test=acq16,acq30",
-      "+test=reset_core,reset_ack",
+      "+test=reset_core,reset_ack,reset_once",
       "+test=reset_reg",
       "+test=reset_tap",
       "+test=collide",

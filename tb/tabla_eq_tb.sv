@@ -27,9 +27,11 @@ module tabla_eq_tb;
 
   initial forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
 
+  localparam realtime TCK_PERIOD_NS = 10.0;
+
   initial begin
     forever begin
-      #5.0;
+      #(TCK_PERIOD_NS / 2.0);
       tck = tck_enable ? ~tck : 1'b0;
     end
   end
@@ -865,7 +867,8 @@ module tabla_eq_tb;
   // register port master
   // Callers take turns in the order they asked, so that the lock watch's
   // reads interleave with a test's own. The master changes its outputs on
-  // the reg_clk edge, or launch_ns after it when that is given.
+  // the reg_clk edge, or launch_ns after it when that is given. It lowers
+  // reg_req at the edge where it sees reg_ack, or hold_cycles edges later.
   int reg_timeout = 4000;
   int last_reg_cycles;
   int reg_tickets = 0;
@@ -880,7 +883,7 @@ module tabla_eq_tb;
   always @(posedge reg_ack) reg_ack_rises++;
 
   task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata,
-                            input realtime launch_ns = 0.0);
+                            input realtime launch_ns = 0.0, input int hold_cycles = 0);
     int waited;
     int ticket;
     ticket = reg_tickets;
@@ -907,6 +910,7 @@ module tabla_eq_tb;
     reg_accesses++;
     rdata = reg_rdata;
     if (!write && $isunknown(rdata)) fail($sformatf("read of %03h returned unknown bits %h", addr, rdata));
+    repeat (hold_cycles) @(posedge reg_clk);
     if (launch_ns > 0.0) #(launch_ns);
     reg_req <= 1'b0;
     waited = 0;
@@ -1366,6 +1370,7 @@ module tabla_eq_tb;
       "t3rise": test_t3rise();
       "reset_ack": test_reset_ack();
       "acq30": test_acq30();
+      "reset_once": test_reset_once();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -912,6 +912,196 @@
     end
   endtask
 
+  // Core resets around accesses that the core has taken. Every access must
+  // be done once. One that reg_ack shows before the core leaves the drain
+  // was done before the reset, which undoes it, and one acknowledged later
+  // is done after the drain. The drain ends 24 cycles after the reset
+  // synchronizer's second edge.
+  localparam int RESET_ONCE_LOW_CYCLES = 3;
+  localparam int RESET_ONCE_HELD = 6;
+  localparam int RESET_ONCE_HOLD_CYCLES = 8;
+
+  // The prompt master's sweep runs to 40 ns in steps of 2 ns. From 12 to
+  // 18 ns the reset meets the core's acknowledge while the port's
+  // synchronizer takes it, and we step by a quarter nanosecond there.
+  localparam realtime RESET_ONCE_SWEEP_NS = 40.0;
+  localparam realtime RESET_ONCE_STEP_NS = 2.0;
+  localparam realtime RESET_ONCE_FINE_FROM_NS = 12.0;
+  localparam realtime RESET_ONCE_FINE_TO_NS = 18.0;
+  localparam realtime RESET_ONCE_FINE_STEP_NS = 0.25;
+
+  task automatic reset_once_pulse(int low_cycles, output realtime drain_end_ns);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    drain_end_ns = $realtime + real'(CORE_DRAIN_CYCLES) * period_ns;
+  endtask
+
+  // A threshold write of data or a BIST start with rst_n falling delay_ns
+  // after the master sees reg_ack (held) or after reg_req rises (not held).
+  // The register is read back after the drain. The first miss of a sweep
+  // fails in full and later ones are listed, so that one sweep cannot use up
+  // the failures of the others.
+  task automatic reset_once_miss(string message, inout int misses);
+    misses++;
+    if (misses == 1) fail($sformatf("reset_once: %s", message));
+    else $display("RESETONCE miss %0d: %s", misses, message);
+  endtask
+
+  task automatic reset_once_access(bit bist, logic [31:0] data, bit held, realtime delay_ns, output bit early,
+                                   inout int misses);
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [31:0] expected_value;
+    realtime requested_ns;
+    realtime acknowledged_ns;
+    realtime drain_end_ns;
+    int accesses;
+    int acknowledges;
+    string what;
+    string after_what;
+    string register_name;
+    accesses = reg_accesses;
+    acknowledges = reg_ack_rises;
+    fork
+      reg_access(1'b1, bist ? ADDR_BIST_CTRL : ADDR_LOCK_THRESH, bist ? 32'd1 : data, unused,
+                 RESET_ACK_LAUNCH_NS, held ? RESET_ONCE_HOLD_CYCLES : 0);
+      begin
+        @(posedge reg_req);
+        requested_ns = $realtime;
+        if (held) wait (reg_accesses != accesses);
+        #(delay_ns);
+        reset_once_pulse(RESET_ONCE_LOW_CYCLES, drain_end_ns);
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge reg_ack);
+        acknowledged_ns = $realtime;
+      end
+    join
+    early = acknowledged_ns < drain_end_ns;
+
+    // expected value, by the acknowledge against the drain's end
+    if (bist) begin
+      register_name = "BIST_CTRL";
+      what = "BIST start";
+      expected_value = early ? 32'd0 : 32'd1;
+      reg_read(ADDR_BIST_CTRL, value, RESET_ACK_LAUNCH_NS);
+    end else begin
+      register_name = "LOCK_THRESH";
+      what = $sformatf("LOCK_THRESH write of %08h", data);
+      expected_value = early ? LOCK_THRESH_RESET : data;
+      reg_read(ADDR_LOCK_THRESH, value, RESET_ACK_LAUNCH_NS);
+    end
+    if (held) after_what = "the master saw reg_ack";
+    else after_what = "reg_req rose";
+    what = $sformatf("%s with rst_n low %0.2f ns after %s: reg_ack at %0.1f ns, drain's end at %0.1f ns", what,
+                     delay_ns, after_what, acknowledged_ns - requested_ns, drain_end_ns - requested_ns);
+    if (verbose) $display("RESETONCE %s, read %08h", what, value);
+    if (held && !early) reset_once_miss($sformatf("%s, acknowledged after the drain", what), misses);
+    if (value != expected_value) begin
+      reset_once_miss($sformatf("%s, %s read %08h, expected %08h", what, register_name, value, expected_value),
+                      misses);
+    end
+    if (reg_ack_rises - acknowledges != reg_accesses - accesses) begin
+      reset_once_miss($sformatf("%s, %0d rises of reg_ack for %0d accesses", what,
+                                reg_ack_rises - acknowledges, reg_accesses - accesses), misses);
+    end
+  endtask
+
+  // A BIST start from the TAP with rst_n falling fall_ns after the
+  // Update-DR edge that raises the TAP's request. The shift takes 19 tck
+  // edges and Update-DR is left on the last one.
+  task automatic reset_once_tap(realtime fall_ns, int low_cycles);
+    logic [63:0] captured;
+    @(posedge tck);
+    fork
+      tap_shift(1'b0, 14, 64'd1, captured);
+      begin
+        repeat (17) @(posedge tck);
+        #(2.0 * TCK_PERIOD_NS + fall_ns);
+        rst_n = 1'b0;
+        repeat (low_cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(CORE_DRAIN_CYCLES + 60);
+  endtask
+
+  task automatic test_reset_once();
+    logic [31:0] random;
+    logic [31:0] data;
+    realtime delay_ns;
+    bit early;
+    int misses;
+    int accesses;
+    int early_count [2];
+    int late_count [2];
+    string what;
+    watchdog_cycles = cycle + 40000;
+    random = 32'h2B6D_91C5;
+
+    // master holding reg_req for 8 edges after reg_ack, reset just after it
+    misses = 0;
+    for (int repetition = 0; repetition < RESET_ONCE_HELD; repetition++) begin
+      random = xorshift(random);
+      data = random == LOCK_THRESH_RESET ? ~random : random;
+      random = xorshift(random);
+      delay_ns = 1.0 + 0.1 * real'(random % 11);
+      reset_once_access(1'b0, data, 1'b1, delay_ns, early, misses);
+      reset_once_access(1'b1, 32'd1, 1'b1, delay_ns, early, misses);
+    end
+    if (misses > 1) fail($sformatf("reset_once: %0d misses in %0d accesses of a master that holds reg_req",
+                                   misses, 2 * RESET_ONCE_HELD));
+
+    // prompt master, rst_n from 0 to 40 ns after reg_req
+    misses = 0;
+    accesses = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      early_count[kind] = 0;
+      late_count[kind] = 0;
+    end
+    delay_ns = 0.0;
+    while (delay_ns <= RESET_ONCE_SWEEP_NS) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        random = xorshift(random);
+        data = random == LOCK_THRESH_RESET ? ~random : random;
+        reset_once_access(kind == 1, data, 1'b0, delay_ns, early, misses);
+        accesses++;
+        if (early) early_count[kind]++;
+        else late_count[kind]++;
+      end
+      if (delay_ns >= RESET_ONCE_FINE_FROM_NS && delay_ns < RESET_ONCE_FINE_TO_NS) delay_ns += RESET_ONCE_FINE_STEP_NS;
+      else delay_ns += RESET_ONCE_STEP_NS;
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 1) what = "BIST starts";
+      else what = "threshold writes";
+      $display("RESETONCE %s: %0d acknowledged before the drain's end, %0d after it", what, early_count[kind],
+               late_count[kind]);
+      if (early_count[kind] == 0 || late_count[kind] == 0) begin
+        fail($sformatf("reset_once: the sweep missed one side of the drain's end for the %s", what));
+      end
+    end
+    if (misses > 1) fail($sformatf("reset_once: %0d misses in %0d accesses of a prompt master", misses, accesses));
+
+    // BIST starts from the TAP
+    core_reset_pulse(RESET_ONCE_LOW_CYCLES);
+    wait_cycles(CORE_DRAIN_CYCLES + 2 * NUM_BANDS);
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL before the TAP starts");
+    tap_reset();
+    tap_instruction(IR_BIST);
+    reset_once_tap(4.0, RESET_ONCE_LOW_CYCLES);
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL after a TAP start taken before a core reset");
+    reset_once_tap(-5.0, 14);
+    reg_expect(ADDR_BIST_CTRL, 32'd1, "BIST_CTRL after a TAP start during a core reset");
+    reset_once_tap(-14.0, RESET_ONCE_LOW_CYCLES);
+    run_bist_wait(1'b0);
+  endtask
+
   // register collisions and westbound traffic
   task automatic test_collide();
     logic [31:0] value;
