@@ -1,8 +1,8 @@
 # Port comparison of tabla_eq against a reference version of the RTL. The
 # reference is e44533d, release 1.3's function with its metal fix folded
-# into the RTL and no clock gate of release 2.0 yet, with the three mends of
-# release 2.1 (region boundaries, read data through a core reset, BIST status
-# order) applied. PORT_COMPARE_REF_PATCH= compares with 1.3's function alone.
+# into the RTL and no clock gate of release 2.0 yet, with the mends of
+# releases 2.1 (region boundaries, read data through a core reset, BIST status
+# order) and 2.2 (acknowledges kept through a core reset) applied. PORT_COMPARE_REF_PATCH= compares with 1.3's function alone.
 PORT_COMPARE_DIR ?= build/port_compare
 PORT_COMPARE_REF ?= e44533d
 PORT_COMPARE_REF_PATCH ?= tests/port_compare/reference_mends.patch
