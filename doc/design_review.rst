@@ -9,7 +9,8 @@ of release 1.3, which fixes T3 as a metal-only ECO of the top (rows E1 to
 E14), and a fifth one the plan of release 2.0, which folds that fix into the
 RTL and recovers power at both workloads (rows P1 to P10), and a sixth one
 the plan of release 2.1, which mends three faults of release 2.0 (rows V1
-to V7). Every finding
+to V7), and a seventh one the plan of release 2.2, which mends the register
+bridge's handshake across a core reset (rows W1 to W3). Every finding
 below was fixed in the plan or, where the fix column says so, kept as a
 stated limit, and the last column names the test or run that covers it.
 The E rows' make steps are those of release 1.3's commit (115a7e1).
@@ -398,13 +399,11 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
        the drain had the access taken again: a write of ``LOCK_THRESH``
        ended at the written value instead of the reset value.
      - medium
-     - Kept as a stated limit (``interface.rst``, Collisions): while the
-       port's request is still up at the end of the drain, the access is
-       taken again, from a prompt master too. Dropping
-       the port's request at the acknowledge moved the core's handshake
-       earlier, and the bench's ``reset_reg`` and ``reset_tap`` runs then
-       failed on band 5's LLRs for a cause not yet found.
-     - open (README)
+     - Release 2.2: the bridge keeps an acknowledge that it has raised
+       through a core reset until the port's request falls, so the access
+       is not taken again; an access not yet acknowledged is taken after
+       the drain (``interface.rst``, Collisions).
+     - bench run ``reset_core,reset_ack,reset_once``
    * - V3
      - The pull-in table and the gating section still gave results measured
        before the region change (every acquisition up to 30 degrees locks,
@@ -443,3 +442,32 @@ The E rows' make steps are those of release 1.3's commit (115a7e1).
      - The interface says the capture can still read busy 0 and names the
        reset case; done rises at 38 cycles, busy falls at 40.
      - bench runs ``bist``, ``reset_tap``
+   * - W1
+     - A TAP BIST start had V2's fault: a core reset cleared BIST's
+       acknowledge while the TAP still held its request, so a start taken
+       just before the reset ran again after the drain.
+     - medium
+     - During a core reset BIST keeps its TAP acknowledge while the request
+       is up, and takes a request only after the drain.
+     - bench run ``reset_core,reset_ack,reset_once`` (TAP starts before and
+       during a reset)
+   * - W2
+     - A kept acknowledge that outlived its request would hang the port or
+       swallow the next access, and one that powers up high would block the
+       first access.
+     - medium
+     - In reset the acknowledge falls with the request exactly as outside
+       it, and a register port reset drops the request, so the port's reset
+       also clears it. All resets are asserted together at power-up
+       (``plan.rst``, Clocks, resets and modes).
+     - bench runs ``reset_reg`` and ``reset_core,reset_ack,reset_once`` (one
+       ``reg_ack`` for each access), four-state reset check
+   * - W3
+     - Release 2.1's fault shows for a prompt master only when the reset
+       falls in a window about 1 ns wide, 13.75 to 14.75 ns after
+       ``reg_req``, which a coarse sweep steps over.
+     - low
+     - The sweep steps by 0.25 ns from 12 to 18 ns and by 2 ns elsewhere.
+       The fine band follows the present access timing (6 ``reg_clk``
+       edges for a top register) and must move with it (README).
+     - bench run ``reset_core,reset_ack,reset_once`` fails on release 2.1

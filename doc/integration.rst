@@ -206,6 +206,24 @@ the design, and the spares' leakage is in the power figures. A metal-only
 fix keeps every cell where it is, and a later release holds it to the base
 layers with sign-off's ``frozen`` check.
 
+Release 2.2: one mend, the top built again
+------------------------------------------
+
+Release 2.2 mends the register bridge's handshake across a core reset in
+the top's RTL and builds the top again on the same floorplan. The
+partition is not changed. For the chip this means:
+
+- ``tabla_eq.gds``, the top's netlist, parasitics, timing views and spare
+  list are new. The partition's netlist and parasitics, ``tabla_eq.lef``,
+  the three pin orders and the four SDC files are the same files as in 2.1.
+- A core reset neither repeats nor loses a register access or a TAP BIST
+  start (``interface.rst``, Collisions and TAP). A write that the master
+  saw acknowledged before the core left the drain was done before the
+  reset, which undoes it, so software writes its configuration again after
+  a core reset, as for any other reset. Release 2.1 could do such a write a
+  second time after the drain.
+- All three resets are asserted together at power-up.
+
 Release 2.1: three mends, both levels built again
 -------------------------------------------------
 
@@ -219,9 +237,6 @@ again on the same floorplans. For the chip this means:
   degrees; LLRs, costs and window sums differ from 2.0's wherever a band
   adapts blind on real input.
 - A register read acknowledged just before a core reset returns its value.
-  An access whose request the port still holds when the core leaves the
-  drain is taken again (``interface.rst``, Collisions), so software should
-  not rely on a write made just before a core reset.
 - The TAP's BIST register never reads a torn status; done and fail count
   only when busy reads 0 (``interface.rst``, TAP).
 

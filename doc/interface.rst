@@ -333,16 +333,17 @@ Collisions
 - An acquisition must not be started while BIST runs. The collars hold the
   SRAMs, so the capture stores nothing, the trials replay the BIST patterns,
   and the band still reports acquired.
-- An access whose acknowledge the core has raised when ``rst_n`` falls is
-  acknowledged once, with the value read before the reset, if the port
-  catches that acknowledge, and is otherwise held. Any access held while
-  ``rst_n`` is low, or during the 24-cycle drain after it, completes after
-  the drain. Either way a read returns the register's value. The port
-  holds its request to the core until it has seen ``reg_req`` low, two
-  ``reg_clk`` edges after the master drops it. If that request is still up
-  when the core leaves the drain, about 21 ns after ``rst_n`` falls, the
-  core takes the access again, so an acknowledged write can land a second
-  time, after the reset, even from a master that drops ``reg_req`` at once.
+- A core reset neither repeats nor loses an access. An access that the
+  core has acknowledged when the reset reaches it keeps that acknowledge
+  through the reset until the port drops its request, so the master sees
+  ``reg_ack`` once, before the core leaves the drain (about 21 ns after
+  ``rst_n`` falls for a 3-cycle reset), and the access is not done again.
+  The reset undoes such a write: a threshold reads its reset value and a
+  BIST start leaves BIST idle. Any other access that is waiting or in
+  progress while ``rst_n`` is low, or during the 24-cycle drain after it,
+  is done after the drain and acknowledged then. Either way a read returns
+  the register's value, and how long the master holds ``reg_req`` after
+  ``reg_ack`` does not matter.
 - An acquisition-done message, a window sum, a loss-of-input message and a
   read reply of different bands can meet on the westbound spine. Traffic from
   the east goes first, and each stage queues its own band's messages (one
@@ -376,8 +377,9 @@ stages, one a bit. A Capture-DR reached straight from the Update-DR that
 starts BIST (through Select-DR alone) can still read busy 0 with the
 previous run's done and fail, so at least one other TAP state must lie
 between that Update-DR and a capture that is to show the run. A start while
-the core is in reset or its drain is served after the drain. The controller changes busy
-alone: at a start busy rises two core cycles before done and fail clear, and
+the core is in reset or its drain is served after the drain, and a start
+that the core took before a core reset is not run again after it. The
+controller changes busy alone: at a start busy rises two core cycles before done and fail clear, and
 at the end done rises with the final fail vector two cycles before busy
 falls. A core reset clears done at once and fail two cycles later. A
 capture that meets a change therefore reads either state, busy 1 or done 0,

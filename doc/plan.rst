@@ -54,7 +54,7 @@ with extracted parasitics.
      - ``func`` with the BIST controller driving every SRAM through its collar
 
 Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
-``trst_n``). ``rst_n`` and ``reg_rst_n`` assert asynchronously through the
+``trst_n``), and all three are asserted together at power-up. ``rst_n`` and ``reg_rst_n`` assert asynchronously through the
 first stage of a two-stage reset synchronizer and release through both
 stages. The logic behind them samples the synchronized reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset, so the clock must run
@@ -80,20 +80,17 @@ What each reset does alone:
      - Effect
    * - ``rst_n``
      - Clears every core register of both levels but the bridge's read
-       data: taps to zero, acquisition idle, lock and loss of input
-       cleared, BIST idle with its fail flags clear, configuration registers
-       to their reset values. An access whose acknowledge the register port
-       has caught before the reset clears it is acknowledged: a read returns
-       the value read before the reset, since the read data register has no
-       reset and stays stable until the port has taken it. The port holds
-       its request level until it has seen ``reg_req`` low, two ``reg_clk``
-       edges after the master drops it, so if the level is still high when
-       the core leaves the drain (about 21 ns after ``rst_n`` falls) the
-       core takes the access again, and a write is then done a second time
-       after the reset. Any other access that is
-       waiting or in progress is held, not acknowledged, until the core has
-       left reset and drained, and then completes. A BIST
-       request from the TAP that was not served is served after the reset.
+       data and a raised acknowledge: taps to zero, acquisition idle, lock
+       and loss of input cleared, BIST idle with its fail flags clear,
+       configuration registers to their reset values. An access that the
+       bridge has acknowledged when the reset reaches it keeps its
+       acknowledge, and a read its data, until the port's request falls,
+       so the master sees it acknowledged once and it is not done again.
+       The reset undoes such a write. Any other access that is waiting or
+       in progress is held, not acknowledged, until the core has left reset
+       and drained, and is then done once. BIST keeps its acknowledge of a
+       TAP start in the same way: a start it took before the reset does not
+       run again, and one it had not yet taken is served after the reset.
    * - ``reg_rst_n``
      - Clears the register port's side of the bridge. ``reg_ack`` is low
        during and after the reset. An access that the core had already
@@ -436,7 +433,12 @@ corner of its quadrant, ``cI = 112`` when ``zI >= 0`` and ``-112`` otherwise
 (``96`` at 16-QAM), ``cQ`` likewise, and ``pd = zQ cI - zI cQ``. Every other
 token gives ``pd = 0``. A rotation changes no magnitude, and the threshold
 follows the mean, so the choice of tokens holds at any phase and at any gain
-that blind acquisition leaves. The corner of the quadrant is the right
+that blind acquisition leaves, as long as ``R`` is near the mean square
+radius. ``R`` follows the data, so after a run of inner points it can lie
+some 13% lower, and the threshold then admits a point of the next ring: at
+``R`` = 9,250 the threshold is 18,789, and (-80, -112) with ``r`` = 18,944
+counts with its quadrant's corner and turns the phase by about a degree on
+clean data. The corner of the quadrant is the right
 decision for any phase error inside +-45 degrees, so this detector has no
 false zero within a quarter turn. Only one token in 16 at 64-QAM and one in
 4 at 16-QAM counts, so the loop pulls in more slowly than it tracks, in about
@@ -816,7 +818,10 @@ The top level
 
 The register port reaches the core through a four-phase handshake: a request
 level synchronized into ``clk``, and an acknowledge level synchronized back.
-The address, write data and read data are held stable while they cross. Top
+The address, write data and read data are held stable while they cross. A
+core reset clears the core's side of the handshake but a raised
+acknowledge, which stays up until the request falls, so the two sides
+agree about an access across the reset (Clocks, resets and modes). Top
 registers answer in the core. A band register is reached by a request on the
 eastbound spine and answered by a read reply on the westbound spine.
 

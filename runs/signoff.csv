@@ -17,16 +17,16 @@ eq_band,wire_length_um,187557
 tabla_eq,bench_lane_gbps,48.6
 tabla_eq,bench_power_from_ns,7941.31
 tabla_eq,bench_power_to_ns,10038
-tabla_eq,cell_area_um2,1475.45
+tabla_eq,cell_area_um2,1463.96
 tabla_eq,core_area_um2,85018.5
 tabla_eq,die_area_um2,85901.2
 tabla_eq,excepted_endpoints,876
 tabla_eq,exceptions,18
-tabla_eq,hold_slack_ns,0.005184
+tabla_eq,hold_slack_ns,0.010629
 tabla_eq,max_delays_ns,19.7407
 tabla_eq,period_ns,0.7407
-tabla_eq,power_mw,249.383
-tabla_eq,setup_slack_ns,0.030756
-tabla_eq,synth_cells,4824
+tabla_eq,power_mw,249.218
+tabla_eq,setup_slack_ns,0.027243
+tabla_eq,synth_cells,4825
 tabla_eq,timed_endpoints,14388
-tabla_eq,wire_length_um,115379
+tabla_eq,wire_length_um,117373

@@ -128,14 +128,6 @@ Open, none of them a miss of a stated target:
   -40-degree step slips a quarter turn in 1 of 28 model schedules at 64-QAM,
   and the bench saw one slip at each order in earlier sequences
   (`doc/plan.rst`, Phase detector and pull-in).
-- An access whose acknowledge the register port caught just before a core
-  reset is taken again when the core leaves the drain if the port's request
-  is still up then, so an acknowledged write can land a second time, from a
-  prompt master too (`doc/interface.rst`, Collisions; review row V2).
-  Dropping the port's request at the acknowledge moved the core's handshake
-  earlier, and the bench's `reset_reg` and `reset_tap` runs then failed on
-  band 5's LLRs after its second acquisition; that cause is not yet found,
-  so the change was taken out (`runs/r25_mends.rst`).
 - Clock buffers under one strap pair: several strap-pair cells hold two or
   more clock buffers, up to nine at the foot of the west block. The top's
   worst drop is at clock buffers in the channel, 0.654% against
