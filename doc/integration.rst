@@ -213,9 +213,11 @@ Release 2.2 mends the register bridge's handshake across a core reset in
 the top's RTL and builds the top again on the same floorplan. The
 partition is not changed. For the chip this means:
 
-- ``tabla_eq.gds``, the top's netlist, parasitics, timing views and spare
-  list are new. The partition's netlist and parasitics, ``tabla_eq.lef``,
-  the three pin orders and the four SDC files are the same files as in 2.1.
+- ``tabla_eq.gds``, ``tabla_eq.v``, ``tabla_eq.spef``, the three timing
+  views and ``tabla_eq_spares.csv`` are new. The partition's netlist,
+  parasitics and spare lists, ``tabla_eq.lef``, the three pin orders, the
+  four SDC files and ``tabla_eq_spare_groups.csv`` are the same files as
+  in 2.1.
 - A core reset neither repeats nor loses a register access or a TAP BIST
   start (``interface.rst``, Collisions and TAP). A write that the master
   saw acknowledged before the core left the drain was done before the

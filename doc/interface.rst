@@ -379,9 +379,9 @@ previous run's done and fail, so at least one other TAP state must lie
 between that Update-DR and a capture that is to show the run. A start while
 the core is in reset or its drain is served after the drain, and a start
 that the core took before a core reset is not run again after it. The
-controller changes busy alone: at a start busy rises two core cycles before done and fail clear, and
-at the end done rises with the final fail vector two cycles before busy
-falls. A core reset clears done at once and fail two cycles later. A
+controller changes busy alone: at a start busy rises two core cycles
+before done and fail clear, and at the end done rises with the final fail
+vector two cycles before busy falls. A core reset clears done at once and fail two cycles later. A
 capture that meets a change therefore reads either state, busy 1 or done 0,
 and fail counts only when done reads 1 and busy 0.
 

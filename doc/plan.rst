@@ -54,9 +54,9 @@ with extracted parasitics.
      - ``func`` with the BIST controller driving every SRAM through its collar
 
 Each clock has its own active-low reset (``rst_n``, ``reg_rst_n``,
-``trst_n``), and all three are asserted together at power-up. ``rst_n`` and ``reg_rst_n`` assert asynchronously through the
-first stage of a two-stage reset synchronizer and release through both
-stages. The logic behind them samples the synchronized reset synchronously,
+``trst_n``), and all three are asserted together at power-up. ``rst_n``
+and ``reg_rst_n`` assert asynchronously through the first stage of a
+two-stage reset synchronizer and release through both stages. The logic behind them samples the synchronized reset synchronously,
 because no ASAP7 scan flop has an asynchronous reset, so the clock must run
 for at least two cycles while the reset is held. ``trst_n`` resets the TAP
 asynchronously, as IEEE 1149.1 requires, even with ``tck`` stopped.
@@ -438,9 +438,9 @@ radius. ``R`` follows the data, so after a run of inner points it can lie
 some 13% lower, and the threshold then admits a point of the next ring: at
 ``R`` = 9,250 the threshold is 18,789, and (-80, -112) with ``r`` = 18,944
 counts with its quadrant's corner and turns the phase by about a degree on
-clean data. The corner of the quadrant is the right
-decision for any phase error inside +-45 degrees, so this detector has no
-false zero within a quarter turn. Only one token in 16 at 64-QAM and one in
+clean data. The corner of the quadrant is the right decision for any phase
+error inside +-45 degrees, so this detector has no false zero within a
+quarter turn. Only one token in 16 at 64-QAM and one in
 4 at 16-QAM counts, so the loop pulls in more slowly than it tracks, in about
 300 to 500 symbols for 40 degrees.
 

@@ -115,6 +115,21 @@ gives its views. The README names the current release.
        ``tabla_eq.lef``, the three pin orders and the four SDC files are
        the same files as in 1.3 and 2.0 (``make handoff-since-1.3``).
 
+   * - 2.2
+     - 5ea402e
+     - 2026-12-24
+     - r28 (``runs/r28_release.rst``)
+     - One fault of 2.1 mended in the top's RTL (``runs/r27_once.rst``): a
+       register access or a TAP BIST start that the core took just before
+       a core reset is no longer done again after the drain, since the
+       bridge and BIST keep a raised acknowledge through the reset until
+       its request falls. Only the top is laid out again; the partition is
+       2.1's layout. The ports differ from 2.1's only around a core reset
+       (README).
+     - ``tabla_eq.gds``, ``tabla_eq.v``, ``tabla_eq.spef``, the three timing
+       views and ``tabla_eq_spares.csv``. Every other file of ``make
+       handoff`` is the same as in 2.1.
+
 Release 1.0 has no tag on ``main``; its commit above is the reference.
 What to take again was found by comparing every file of ``make handoff`` at
 2c3540d and at ce0b403 by its SHA-256 hash, and for 1.2 by
@@ -122,6 +137,8 @@ What to take again was found by comparing every file of ``make handoff`` at
 for 1.3 by ``make handoff-since-1.2``, against the hand-off of the
 rebuilt 1.2 top (GDS by its date-free hash), and for 2.0 by ``make
 handoff-since-1.3``, against the hashes of r21's hand-off, as for 2.1.
+For 2.2 every file of r28's hand-off was compared by its hash with r26's
+(``runs/r28_release.rst``).
 
 An earlier release is built again from its own commit: a clean checkout
 of that commit, with ``build/`` empty or a link to an empty folder, and

@@ -362,6 +362,26 @@ at SS in ps. Placement rows use ideal clocks and placement parasitics.
      - 0 / n/a
      - 0
      - 6,173 / 1,475
+   * - r27
+     - 61df5c3
+     - both
+     - release 2.2's mend: whole runs with ``--record``
+     - +29.4 / +27.2
+     - 0
+     - +9.6 / +10.6
+     - 0 / n/a
+     - 0
+     - 6,173 / 1,464
+   * - r28
+     - 5ea402e
+     - both
+     - release 2.2: make signoff, empty build
+     - +29.4 / +27.2
+     - 0
+     - +9.6 / +10.6
+     - 0 / n/a
+     - 0
+     - 6,173 / 1,464
 
 Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r03_routing.rst``, ``r04_band_signoff.rst``, ``r05_bump_feed.rst``,
@@ -369,4 +389,5 @@ Records: ``r01_sizing.rst``, ``r02_first_placement.rst``,
 ``r09_whole_signoff.rst``, ``r10_closure.rst``, ``r11_signoff.rst``, ``r12_release.rst``,
 ``r13_pull_in_miss.rst``, ``r14_release.rst``, ``r15_spares.rst``, ``r16_release.rst``,
 ``r17_base.rst``, ``r18_t3_cases.rst``, ``r19_eco.rst``, ``r20_record.rst``, ``r21_release.rst``,
-``r22_breakdown.rst``, ``r23_record.rst``, ``r24_release.rst``, ``r25_mends.rst``, ``r26_release.rst``.
+``r22_breakdown.rst``, ``r23_record.rst``, ``r24_release.rst``, ``r25_mends.rst``, ``r26_release.rst``,
+``r27_once.rst``, ``r28_release.rst``.

@@ -86,3 +86,98 @@ port had caught it. Both read 7AB1E006::
   release 2.1: RESETACK rst_n low at 13.5 ns for 2 cycles: reg_ack 47.0 ns after reg_req, after the drain, reg_rdata 7ab1e006
   now:         RESETACK rst_n low at 13.5 ns for 2 cycles: reg_ack 23.0 ns after reg_req, at once, reg_rdata 7ab1e006
   reads at once / after the drain: release 2.1 106 / 22, now 114 / 14
+
+Why release 2.1's attempt failed two runs
+-----------------------------------------
+
+With 7e510da's port (request dropped at the acknowledge), ``reset_reg``
+and ``reset_tap`` failed on band 5's LLRs from live symbol 75. The cause
+lies in the bench, not the design. Every access ended two ``reg_clk``
+cycles sooner, so the bench stopped band 5's clean source 81 symbols
+earlier, and its random generator stood in another state when band 5 went
+live the second time (``291687b7`` against ``e7efcf08``). That stream ran
+``R`` down to 9,250, and the pull-in detector then took a next-ring point
+as a corner (``doc/plan.rst``, Phase detector and pull-in)::
+
+  cycle 16798 band 5: pull_in 1, z (-80, -112), r 18944, R 9250, detector 0
+  cycle 16799 band 5: detector 3584
+  cycle 16801 band 5: phase 228
+  BENCH FAIL [12439.0 ns, cycle 16809] band 5: LLR of live symbol 75 is 1d712a, expected 2e722a
+
+The phase moved by about 1.3 degrees, the blind error left zero and the
+taps adapted, while the bench predicts a clean stream's LLRs from the
+centre tap alone, on the assumption that nothing moves. Swapping the
+generator's state at that moment (in a scratch copy of the bench, with
+monitors) moves the failure with the stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register port
+     - Stream
+     - ``reset_reg``
+     - ``reset_tap``
+   * - as released
+     - ``e7efcf08`` (its own)
+     - pass
+     - pass
+   * - as released
+     - ``291687b7``
+     - fail, symbol 75
+     - fail, symbol 75
+   * - request dropped at the acknowledge
+     - ``291687b7`` (its own)
+     - fail, symbol 75
+     - fail, symbol 75
+   * - request dropped at the acknowledge
+     - ``e7efcf08``
+     - pass
+     - pass
+
+Band 5 got the same acquisition commands in the same order in every case,
+and no access reached it between ``RESUME`` and the failure. The bench's
+exact check of clean-stream LLRs therefore holds only for streams that
+keep ``R`` near its mean, and a change of access timing alone can break
+it. It stays as it is, a stated weakness (README), and the plan now says
+when the detector admits a next-ring point. This mend does not move any
+access of an ordinary run, and every run passes.
+
+Layout and the record
+---------------------
+
+Only the top's RTL changed, so only the top was laid out again, on its
+released floorplan; the partition's content-hashed stages did not rerun and
+its DEF is release 2.1's, hash for hash. The flow's own figures for the
+top: SS setup +43.9 ps and hold +31.7 ps, FF setup +190.7 ps and hold
++7.6 ps, 9,923 cells. Dropping ``busy_history``'s initializer left the
+synthesized netlist the same, and no later stage ran again.
+
+The record runs (``signoff run ... --record`` at both levels on commit
+61df5c3's build inputs) passed every check and renewed
+``runs/signoff.csv``; the partition's figures were written unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 (r26)
+     - Now
+   * - top power at the virus (mW)
+     - 249.38
+     - 249.22
+   * - top setup / hold slack (ps)
+     - +30.8 / +5.2
+     - +27.2 / +10.6
+   * - top synthesized cells
+     - 4,824
+     - 4,825
+   * - top cell area (um2)
+     - 1,475
+     - 1,464
+   * - top wire length (um)
+     - 115,379
+     - 117,373
+
+The top's mutants are caught as in 2.1 (26 of 30, 19 of 20 of control,
+the same survivors). One lands in the changed reset branch of the bridge
+(mutant 5, its condition inverted) and is caught by ``reset_reg``.

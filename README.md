@@ -10,68 +10,66 @@ the top level, `tabla_eq`, which holds the register port, the acquisition
 sequencer, MSE and lock status, memory BIST, the TAP and the spine along the
 channel.
 
-![Routed top level: west block, six partitions, channel (r26)](doc/images/tabla_eq.png)
+![Routed top level: west block, six partitions, channel (r28)](doc/images/tabla_eq.png)
 
-![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r26)](doc/images/eq_band.png)
+![Routed partition: FIR blue, tap update orange, rotator and carrier loop green, error unit red, band control brown, capture and SRAM collars purple, demapper pink, boundary registers olive, clock, scan and port trees grey, spare cell groups black, SRAMs light grey on the east edge, M5 and M6 supply straps dark (r28)](doc/images/eq_band.png)
 
-**Release 2.1 is commit ce4eca4.** It mends three faults of release 2.0
-in one new layout of both levels (`runs/r25_mends.rst`). 64-QAM
-acquisition from a carrier phase of 20 to 30 degrees no longer ends at a
-false gain: the blind error's region boundaries follow the mean rail
-magnitude (`doc/plan.rst`, Error unit). A read acknowledged just before a
-core reset returns its value, not zero, since the read data register has
-no reset. The BIST status crosses into `tck` one bit at a time, so no TAP
-capture reads it torn. Each fault has a bench test that fails on release
-2.0 and passes now (runs `acq16,acq30`, `reset_core,reset_ack`,
-`lockreplay,pullin,t3step` and `bist`). `make signoff` on a clean checkout
-of that commit, from an empty build folder, is r26
-(`runs/r26_release.rst`). No ECO or metal change is carried: every
-layout is built from the RTL. `doc/releases.rst` lists the releases and
-how an earlier one is built again (2.0 is 67a49c4, 1.3 is 115a7e1),
-`doc/plan.rst` is the specification, `doc/integration.rst` is for chip
-integration.
+**Release 2.2 is commit 5ea402e.** It mends one fault of release 2.1 in
+the top's RTL (`runs/r27_once.rst`). A register write acknowledged around
+a core reset was done a second time after the drain, and a TAP BIST start
+taken just before a core reset ran again. The register bridge and the
+BIST controller now keep a raised acknowledge through a core reset until
+its request falls, so every access and every start is done exactly once
+(`doc/interface.rst`, Collisions). The bench's `reset_once` test (run
+`reset_core,reset_ack,reset_once`) fails on release 2.1 and passes now.
+Only the top is laid out again; the partition's layout is release 2.1's.
+`make signoff` on a clean checkout of that commit, from an empty build
+folder, is r28 (`runs/r28_release.rst`). No ECO or metal change is
+carried: every layout is built from the RTL. `doc/releases.rst` lists the
+releases and how an earlier one is built again (2.1 is ce4eca4, 2.0 is
+67a49c4, 1.3 is 115a7e1), `doc/plan.rst` is the specification,
+`doc/integration.rst` is for chip integration.
 
-The mends change what the ports show. Against release 1.3's RTL
-(`make port-compare PORT_COMPARE_REF_PATCH=`), 8 of the 12 bench runs
-differ: `sustained`, `virus`, `acq16,acq30`, `collide`, `noinput`,
-`quadrant,windows,t3rise` and `lockreplay,pullin,t3step` in LLRs, costs
-and window sums, because the blind error's region decision changed
-wherever a band adapts on samples off the constellation points, and
-`reset_core,reset_ack` also in the read data of a read cut by a core
-reset. `reset_reg`, `reset_tap` and both `bist` runs are the same: their
-streams are clean, and the BIST status order moves done and fail by two
-core cycles, which no register read or TAP capture of these runs meets.
-With the three mends applied to 1.3's RTL as the reference (`make
-port-compare`, `tests/port_compare/reference_mends.patch`), every port is
-the same in every cycle, so release 2.0's clock gates still change no
-port.
+The mend changes what the ports show in one run. Against release 2.1's
+RTL (`make port-compare PORT_COMPARE_REF=ce4eca4 PORT_COMPARE_REF_PATCH=`,
+r27), 11 of the 12 runs are the same and `reset_core,reset_ack,reset_once`
+differs: 2.1 fails its `reset_once` part, and in its `reset_ack` part 8
+of 128 reads of ID whose acknowledge 2.1's reset cleared before the port
+caught it are now acknowledged at once, with the same data, instead of
+after the drain. With the mends of 2.1 and 2.2 applied to release 1.3's
+RTL as the reference (`make port-compare`,
+`tests/port_compare/reference_mends.patch`), every port is the same in
+every cycle of every run, so release 2.0's clock gates still change no
+port. Against release 1.3's RTL alone, r26 found 8 of 12 runs different
+(`runs/r26_release.rst`), through 2.1's mends.
 
 RTL freeze: commit 935836c. Release 1.1 changed the carrier loop's phase
 detector (`runs/r13_pull_in_miss.rst`), release 1.2 added spare cell
 groups at both levels (`runs/r15_spares.rst`), release 1.3 changed the
 unlock rule in metal (`runs/r19_eco.rst`), release 2.0 folds that rule
 into the RTL and gates clocks (`runs/r22_breakdown.rst`,
-`runs/r23_record.rst`), and release 2.1 mends three faults
-(`runs/r25_mends.rst`).
+`runs/r23_record.rst`), release 2.1 mends three faults
+(`runs/r25_mends.rst`), and release 2.2 the bridge's handshake across a
+core reset (`runs/r27_once.rst`).
 
 ## Targets and results
 
-Every figure in the result column comes from r26: `make signoff` from an
-empty build folder on a clean checkout of commit ce4eca4
-(`runs/r26_release.rst`). Release 1.3's figures are r21's. Rows that r26
+Every figure in the result column comes from r28: `make signoff` from an
+empty build folder on a clean checkout of commit 5ea402e
+(`runs/r28_release.rst`). Release 1.3's figures are r21's. Rows that r28
 did not measure again say which run gave them.
 
-| Target | Limit | Result | Release 1.3 (r21) | Source in r26 |
+| Target | Limit | Result | Release 1.3 (r21) | Source in r28 |
 |---|---|---|---|---|
-| power in sustained traffic, whole block | <= 191.54 mW (80% of 1.3's) | 184.89 mW (partition 30.28 mW) | 239.43 mW (39.03) | power script, `power_sustained` |
-| power at the virus, whole block | <= 261.82 mW (90% of 1.3's) | 249.38 mW (partition 41.01 mW) | 290.91 mW (47.60) | power script, `power_virus` |
-| virus to sustained switching power | >= 1.3 | 1.392 | 1.353 | power script, `power_ratio` |
+| power in sustained traffic, whole block | <= 191.54 mW (80% of 1.3's) | 184.69 mW (partition 30.28 mW) | 239.43 mW (39.03) | power script, `power_sustained` |
+| power at the virus, whole block | <= 261.82 mW (90% of 1.3's) | 249.22 mW (partition 41.01 mW) | 290.91 mW (47.60) | power script, `power_virus` |
+| virus to sustained switching power | >= 1.3 | 1.393 | 1.353 | power script, `power_ratio` |
 | each SRAM's charge against 4 mW x its access rate (estimate) | not below | virus 1.15 mW against 0.87 (rate 0.216), sustained 0.354 mW against 0 | 4.00 mW, clock on every cycle | power script, `sram_estimate` |
 | registers behind a clock gate closed in sustained traffic | (recovery) | partition 22.2% (1,390 of 6,267), top 70.6% (1,453 of 2,058), r24 | 16.4%, 16.9% | r24, `make power-breakdown` |
-| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +29.4 ps, top +30.8 ps | +28.3, +32.2 | `slack` |
-| hold slack, every mode, FF and SS | >= 0 | band +9.6 ps, top +5.2 ps | +8.6, +10.6 | `slack` |
-| flat timing across the hierarchy | >= 0 | setup +25.4 ps, hold +5.3 ps | +22.1, +9.0 | `make flat-timing` |
-| same port values as release 1.3's RTL with the 2.1 mends | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
+| setup slack, every mode, SS and FF, extracted, 5% OCV | >= 0, and >= +10 ps at SS for recovery | band +29.4 ps, top +27.2 ps | +28.3, +32.2 | `slack` |
+| hold slack, every mode, FF and SS | >= 0 | band +9.6 ps, top +10.6 ps | +8.6, +10.6 | `slack` |
+| flat timing across the hierarchy | >= 0 | setup +25.4 ps, hold +10.1 ps | +22.1, +9.0 | `make flat-timing` |
+| same port values as release 1.3's RTL with the 2.1 and 2.2 mends | every port, every cycle, every bench run | the same; the comparison fails on a gate that wakes a cycle late | | `make port-compare` |
 | lane throughput `lane_gbps` | >= 48.6 Gb/s | 48.60 | 48.60 | `bench`, run `sustained` |
 | adaptation loop latency | <= 15 cycles | 14 | 14 | `bench`, RTL assertion |
 | carrier loop latency | <= 11 cycles | 9 | 9 | `bench`, RTL assertion |
@@ -79,9 +77,9 @@ did not measure again say which run gave them.
 | carrier pull-in after lock, both orders | +-30 degrees, no quarter-turn slip | held | held | `bench`, run `lockreplay,pullin,t3step` |
 | T3: 64-QAM steps of 10 to 12 degrees | no band leaves decision-directed mode | none of 48, on the RTL and both levels' netlists | the same, on the ECO'd top | `bench`, `gatesim` (both levels) |
 | static IR drop, partition, virus power | <= 0.7% | 0.471% VDD, 0.449% VSS | 0.499% / 0.522% | `ir`, partition |
-| static IR drop, top, virus power | <= 1.7% | 0.542% VDD, 0.580% VSS | 0.600% / 0.679% | `ir`, top |
-| partition and top together at 1.25 times virus power | <= 3% | 1.314% (0.471% + 0.580%, scaled by 1.25) | 1.501% | `ir`, both levels |
-| SLVT share of cells, final layouts | <= 35% | band 18.4%, top 7.8% | 18.6%, 6.5% | flow report |
+| static IR drop, top, virus power | <= 1.7% | 0.561% VDD, 0.656% VSS | 0.600% / 0.679% | `ir`, top |
+| partition and top together at 1.25 times virus power | <= 3% | 1.409% (0.471% + 0.656%, scaled by 1.25) | 1.501% | `ir`, both levels |
+| SLVT share of cells, final layouts | <= 35% | band 18.4%, top 5.8% | 18.6%, 6.5% | flow report |
 | outlines, pins, pin orders | as released (partition 1.0, top 1.1) | unchanged | unchanged | `frozen`, both levels |
 | outline | band <= 11,277 um2, top <= 85,902 um2 | 11,276 and 85,901 um2 | the same | `goals` |
 | coverage, lines and branches | >= 90% | top 99.6% and 99.2%, band 99.2% and 99.2% | 99.6%, 99.2% | `coverage` |
@@ -98,13 +96,13 @@ The power targets stand in the project's power script
 `power_mw` would be read by the virus and the sustained run alike. `make
 since-1.3` gives every figure before and after by kind and unit, drop,
 slack by mode and corner, SLVT share and counts; `runs/r24_release.rst`
-explains each that moved at 2.0, and `runs/r26_release.rst` gives 2.1
-against 2.0.
+explains each that moved at 2.0, `runs/r26_release.rst` gives 2.1
+against 2.0, and `runs/r28_release.rst` gives 2.2 against 2.1.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (rows P1 to P10 for
-release 2.0, V1 to V7 for 2.1); the reference model and a self-checking bench of twelve
+release 2.0, V1 to V7 for 2.1, W1 to W3 for 2.2); the reference model and a self-checking bench of twelve
 runs, locked; the RTL of both levels with release 1.3's unlock rule and
 release 2.0's clock gates; synthesis with equivalence proved at both levels
 for the synthesized and the routed netlists; scan chains stitched and
@@ -113,7 +111,9 @@ levels with no router violation; timing in every mode at SS, TT and FF;
 static IR drop at both levels under both workloads, with maps; both power
 targets and the power ratio; the hand-off views and pin orders (`make
 handoff`, against 1.3 by `make handoff-since-1.3`); the three mends of
-release 2.1 with their tests (rows V1 to V7); the release run (r26).
+release 2.1 with their tests (rows V1 to V7); release 2.2's mend, an
+access or TAP start done once across a core reset, with its test (rows V2
+and W1 to W3); the release run (r28).
 
 Open, none of them a miss of a stated target:
 
@@ -159,7 +159,15 @@ Open, none of them a miss of a stated target:
 - Weaknesses found on the way: the bench's register master drives
   `reg_req` so that the port takes it on the edge that raises it, so its
   accesses are one `reg_clk` edge shorter than the interface's count
-  (only `reset_ack` launches 1 ns after the edge); the meeting BIST starts
+  (only `reset_ack` and `reset_once` launch 1 ns after the edge); the
+  prompt master of `reset_once` sweeps the reset by 0.25 ns only from 12 to
+  18 ns after `reg_req`, where release 2.1's fault lay, a band tied to the
+  present access timing (review row W3); the bench predicts a clean
+  stream's LLRs from the centre tap alone, which holds only while the
+  pull-in detector's mean `R` stays near nominal, so a change of access
+  timing alone can shift a stream onto a run of inner points and fail
+  `reset_reg` and `reset_tap` with no fault of the design (release 2.1's
+  discarded port change did so, `runs/r27_once.rst`); the meeting BIST starts
   of the `bist` run find the first March cycle by a fixed window of
   register offsets, set for the present RTL's latencies; the scan flush runs in zero delay, so a
   lockup latch of the wrong polarity would pass it (shift-mode hold timing
@@ -172,7 +180,7 @@ Open, none of them a miss of a stated target:
   `doc/plan.rst` corrects the planned size from release 1.0's layouts.
 
 Every miss of a check that CI or `make signoff` runs is listed here; in
-r26 there is none.
+r28 there is none.
 
 ## Building and testing
 
