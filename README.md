@@ -102,8 +102,8 @@ against 2.0, and `runs/r28_release.rst` gives 2.2 against 2.1.
 ## What is closed and what is open
 
 Closed: the specification, interface and review tables (rows P1 to P10 for
-release 2.0, V1 to V7 for 2.1, W1 to W3 for 2.2); the reference model and a self-checking bench of twelve
-runs, locked; the RTL of both levels with release 1.3's unlock rule and
+release 2.0, V1 to V7 for 2.1, W1 to W3 for 2.2); the reference model and
+a self-checking bench of twelve runs, locked; the RTL of both levels with release 1.3's unlock rule and
 release 2.0's clock gates; synthesis with equivalence proved at both levels
 for the synthesized and the routed netlists; scan chains stitched and
 flushed at both levels; placement, the clock trunk, routing and GDS at both
