@@ -140,9 +140,12 @@ LLR1 and LLR2 of the I rail, then LLR0, LLR1 and LLR2 of the Q rail, each a
 4-bit two's complement value, positive for a zero bit. At 16-QAM both LLR2
 fields are zero. ``llr_bN_valid`` is high for every valid symbol once the
 band has resumed after acquisition, and low during acquisition and reset. A
-step command that reaches a live band ends its output 5 cycles after the
-command reaches the partition's input pin (Pipeline latencies), so a symbol
-that entered fewer than 7 cycles before it gets no LLR.
+step command other than ``RESUME`` that reaches a live band ends its output
+5 cycles after the command reaches the partition's input pin (Pipeline
+latencies), so a symbol that entered fewer than 7 cycles before it gets no
+LLR. A ``RESUME`` that reaches a live band leaves its output running, ends
+decision-directed mode as code 0 does, and starts the window count again from
+the symbol that entered 9 cycles before it.
 The LLRs of a symbol leave a fixed number of cycles after its samples enter;
 the latency is given under Pipeline latencies below. The sample and LLR ports
 of the top connect straight to the partition's pins, whose boundary registers
@@ -577,8 +580,8 @@ Pipeline latencies
    * - ``smp_valid`` at the partition's input pin to ``llr_valid`` at its
        output pin (live mode)
      - 11
-   * - step command on ``acq_cmd`` at the partition's input pin to the end
-       of ``llr_valid``
+   * - step command other than ``RESUME`` on ``acq_cmd`` at the partition's
+       input pin to the end of ``llr_valid``
      - 5
    * - ``cfg_valid`` at the partition's input pin to the read reply's
        ``sts_valid`` at its output pin

@@ -641,12 +641,15 @@ the live input, and every such token adapts. Before the first acquisition,
 during capture, drains and the gap before ``RESUME`` the equalizer gets no
 input and its LLRs are not valid. Every accepted step command clears the live
 and decision-directed flags, and ``RESUME`` sets live again, so a band always
-resumes in blind mode. A step command that reaches a live band ends its
-output 5 cycles after the command reaches the partition's input pin
-(``interface.rst``, Pipeline latencies), so a symbol that entered fewer than 7 cycles
-before it gets no LLR. A window that the symbols still in the pipeline
-would complete is not sent, and the taps take the updates still in flight
-and are defined again only at the next restart.
+resumes in blind mode. A step command other than ``RESUME`` that reaches a
+live band ends its output 5 cycles after the command reaches the partition's
+input pin (``interface.rst``, Pipeline latencies), so a symbol that entered
+fewer than 7 cycles before it gets no LLR; a window that the symbols still in
+the pipeline would complete is not sent, and the taps take the updates still
+in flight and are defined again only at the next restart. A ``RESUME`` that
+reaches a live band leaves its output running, ends decision-directed mode as
+code 0 does, and starts the window count again from the symbol that entered
+9 cycles before it.
 
 Each step sends an acquisition-done message, and the sequencer sends the next
 step when it sees it. One acquisition with one pass per trial takes about
@@ -674,7 +677,8 @@ last ``RESUME`` is marked as not live, and the top ignores it for lock. The
 window count starts again at every accepted step command, so no window spans
 a step, and the windows of a trial are sent as not live. A
 separate counter counts windows of 1,024 cycles from ``RESUME`` on, so a
-window never spans acquisition. One with fewer than 512 valid symbols sends
+window never spans acquisition; a ``RESUME`` that reaches a live band does
+not restart it. One with fewer than 512 valid symbols sends
 a loss-of-input message, which forces the
 band out of lock and sets its loss-of-input status.
 
